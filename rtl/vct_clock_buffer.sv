@@ -1,0 +1,16 @@
+// ------------------------------------------------------------------
+// vct_clock_buffer.sv
+// Named clock buffer for constraint and port anchors
+// ------------------------------------------------------------------
+
+module vct_clock_buffer (
+  input  logic clk_in,
+  output logic clk_out
+);
+
+  BUFx4_ASAP7_75t_L u_cell (
+    .A (clk_in),
+    .Y (clk_out)
+  );
+
+endmodule

@@ -1,0 +1,29 @@
+// ------------------------------------------------------------------
+// vct_clock_mux.sv
+// Scan clock mux at the root of a clock domain
+// ------------------------------------------------------------------
+
+module vct_clock_mux (
+  input  logic clk_func,
+  input  logic clk_scan,
+  input  logic scan_mode,
+  output logic clk_out
+);
+
+  logic scan_mode_n;
+
+  INVx2_ASAP7_75t_L u_select_inv (
+    .A (scan_mode),
+    .Y (scan_mode_n)
+  );
+
+  // scan_mode is static, so the AND-OR form needs no glitch guard
+  AO22x2_ASAP7_75t_L u_cell (
+    .A1 (clk_func),
+    .A2 (scan_mode_n),
+    .B1 (clk_scan),
+    .B2 (scan_mode),
+    .Y  (clk_out)
+  );
+
+endmodule
