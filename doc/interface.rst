@@ -20,47 +20,47 @@ every response, its data and the order rules of section 6.
 All ports are listed in the table below. Directions are seen from the block. A clock in the last column is the clock
 that the port is timed against.
 
-=============================  =====  ===========================================================  ===============
-Port                           Dir    Function                                                     Timed against
-=============================  =====  ===========================================================  ===============
-core_clk                       in     core clock, 850 MHz                                          (clock)
-rst_core_n                     in     core reset, active low, asynchronous assertion and release   none
-rst_cfg_n                      in     configuration reset, active low, asynchronous                none
-rst_rx_n                       in     receive reset, active low, asynchronous                      none
-cfg_clk_out                    out    forwarded configuration clock, 425 MHz                       (clock)
-rx_fclkN                       in     forwarded receive clock of group N, 800 MHz                  (clock)
-rx_validN                      in     valid lane of receive group N, both edges                    rx_fclkN
-rx_dataN[31:0]                 in     data lanes of receive group N, both edges                    rx_fclkN
-tx_fclkN                       out    forwarded transmit clock of group N, 850 MHz                 (clock)
-tx_validN                      out    valid lane of transmit group N, both edges                   tx_fclkN
-tx_dataN[31:0]                 out    data lanes of transmit group N, both edges                   tx_fclkN
-db_cmd_valid                   out    data-bank command valid                                      core_clk
-db_cmd_ready                   in     data-bank command ready                                      core_clk
-db_cmd_write                   out    command is a line write (1) or a line read (0)               core_clk
-db_cmd_addr[14:0]              out    data-array line address {set, way, line}                     core_clk
-db_cmd_id[8:0]                 out    command ID {entry, line}                                     core_clk
-db_wdata[255:0]                out    write data beat                                              core_clk
-db_rdata_valid                 in     read data beat valid                                         core_clk
-db_rdata_id[9:0]               in     read data beat ID {entry, line, beat}                        core_clk
-db_rdata[255:0]                in     read data beat                                               core_clk
-cfg_awvalid, cfg_awready       in,out AXI4-Lite write address handshake                            cfg_clk_out
-cfg_awaddr[11:0]               in     write byte address                                           cfg_clk_out
-cfg_wvalid, cfg_wready         in,out AXI4-Lite write data handshake                               cfg_clk_out
-cfg_wdata[31:0]                in     write data                                                   cfg_clk_out
-cfg_wstrb[3:0]                 in     write byte strobes                                           cfg_clk_out
-cfg_bvalid, cfg_bready         out,in AXI4-Lite write response handshake                           cfg_clk_out
-cfg_bresp[1:0]                 out    write response                                               cfg_clk_out
-cfg_arvalid, cfg_arready       in,out AXI4-Lite read address handshake                             cfg_clk_out
-cfg_araddr[11:0]               in     read byte address                                            cfg_clk_out
-cfg_rvalid, cfg_rready         out,in AXI4-Lite read data handshake                                cfg_clk_out
-cfg_rdata[31:0]                out    read data                                                    cfg_clk_out
-cfg_rresp[1:0]                 out    read response                                                cfg_clk_out
-scan_clk                       in     scan shift clock, 100 MHz                                    (clock)
-scan_mode                      in     1 selects scan_clk for every clock domain                    static
-scan_en                        in     scan shift enable                                            scan_clk
-scan_in[15:0]                  in     scan chain inputs                                            scan_clk
-scan_out[15:0]                 out    scan chain outputs                                           scan_clk
-=============================  =====  ===========================================================  ===============
+========================  ======  ==========================================================  =============
+Port                      Dir     Function                                                    Timed against
+========================  ======  ==========================================================  =============
+core_clk                  in      core clock, 850 MHz                                         (clock)
+rst_core_n                in      core reset, active low, asynchronous assertion and release  none
+rst_cfg_n                 in      configuration reset, active low, asynchronous               none
+rst_rx_n                  in      receive reset, active low, asynchronous                     none
+cfg_clk_out               out     forwarded configuration clock, 425 MHz                      (clock)
+rx_fclkN                  in      forwarded receive clock of group N, 800 MHz                 (clock)
+rx_validN                 in      valid lane of receive group N, both edges                   rx_fclkN
+rx_dataN[31:0]            in      data lanes of receive group N, both edges                   rx_fclkN
+tx_fclkN                  out     forwarded transmit clock of group N, 850 MHz                (clock)
+tx_validN                 out     valid lane of transmit group N, both edges                  tx_fclkN
+tx_dataN[31:0]            out     data lanes of transmit group N, both edges                  tx_fclkN
+db_cmd_valid              out     data-bank command valid                                     core_clk
+db_cmd_ready              in      data-bank command ready                                     core_clk
+db_cmd_write              out     command is a line write (1) or a line read (0)              core_clk
+db_cmd_addr[14:0]         out     data-array line address {set, way, line}                    core_clk
+db_cmd_id[8:0]            out     command ID {entry, line}                                    core_clk
+db_wdata[255:0]           out     write data beat                                             core_clk
+db_rdata_valid            in      read data beat valid                                        core_clk
+db_rdata_id[9:0]          in      read data beat ID {entry, line, beat}                       core_clk
+db_rdata[255:0]           in      read data beat                                              core_clk
+cfg_awvalid, cfg_awready  in,out  AXI4-Lite write address handshake                           cfg_clk_out
+cfg_awaddr[11:0]          in      write byte address                                          cfg_clk_out
+cfg_wvalid, cfg_wready    in,out  AXI4-Lite write data handshake                              cfg_clk_out
+cfg_wdata[31:0]           in      write data                                                  cfg_clk_out
+cfg_wstrb[3:0]            in      write byte strobes                                          cfg_clk_out
+cfg_bvalid, cfg_bready    out,in  AXI4-Lite write response handshake                          cfg_clk_out
+cfg_bresp[1:0]            out     write response                                              cfg_clk_out
+cfg_arvalid, cfg_arready  in,out  AXI4-Lite read address handshake                            cfg_clk_out
+cfg_araddr[11:0]          in      read byte address                                           cfg_clk_out
+cfg_rvalid, cfg_rready    out,in  AXI4-Lite read data handshake                               cfg_clk_out
+cfg_rdata[31:0]           out     read data                                                   cfg_clk_out
+cfg_rresp[1:0]            out     read response                                               cfg_clk_out
+scan_clk                  in      scan shift clock, 100 MHz                                   (clock)
+scan_mode                 in      1 selects scan_clk for every clock domain                   static
+scan_en                   in      scan shift enable                                           scan_clk
+scan_in[15:0]             in      scan chain inputs                                           scan_clk
+scan_out[15:0]            out     scan chain outputs                                          scan_clk
+========================  ======  ==========================================================  =============
 
 N is 0 to 3. In functional mode scan_mode and scan_en are 0. The port budgets are the specification's: receive data is
 valid from 300 ps after each edge of its forwarded clock until 80 ps after the next edge, each transmit lane changes
@@ -101,13 +101,15 @@ needs after it. The resets may be asserted in any combination and any order. The
 Reset        Clears                                                  Seen at the other interfaces
 ===========  ======================================================  ==================================================
 rst_core_n   every register of the block, the tag array (by the      tx valid low, db_cmd_valid low, every AXI4-Lite
-             initialization sweep), the pending-miss table, the      ready low and cfg_clk_out low while asserted.
-             victim buffer, the receive groups and the              Read data and receive words are ignored. After
-             configuration registers                                 release, RESTART follows the sweep (section 5.4).
+             initialization sweep), the pending-miss table, the      ready low and cfg_clk_out low from 10 core_clk
+             victim buffer, the receive groups and the               cycles after assertion until after release.
+             configuration registers                                 Read data and receive words are ignored. After
+                                                                     release, RESTART follows the sweep (section 5.4).
 rst_rx_n     the receive groups, their elastic buffers, the flit     Queued and issued requests complete and are
              aligner and framing, and an insert that was still       answered. Credits are withheld until the link
              waiting for its data (its victim-buffer line is freed)  restarts. RESTART is sent after release.
-rst_cfg_n    the AXI4-Lite interface, CONTROL and every counter      AXI4-Lite ready low while asserted. Requests,
+rst_cfg_n    the AXI4-Lite interface, CONTROL and every counter      AXI4-Lite ready low from 4 core_clk cycles after
+                                                                     assertion until after release. Requests,
                                                                      responses and credits go on unchanged, under the
                                                                      reset values of CONTROL.
 ===========  ======================================================  ==================================================
@@ -139,8 +141,8 @@ Valid (rise, fall)   Word          Handling
 ===================  ============  ============================================================================
 
 The four groups together carry one 256-bit flit per cycle. Group N carries flit[64N+63:64N]. The words of one flit are
-sent in the same forwarded-clock cycle on all four groups, but they arrive with an unknown skew between groups, which
-the elastic buffers absorb. A flit is formed when all four groups hold a word.
+sent in the same forwarded-clock cycle on all four groups. They may arrive up to two rx_fclk cycles apart, which the
+elastic buffers absorb, and a larger skew loses words. A flit is formed when all four groups hold a word.
 
 Each transmit group has the same shape. tx_dataN[31:0] carries word[31:0] while tx_fclkN is high and word[63:32] while
 it is low, and both change within 45 ps of the tx_fclkN edge at the ports. The receiver on the compute die centers its

@@ -1,0 +1,113 @@
+============================
+Dollarbird-VCT design review
+============================
+
+The architecture was reviewed twice before design work, by engineers who had no part in it and who worked concrete
+cases through it. Each fault that held is listed below with the fix that the specification now carries and the test or
+run that covers it. The budgets that were recomputed and found to close (area, macro sizes, pins per edge, the tag
+compare path, the same-set loop, the miss-token path and the access rates) are derived in the specification.
+
+1 First review
+==============
+
+The faults of the first review are listed in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - Both resets released together leave the cfg_clk domain without a clock edge while in reset, so its registers keep power-up values.
+     - high
+     - The configuration reset is generated on core_clk from both reset ports and held for two cfg_clk edges after the divider starts.
+     - bench run reset_all; four-state Icarus run after reset
+   * - F2
+     - The divider leaves reset on either of two core_clk edges, so the AXI4-Lite budgets fail in one phase.
+     - high
+     - cfg_clk is forwarded on cfg_clk_out, which clocks the AXI4-Lite master, and the port budgets count from that pin.
+     - signoff timing of cfg_* in func at SS and FF; the bench's AXI4-Lite master runs on cfg_clk_out
+   * - F3
+     - A receive reset during an insert splits framing between two resets, and a core reset alone leaves the receive side accepting words.
+     - high
+     - The receive reset also clears the framing and frees the insert's victim-buffer line. The core reset holds the receive groups.
+     - bench runs reset_rx and reset_core
+   * - F4
+     - Two back-to-back requests see the same last free PMT entry.
+     - high
+     - Issue reserves the worst case, counting the requests in T1 and T2, and T2 returns what was not needed.
+     - bench run pmt_full; pipeline model
+   * - F5
+     - Returned read data has no reserved space and is dropped at a full queue.
+     - high
+     - A line slot is reserved at issue for each line that a request may read.
+     - bench runs pmt_full and workload
+   * - F6
+     - An insert evicting four dirty lines writes five payload words in one cycle.
+     - high
+     - One PMT entry and one payload word per request. A sequencer issues the writeback reads one line at a time.
+     - bench runs pmt_full and same_set
+   * - F7
+     - A 7-bit ID cannot name every flit in flight.
+     - medium
+     - The read data ID is {entry, line, beat} with a 7-bit entry field.
+     - the bench's data-bank model returns beats in random order in every run
+   * - F8
+     - Data and forwarded clock built alike miss the transmit window at SS by about 4 ps.
+     - high
+     - Data and forwarded clock leave through identical output muxes on one leaf, and the clock path carries a small delay.
+     - signoff output timing of tx_* at SS and FF; transmit window script on the routed layout
+   * - F9
+     - One clock tree per receive group misses receive hold by about 70 ps.
+     - medium
+     - The capture flops hang on a short branch after the scan mux, and each lane carries a matched delay.
+     - signoff input timing of rx_* at SS and FF; receive spread script
+
+2 Second review
+===============
+
+The faults of the second review are listed in the table below. Each held for the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A miss token overtakes the writeback of the same line when the line slots are full, so the compute die reads stale memory.
+     - high
+     - A PMT entry stays valid, and blocks its lines, until the last flit of its last line has been selected for transmission. Miss tokens go before lines, so an older token never waits behind a newer line.
+     - bench run same_set; pipeline model
+   * - R2
+     - An insert whose data flits pause after its header updates the tags and writes the data bank with old buffer contents.
+     - high
+     - An insert enters the request queue only when both data flits are in the victim buffer.
+     - bench run insert_gap
+   * - R3
+     - After a receive reset in mid-traffic the groups can stay one word apart, and a data flit is decoded as a header.
+     - high
+     - Each group discards words until a start word on its valid lane, which the compute die sends after RESTART.
+     - bench run reset_rx; link model
+   * - R4
+     - Credits advertised again after a reset overfill the request queue.
+     - high
+     - No credit leaves between a reset and the start word. The free counts are then sent as the new total.
+     - bench runs reset_rx and reset_core; link model
+   * - R5
+     - Sequential lines share a set, and a set-wide block serves them at about 0.2 flit per cycle.
+     - high
+     - A PMT entry blocks only its own lines, and the tag read-after-write check covers T1 and T2 only, so the lines of one sector issue every third cycle.
+     - bench run workload, with sequential hits in the transmit window
+   * - R6
+     - One data-bank command per flit cannot carry dirty inserts at the link rate.
+     - medium
+     - Line commands with two beats. A read may be sent while the second beat of a write is on the port.
+     - bench run workload, with dirty inserts in the receive window

@@ -1,0 +1,617 @@
+===================================
+Dollarbird-VCT design specification
+===================================
+
+1 Design
+========
+
+Dollarbird-VCT is the tag controller of one 2 MB slice of the stacked victim-cache die. It is built on ASAP7 at
+850 MHz (SS, 0.63 V, 100 C) as one flat block, ``dollarbird_vct``, with about 50,000 instances and eight SRAM macros.
+Its ports, messages, registers and order rules are those of the Dollarbird-VCT interface datasheet. The findings of
+the Dollarbird-VCT design review that shaped it are cited below by their identifiers (F1 to F9 and R1 to R6).
+
+The block is hardened flat. Eight macros and about 50,000 instances fit one placement and one clock tree, and a
+partition would add port budgets, abstracts and a second tree without relieving any target. The four receive groups
+are kept apart by placement regions and by clock branches of their own.
+
+1.1 Units
+---------
+
+Each unit is one module, listed in the table below with its clock. A unit is instantiated in ``dollarbird_vct`` as
+``u_`` and its module name without the ``vct_`` prefix, with the group number for the link units (u_link_rx0 to
+u_link_rx3). Every SRAM, clock mux, clock buffer, output mux and synchronizer sits behind a wrapper of its own
+(``vct_sram_*``, ``vct_rf_*``, ``vct_clock_*``, ``vct_ddr_out``, ``vct_sync`` and ``vct_reset_sync``).
+
+==================  =================  ===================  ============================================================
+Unit                Module             Clock                Content
+==================  =================  ===================  ============================================================
+Link receive, x4    vct_link_rx        clk_rx[N], clk_core  DDR capture, elastic buffer of 8 x 66 bits, Gray pointers
+Flit align          vct_rx_align       clk_core             framing, flit register, header decode, credit check
+Request queue       vct_req_queue      clk_core             16 decoded requests in flops, shifting towards the head
+Victim buffer       vct_victim_buffer  clk_core             u_vb0 and u_vb1 (fakeram7_64x256), free list of 64 lines
+Tag pipeline        vct_tag_pipe       clk_core             issue, T1, T2, sweep, u_tag_bank0 to 3 (fakeram7_256x256)
+Pseudo-LRU store    vct_plru           clk_core             u_plru_rf (fakeregfile_128x64)
+Pending-miss table  vct_pmt            clk_core             entry state in flops, job FIFO, payload in u_pmt_rf
+Data-bank port      vct_db_port        clk_core             sequencer, victim-buffer staging, port registers
+Responses           vct_resp           clk_core             miss-token FIFO, line slots, transmit select, credits
+Link transmit, x4   vct_link_tx        clk_core             output registers and 34 DDR output muxes
+Configuration       vct_cfg            clk_cfg, clk_core    AXI4-Lite slave and CONTROL, event counters on clk_core
+Clocks and resets   vct_clk_rst        all                  scan clock muxes, cfg_clk divider, reset synchronizers
+==================  =================  ===================  ============================================================
+
+1.2 Tag array
+-------------
+
+A set index ``set[9:0]`` (address bits 11:2, Dollarbird-VCT interface datasheet, section 4.2) selects tag bank
+``set[1:0]`` and row ``set[9:2]``. One 256-bit row holds the eight ways of one set, way w at bits 32w+31:32w, so every
+tag access reads or writes a whole set. A way entry holds the sector tag (address bits 35:12) in bits 23:0, the
+line-valid bits in bits 27:24 and the line-dirty bits in bits 31:28, those of line l in bits 24 + l and 28 + l. The
+macros have no write mask, and a write therefore carries the whole row that T2 has formed from the one it read.
+
+The pseudo-LRU bits p[6:0] of a set (Dollarbird-VCT interface datasheet, section 5.1) are kept in one 128 x 64
+register file. Word ``set[9:3]`` holds eight sets, set ``s = set[2:0]`` at bits 7s+6:7s, and bits 63:56 are unused. A
+touch writes seven bits through the write mask, so no read-modify-write of the word is needed.
+
+1.3 Pending-miss table
+----------------------
+
+Every request that uses the data bank (a lookup hit or an insert) holds one pending-miss table (PMT) entry from T2
+until its data-bank work is done. The entry count is the package parameter ``PMT_ENTRIES``, 64 as planned, and any
+value from 32 to 96 is accepted. The first synthesis sets it to come nearest 50,000 instances. The payload register
+file is a fakeregfile_64x64 up to 64 entries and a fakeregfile_128x64 above. The entry field of every data-bank ID
+stays 7 bits wide, so that with the line and beat bits the ID names every flit in flight (F7). The state of an entry
+is held in flops. It consists of a valid bit, the set index, a line mask of the lines that the entry blocks (a
+lookup's own line, or an insert's line and the dirty lines that it evicts), the lines whose last flit has not yet been
+selected for transmission, and, for an insert, a bit for the write command not yet accepted.
+
+T2 writes one 64-bit payload word per request through the single write port, which is why an insert keeps all its
+evicted lines in one word (F6). The layout is given below.
+
+=======  =============  ===============================================================
+Bits     Field          Content
+=======  =============  ===============================================================
+15:0     rtag           request tag
+39:16    tag            the lookup's tag, or the evicted tag of an insert
+41:40    line           line index of the request
+44:42    way            way hit or allocated
+45       dirty          dirty bit of the hit line (lookup)
+51:46    vb_line        victim-buffer line holding the insert's data
+55:52    evicted_dirty  evicted lines to write back (insert)
+56       insert         the request is an insert
+63:57    spare          written as 0
+=======  =============  ===============================================================
+
+1.4 Buffers
+-----------
+
+The buffers between the units are listed below. Sizes other than ``PMT_ENTRIES`` are fixed in the package.
+
+=====================  ==========================  =================================================================
+Buffer                 Size                        Allocated and freed
+=====================  ==========================  =================================================================
+Elastic buffer         8 words of 66 bits, x4      written on clk_rx for every non-idle word, popped on clk_core
+Request queue          16 requests of 60 bits      written at decode, an insert only once both data flits are in
+                                                   the victim buffer (R2), left at issue (returns a queue credit)
+Victim buffer          64 lines, VB0 and VB1       line taken by an accepted insert header, freed in the cycle that
+                                                   carries beat 1 of its write (returns a victim-buffer credit)
+Job FIFO               PMT_ENTRIES x 7 bits        entry index written at T2, bypassed when empty
+Sequencer jobs         2                           payload word read from the register file, held until done
+Line slots             8 of header + 2 x 256 bits  reserved at issue, taken by a read command, reservation returned
+                                                   with the line's header and slot freed with its last flit
+Miss-token FIFO        8 tokens of 52 bits         reserved at issue, written at T2, freed when the MISS is selected
+=====================  ==========================  =================================================================
+
+Line slots exist because the neighbor returns read data without backpressure. A slot is reserved for every line that a
+request may read, so a returned flit always has a place (F5). The victim buffer keeps the first flit of every line in
+VB0 and the second in VB1, with the line index as word address, so a write command can read both beats in one cycle.
+
+2 Pipeline
+==========
+
+2.1 Miss token
+--------------
+
+A lookup that misses passes through the stages below, starting in the cycle in which its four words are popped from
+the elastic buffers and ending in the cycle in which its MISS header is on the lanes. It spends 7 cycles against the
+specification's limit of 8, and the spare cycle is kept for a timing fix on the transmit side (section 4.3). The
+token is written into its FIFO at T2 and selected from it in the next cycle, never in its T2 cycle, because the
+select feeds the falling-edge transmit registers half a cycle later and must start from registers.
+
+=====  =========  =============================================================================================
+Cycle  Stage      Work
+=====  =========  =============================================================================================
+C0     align      the words of all four running groups are popped into the 256-bit flit register
+C1     decode     header decode, credit check, queue write and the issue checks for the next cycle
+C2     T0 issue   issue decision and reservations, bank enable and row address to the tag macros, PLRU read
+C3     T1 read    row read (218 ps), eight 24-bit compares beside each bank, results and addressed row registered
+C4     T2 decide  bank select, hit detect, way choice and new row, miss token written into its FIFO
+C5     respond    MISS header selected, word[31:0] loaded on the falling edge and word[63:32] on the rising edge
+C6     transmit   the word on the lanes through the DDR output muxes
+=====  =========  =============================================================================================
+
+2.2 Tag port
+------------
+
+Each bank takes one access per cycle, and the four banks are used as one port because the pipeline issues one request
+per cycle. A read is presented to the macro by the issue decision in T0, and its data appears in T1. A lookup hit or
+an insert presents its new row in T2, so that the write occupies the clock edge at the end of T2. No request issues in
+that cycle, since its read would need the same edge. A lookup miss writes nothing, so it costs one access and a lookup
+hit or an insert two.
+
+2.3 Issue
+---------
+
+The queue head issues in a cycle when none of the conditions below holds. The last column gives the reason for each,
+with the finding of the Dollarbird-VCT design review that it answers.
+
+=============  ============================================  ====================================================
+Condition      Check                                         Reason
+=============  ============================================  ====================================================
+same set       the head's set equals the set of the          the row in T1 or T2 is not yet written, and the head
+               request in T1 or T2                           reads after the write once that request is in W
+line block     a valid PMT entry, or the entry allocated in  a writeback leaves before a later lookup of its line
+               the cycle before (stage W), has the head's    (R1), and only the entry's own lines are blocked, so
+               set and the head's line in its mask           sequential lines of a sector still flow (R5)
+reservation    a free PMT entry, with a free miss token and  two back-to-back requests must not take the same
+               line slot for a lookup, or four free line     last entry or slot (F4), so requests in T1 and T2
+               slots for an insert                           are counted
+write slot     the request in T2 writes its row              one tag access per cycle
+ISSUE_EN       CONTROL.ISSUE_EN is 0                         the queue is held by software
+init           the initialization sweep is running           the tag array is not yet empty
+=============  ============================================  ====================================================
+
+T2 gives back what the request turned out not to need, one cycle later. A miss returns its entry and line slot, a hit
+returns its miss token, and an insert returns the line slots beyond its evicted dirty lines.
+
+The same-set and line-block checks form a one-cycle loop from the queue head to the issue enable, since an issue
+changes the head. Both are therefore computed one cycle ahead for the two possible next heads (the head if it stays,
+and the second entry if it issues, with the request being written taking the place of either when the queue is short)
+and registered. The issue decision only selects the registered result. The entry allocated at the end of T2 was not
+visible to that precomputation, so it is compared live in stage W. STALL_CYCLES counts the cycles in which a waiting
+head is held by the same-set check.
+
+2.4 Job FIFO and data-bank sequencer
+------------------------------------
+
+T2 allocates the lowest free PMT entry for a hit or an insert, writes its payload word, and pushes the entry index
+into the job FIFO. An index bypasses the FIFO and the payload read when the FIFO is empty and the sequencer can take
+it. The sequencer handles jobs strictly in allocation order. A lookup hit issues one read command. An insert issues
+one read for each evicted dirty line in increasing line order, and then its write. Every command to one data-array
+address thus leaves in request order (Dollarbird-VCT interface datasheet, section 6).
+
+A read command is loaded only with a free line slot, into which the sequencer writes the line's header. A write
+command is loaded once both beats have been staged from VB0 and VB1. It is not loaded in the cycle after an accepted
+write, whose beat 1 then occupies db_wdata, but a read may go in that cycle (R6). The victim-buffer macros are
+single-port, and a receive write takes precedence over a staging read in the same cycle. Staging runs ahead for the
+next insert in order. The command, address, ID and write data leave from registers, and read data, its valid and its
+ID are registered at the port before use.
+
+A PMT entry is released when its write command has been accepted and the last flit of every line it read has been
+selected for transmission. Its lines stay blocked until then (R1).
+
+2.5 Responses and credits
+-------------------------
+
+The transmit select chooses one flit per cycle in the priority order below. The three flits of a LINE or WRITEBACK are
+sent in consecutive cycles and are never interleaved.
+
+========  ===================================  ===================================================================
+Priority  Source                               Condition
+========  ===================================  ===================================================================
+1         RESTART                              pending after a core or receive reset, once the sweep has ended
+                                               and the receive side is out of reset
+2         miss-token FIFO, oldest first        a token is waiting
+3         line slots, oldest complete first    both beats of a line have been received
+4         CREDIT                               credits are pending and no other header leaves
+========  ===================================  ===================================================================
+
+Miss tokens go ahead of lines, so an older token never waits behind a newer line (R1). Every header except RESTART
+carries the pending request-queue and victim-buffer credits, which are then cleared. A request-queue credit is counted
+when a request issues, and a victim-buffer credit when a line is freed. Credits are held at zero from a core or
+receive reset until all four groups run again. In the first cycle after that, the counts are set to the free queue
+places and free victim-buffer lines, so that credits from before the reset are never counted twice (R4).
+
+2.6 Initialization
+------------------
+
+After the core reset the tag pipeline writes row ``init_row`` of all four banks to zero in each of 256 cycles, and
+PLRU word ``init_row`` in the first 128 of them. INIT_DONE rises after the last row. Nothing issues before, and
+RESTART waits for it.
+
+3 Clocks, resets and modes
+==========================
+
+3.1 Clocks
+----------
+
+The clocks are listed below by their SDC names. Hold uncertainty is 8 ps on every clock, and the setup uncertainty is
+3% of the period.
+
+===========  ===============================  ========  =========  ===============================================
+Clock        Defined on                       Period    Setup      Insertion and skew
+                                                        uncert.
+===========  ===============================  ========  =========  ===============================================
+core_clk     port core_clk, north edge        1,176 ps  35.3 ps    350 ps at most, skew 80 ps at most
+cfg_clk      divider buffer output in         2,352 ps  70.6 ps    420 ps at most from core_clk, skew to core_clk
+             u_clk_rst, divide-by-2                                sinks 80 ps at most
+cfg_clk_out  port, generated from cfg_clk     2,352 ps  70.6 ps    forwarded
+tx_fclkN     port, generated from core_clk    1,176 ps  35.3 ps    forwarded
+rx_fclkN     port, west edge                  1,250 ps  37.5 ps    per group, capture spread 40 ps at most
+scan_clk     port, north edge                 10 ns     300 ps     shift mode only
+===========  ===============================  ========  =========  ===============================================
+
+The receive clocks are asynchronous to core_clk and to each other. cfg_clk is synchronous to core_clk, and paths
+between them are timed as single-cycle paths.
+
+3.2 Clock structure
+-------------------
+
+A scan clock mux (``vct_clock_mux``, an AO22x2 cell named ``u_cell``) sits at the root of each domain (core, cfg and
+each receive group). It selects scan_clk when scan_mode is 1. scan_mode is static in every mode, so the mux needs no
+glitch guard and no generated clock of its own.
+
+cfg_clk is divided from the muxed core clock by one flop. The flop drives a named buffer (``u_divider_buf``), whose
+output carries the generated clock, then the cfg scan mux. cfg_clk_out is buffered from the muxed cfg clock
+(``u_cfg_out_buf``) and drives the AXI4-Lite master, so the AXI4-Lite budgets count from that pin whatever phase the
+divider takes after reset (F2). The divider stops six core cycles after the core reset rises. The cfg_clk domain
+thereby takes its reset, and drops every AXI4-Lite ready, before its clock stands still.
+
+Each transmit lane, the valid lane and the forwarded clock are driven by the same DDR output mux (``vct_ddr_out``, an
+AO222x2 and an inverter). The mux selects word[31:0] while clk_core is high and word[63:32] while it is low, from a
+register loaded on the falling and on the rising edge respectively, so each register is stable while selected and the
+lanes change only through the select. The clock lane has constant inputs 1 and 0. The 34 muxes of a group hang on one
+leaf buffer, so data and clock are built alike (F8). The clock lane alone carries a delay of about 14 ps, which places
+the data mid-window (section 4.5).
+
+The 66 capture flops of a receive group hang on a short branch right after the group's scan mux, and its elastic
+buffer on a branch of its own (F9).
+
+3.3 Resets
+----------
+
+Every reset port is asynchronous and is synchronized by two flops in each domain that it resets. Inside the block all
+resets are synchronous and active high. Only control state is reset (valid bits, pointers, counters and state
+machines), and wide data registers are left without reset. The internal resets are listed below.
+
+==============  =========  ======================================================================================
+Reset           Clock      Source
+==============  =========  ======================================================================================
+reset_core      clk_core   rst_core_n through two flops
+reset_cfg_core  clk_core   reset_core or rst_cfg_n through two flops, held seven core cycles after both end, and
+                           registered, so that the cfg_clk domain sees its reset after the divider restarts (F1)
+reset_cfg       clk_cfg    reset_cfg_core registered on clk_cfg
+reset_rx_core   clk_core   reset_core or rst_rx_n through two flops, registered
+reset_rx[N]     clk_rx[N]  rst_rx_n or rst_core_n, each through two flops on clk_rx[N]
+==============  =========  ======================================================================================
+
+What each reset port does alone is listed below. The external view is given in the Dollarbird-VCT interface datasheet,
+section 3.2.
+
+===========  ===========================================================================================
+Reset        Effect inside the block
+===========  ===========================================================================================
+rst_core_n   every unit. The cfg_clk domain is reset first and its clock stops six core cycles later.
+             The receive groups, elastic buffers and aligner are reset through reset_rx and
+             reset_rx_core, so no word is accepted behind a core in reset (F3). Transmit valid drops
+             within one cycle. After release the sweep runs, RESTART is sent, and the link restarts at
+             the start word.
+rst_rx_n     write pointers (reset_rx), read pointers, aligner framing, flit register and link-error
+             count (reset_rx_core). An insert waiting for its data frees its victim-buffer line, since
+             framing and buffer must restart together (F3). Credits are held at zero and RESTART is made
+             pending. Queued and issued requests go on.
+rst_cfg_n    AXI4-Lite channels and CONTROL (reset_cfg), counters (reset_cfg_core). ISSUE_EN and COUNT_EN
+             return to 1. The core, the link and the credits are untouched.
+===========  ===========================================================================================
+
+Every reset is held for at least 16 core_clk cycles (18.8 ns) with all clocks running (Dollarbird-VCT interface
+datasheet, section 3.2). The longest chain that a reset must clear sets that length, as follows.
+
+- A synchronizer asserts its reset within three cycles of its clock: 3.5 ns on clk_core and 3.75 ns on clk_rx.
+- The cfg_clk domain, from rst_cfg_n, needs three core cycles of synchronizer, one register, up to two core cycles to
+  the next cfg_clk edge, which loads reset_cfg, and one more cfg_clk edge to clear its flops. That is eight core
+  cycles. The seven-cycle stretch then gives it at least three more cfg_clk edges after release.
+- The Gray pointer synchronizers are not reset. A pointer is zero within 5.9 ns of the port falling on clk_core and
+  5.0 ns on clk_rx, and its copy in the other domain follows two cycles of that domain later. The other side leaves
+  reset at least two of its own cycles after the port rises, so a reset of 6 ns or more restarts the elastic buffers
+  with both pointer copies at zero.
+- The core reset stops the divider within ten core cycles of the port, with the cfg_clk domain already in reset.
+
+The longest of these is ten core cycles, so 16 cycles leave six cycles of margin.
+
+3.4 Modes
+---------
+
+There are two modes, ``func`` and ``shift``. In func, scan_mode and scan_en are 0 by case analysis and every clock
+above except scan_clk is defined. In shift, scan_mode and scan_en are 1, every domain runs on scan_clk through its
+mux, and scan_clk alone is defined at 100 MHz. cfg_clk_out and the forwarded transmit clocks then carry scan_clk. Scan
+capture is not a timed mode.
+
+4 Derived sizes and margins
+===========================
+
+Figures in this section that rest on the macro models are estimates, because the SRAM Liberty views have one typical
+table (access 218 ps) for every corner. They are replaced by the flow's reports as these appear.
+
+4.1 Area
+--------
+
+The macro sizes come from their LEF views. The standard-cell area is an estimate until the first synthesis of the RTL,
+from about 13,400 flops (of which 4,600 hold the line slots) and about 36,000 other cells.
+
+===============================================  ============  ===================
+Item                                             Area (um2)    Basis
+===============================================  ============  ===================
+4 tag banks, fakeram7_256x256, 33.25 x 84 um     11,172        LEF
+2 victim-buffer macros, fakeram7_64x256,         3,112         LEF
+33.25 x 46.8 um
+fakeregfile_128x64, 8.36 x 33.6 um               281           LEF
+fakeregfile_64x64, 8.36 x 28 um                  234           LEF
+standard cells                                   9,000         estimate
+total                                            23,800
+core at 54% utilization                          44,070        265 x 166 um, 1.6:1
+===============================================  ============  ===================
+
+The flow sizes the core from the synthesized cell area, with 10% added for the scan flops, plus the macros, at 54%.
+The die is 2.7 um larger on each side.
+
+4.2 Tag read and compare
+------------------------
+
+The T1 path runs from the tag macro clock through the read, the wire to the compares in the bank's channel and the
+24-bit compare into the compare register. Of the 1,176 ps period, 35 ps of setup uncertainty, up to 80 ps of skew and
+30 ps of register setup leave 1,031 ps. The path takes about 380 ps.
+
+- Access 240 ps, which is the typical 218 ps with 10% added for SS and OCV.
+- Wire 40 ps from the read pins, which occupy the lower 37 um of the 84 um pin edge, into the channel.
+- Compare 100 ps, an XNOR and a 24-input AND tree in four levels.
+
+That leaves about 650 ps. The row of the addressed bank reaches the T2 row register through a 4:1 select and up to
+100 um of wire, about 150 ps after the read, within the same margin. Bank select, line-bit select and hit detect were
+moved into T2, where they start from registers.
+
+4.3 Issue loop, transmit select and miss-token latency
+------------------------------------------------------
+
+The issue enable is the one-cycle loop of the pipeline. It starts at the registered T1 compares, passes the bank
+select, line-valid select and an 8-input OR (the write slot), joins the registered same-set, line-block and
+reservation results, and fans out to the queue shift (about 1,000 flops), the T1 register and the tag macro enables.
+That is about 16 levels at 25 ps and 100 ps of wire, about 500 ps against 1,031 ps. The precomputation beside it
+compares the two candidate heads with 64 entries each and with T1, ending in a 64-input OR and a select by the issue
+enable, about 600 ps.
+
+The word[31:0] half of each transmit word is loaded on the falling edge in C5, half a cycle after the select registers
+change. The select, an 8:1 slot mux and the wire to the west edge must fit in 588 ps less 35 ps of uncertainty and
+30 ps of setup. About 65 ps of clock-to-output, 200 ps of logic and 120 ps of wire leave about 140 ps. The line slots
+are placed toward the west edge to keep this wire short (section 5.1). If the half-cycle path fails, a flit register
+in front of the transmit groups takes the spare cycle of the miss-token path, which then takes 8 cycles.
+
+4.4 Clock insertion and skew
+----------------------------
+
+The core tree drives about 10,800 flops, the macro clock pins and the 136 transmit mux selects from the middle of the
+north edge. Its estimated insertion at SS is listed below.
+
+===========================================================  ==============
+Part                                                         ps, estimate
+===========================================================  ==============
+core_clk pin and scan mux                                    40
+trunk to the quadrants, up to 150 um on M5                   90
+three branch levels                                          120
+leaf buffer and wire                                         50
+core_clk insertion (limit 350)                               300
+branch to the divider flop, its clock-to-Q and buffer        145
+cfg scan mux and a tree of about 150 flops                   130
+cfg_clk insertion (limit 420)                                315
+===========================================================  ==============
+
+The cfg_clk limit is 70 ps higher than core_clk's because its path contains the divider flop. The cfg tree is built to
+end within 80 ps of the core sinks, since paths between the two domains are timed as single-cycle paths. The event
+counters sit on clk_core, because events can come in every core cycle, and clk_cfg reads them as synchronous signals.
+
+4.5 Transmit window
+-------------------
+
+The transmit lanes must change within 45 ps of the forwarded clock edge at the ports. With 35.3 ps of setup and 8 ps
+of hold uncertainty, data minus clock at the ports must lie between -37 ps (hold, -45 + 8) and +9.7 ps (setup, 45 -
+35.3). The unshared paths after the common leaf (mux, output wire and port buffer) are about 130 ps on each side, and
+5% OCV moves each check by about 13 ps (6.5 ps on data and 6.5 ps on clock). The nominal offset must therefore lie
+between -24 ps and -3 ps. Data and clock built alike sit at about 0 ps and miss setup at SS (F8). The delay of about
+14 ps on the clock lane aims the offset at -14 ps, the middle of the window, leaving about 10 ps on each side for
+lane-to-lane mismatch. At FF the delay and the OCV share both shrink, and the offset stays inside.
+
+4.6 Receive window
+------------------
+
+Receive data is valid from 300 ps after each forwarded clock edge until 80 ps after the next, a window of 405 ps
+around the capture edge 625 ps later. With the capture edge in the middle of the window, data must be delayed 122.5 ps
+more than the capture clock, so the data lanes are built about 120 ps later than the clock (section 3.2).
+
+==========================================  =========  =========
+Item                                        Setup, ps  Hold, ps
+==========================================  =========  =========
+window edge to capture edge, centred        202        202
+uncertainty                                 -38        -8
+flop setup or hold                          -15        -10
+5% OCV on about 280 ps of paths             -14        -14
+spread within the group, half of 40 ps      -20        -20
+margin, estimate                            115        150
+==========================================  =========  =========
+
+A single tree per group, with about 175 ps of insertion and 35 ps of data delay, would miss hold by about 70 ps (F9).
+
+4.7 Rates
+---------
+
+The transmit link carries one flit per tx_fclk cycle, which is one flit per core cycle. The receive link carries one
+flit per rx_fclk cycle, which is 800/850 = 0.94 flit per core cycle. The tag port serves one access per core cycle. A
+lookup miss costs one tag access, one receive flit and one transmit flit. A hit costs two accesses, one receive flit
+and three transmit flits, and an insert two accesses, three receive flits, and three transmit flits for each dirty
+line that it evicts. The rates per core cycle of some sustained streams are listed below.
+
+====================================  ========  =======  ========  ==============================
+Stream                                Tag port  Receive  Transmit  Bound by
+====================================  ========  =======  ========  ==============================
+lookup misses                         0.94      0.94     0.94      receive link
+lookup hits, different sets           0.67      0.33     1.0       transmit link
+lookup hits, sequential lines         0.67      0.33     1.0       transmit link and same set
+inserts with one dirty eviction each  0.63      0.94     0.94      receive link
+hits and clean inserts, 3 to 2        1.0       0.90     0.90      tag port
+====================================  ========  =======  ========  ==============================
+
+Two hits to different sets issue in four cycles (read, read, write, write), so hits could use the tag port fully, but
+their flits hold them to one hit per three cycles. Sequential hits of one sector share a set and issue every third
+cycle, since the head waits while the one ahead is in T1 and T2, which exactly fills the transmit link. Misses cannot
+fill the tag port for long, as each needs a receive flit, so only a mix that uses both links reaches 1.0. A backlog of
+misses in the request queue also issues in every cycle. For the inserts the data-bank port carries the read in the
+cycle of the write's beat 1, and is busy in 0.63 cycles per core cycle.
+
+4.8 Line slots and elastic buffer depth
+---------------------------------------
+
+When the job FIFO is empty, a lookup hit that issues in cycle 0 reaches T2 in cycle 2, and its read command is loaded
+in cycle 3 and is on the port in cycle 4. For a neighbor latency of L cycles the last beat returns in cycle 4 + L and
+is registered in cycle 5 + L. The header is selected in cycle 6 + L, which returns the reservation, so the slot can be
+reserved again in cycle 7 + L. Each line thus occupies 7 + L slot-cycles. Eight slots sustain one line per three
+cycles while 7 + L is at most 24, that is for L of at most 17 cycles. The Dollarbird-VCT interface datasheet, section
+5.5, promises the full transmit rate for L up to 16.
+
+An insert reserves four slots at issue, and those it does not need can be reserved again from cycle 4. Counted the
+same way, a clean insert occupies 16 slot-cycles, and an insert with one dirty eviction 12 + 7 + L. The mix of hits
+and clean inserts in the table above fits eight slots while L is at most 9, and the stream of inserts with one dirty
+eviction each (0.31 per core cycle) while L is at most 6. With slower reads the line slots limit these streams below
+the rates of the table.
+
+A word written into an elastic buffer is seen on clk_core within two core cycles and popped by the end of the third
+(3.5 ns). Its entry is seen free at a write on clk_rx within three more rx_fclk cycles, 7.3 ns or about six words
+after it was written. The remaining two entries absorb a skew of up to two rx_fclk cycles (2.5 ns) between the
+earliest and the latest group, and the compute die must keep the skew between groups within that.
+
+5 Floorplan
+===========
+
+5.1 Placement
+-------------
+
+The floorplan follows the data flow from the link on the west edge, through the tag pipeline in the middle, to the
+data-bank port on the east edge. The sketch below shows it with north at the top. It is drawn roughly to scale for a
+core of 265 x 166 um, and the flow's figures replace these numbers.
+
+::
+
+                  rst_*  cfg_*  scan_*     core_clk      cfg_*  cfg_clk_out
+     +----------+--------+------+--------+-------+--+----+--+--------------+
+     | rx/tx 0  |  VB0   | flit |  VB1   | clock |PL| rf |PM|              |
+     |          |  (MY)  | chan |  (R0)  |  gap  |RU| ch |T |              |
+     +- - - - - +--------+      +--------+       +--+    +--+              |
+     | rx/tx 1  |  line slots, aligner, request queue, tag pipeline        | db_*
+     |          |  control, PMT, sequencer, response select                |
+     +- - - - - +--------+------+--------+--------+------+--------+        |
+     | rx/tx 2  |  TB0   |      |  TB1   |  TB2   |      |  TB3   |  data- |
+     |          |  (MY)  | ch0  |  (R0)  |  (MY)  | ch1  |  (R0)  |  bank  |
+     +- - - - - +        |      |        |        |      |        |  port  |
+     | rx/tx 3  |        |      |        |        |      |        |        |
+     +----------+--------+------+--------+--------+------+--------+--------+
+
+The four tag banks stand in a row on the south edge as two facing pairs. A fakeram's pins lie on one vertical edge on
+M4, so TB0 and TB2 are mirrored and each pair's pin edges face one channel of about 24 um, while TB1 and TB2 stand
+back to back. Each channel holds the compares of its two banks. The victim-buffer macros stand on the north edge and
+face each other across the channel that carries flits from the aligner towards the data-bank port. The PLRU and PMT
+register files face each other east of the clock entry, above the tag pipeline control. Macros sit flush with the core
+edge with 2 um halos, soft blockages keep logic out of each channel mouth, and only R0, MX, MY and R180 are used. A
+channel is either closed or at least 14 um wide, since a shorter row beside a macro gets no tap cell.
+
+The line-slot flops (4,600) are placed toward the west edge. The returned flits then cross the block on the full-cycle
+path from the read data register at the east port, and the half-cycle path to the transmit registers stays short
+(section 4.3). core_clk enters at the middle of the north edge, near the middle of the register population.
+
+5.2 Pins
+--------
+
+The pins are placed by edge as listed below, on M4 on the west and east edges and on M5 on the north edge, whose
+tracks have a pitch of 48 nm. The south edge carries no pins, and every edge has room to spare.
+
+=====  ==============================================================  =====  =============================
+Edge   Ports                                                           Pins   Average spacing
+=====  ==============================================================  =====  =============================
+west   rx_fclkN, rx_validN, rx_dataN, tx_fclkN, tx_validN, tx_dataN    272    0.61 um (13 tracks)
+       for each group N, group 0 northmost
+east   db_*                                                            550    0.30 um (6 tracks)
+north  core_clk (middle), rst_*, cfg_clk_out, cfg_*, scan_*            146    1.8 um (38 tracks)
+=====  ==============================================================  =====  =============================
+
+5.3 Placement regions
+---------------------
+
+Each link group has an exclusive placement region in its quarter of the west edge, beside its own pins. It holds the
+receive capture flops with the cells in front of them and the transmit output registers with their DDR output muxes,
+at low density. A gap of 3 um between regions and the rest of the west column are left for clock and repair buffers,
+which join no region.
+
+5.4 Power grid and IR drop
+--------------------------
+
+Signals route on M1 to M7, and M8 and M9 carry power only. The grid has M1 and M2 rails along the rows, M5 and M6
+straps over the core and the macros, and M8 and M9 straps, with via stacks from M6 through M7 to M8. The M9 straps are
+the block's supply pins. The SRAM supply pins are M4 bars across each macro, and the M5 straps over a macro take vias
+down to them. At present the M5 and M6 straps have a pitch of 10.8 um and the M8 and M9 straps a pitch of 21.6 um.
+
+The static drop is held within 3% of the supply on each rail, 18.9 mV at 0.63 V. The macros draw 17.6 mW at the
+specification's figures (3.0 mW per tag bank, 2.0 mW per victim-buffer macro and 0.8 mW per register file), and the
+standard cells and clock tree about 25 mW by estimate. The 43 mW are 68 mA on each rail, or about 1.5 uA per um2 of
+core. The drop budget of each part of the grid is given below, with a hand estimate at the present pitches that
+assumes the supply is fed along the whole length of each M9 pin.
+
+========================================================  ==========  ============
+Part                                                      Budget, mV  Estimate, mV
+========================================================  ==========  ============
+M8 and M9 straps and the via stacks to M6                 6           1
+M6 straps and M5 straps between the fed M6 straps         8           4
+M2 to M5 vias and the M1 and M2 rails                     3           1
+margin                                                    1.9
+total                                                     18.9        6
+========================================================  ==========  ============
+
+The tag banks draw about 1.7 uA per um2, close to the average, so they form no hot spot at these figures. The sign-off
+IR run at the workload's activity replaces every estimate here.
+
+6 Test and sign-off
+===================
+
+6.1 Scan and cells
+------------------
+
+Every flop becomes a scan flop after synthesis. An odb script swaps each rising-edge flop for an SDFH cell and each
+falling-edge flop for an SDFL cell. Flops are stitched by location after global placement into 16 chains, between
+scan_in[15:0] and scan_out[15:0]. A chain holds flops of one clock domain only, so no lockup latch is needed. The
+chains are shared out as 11 for core_clk, one for cfg_clk and one for each receive group, which keeps every chain near
+or below 1,000 flops. The falling-edge flops of a domain come first in its chain, so that every stage shifts once per
+scan_clk cycle. No chain ends on the first stage of a synchronizer.
+
+Clock gates are ICG cells inserted in synthesis, with their SE pin on scan_en, so every gated register shifts. The RTL
+declares the scan ports, with scan_out tied low, and the flow connects them.
+
+Standard cells are LVT, and SLVT is used where timing needs it, on at most 28% of the cells. DFFHQx4, which has no
+scan twin, is not used.
+
+6.2 Sign-off and figures
+------------------------
+
+The block is signed off with the installed ``signoff`` command in both modes, at SS and FF, against the
+specification's limits. The workload run of the top-level testbench prints ``FIGURE tag_accesses_per_cycle``,
+``FIGURE rx_flits_per_fclk_cycle`` and ``FIGURE tx_flits_per_fclk_cycle``, each measured over a window in which its
+resource is backlogged, and each must reach 1.0. Section 4.7 gives the streams that reach them.
+
+The project's own scripts measure what the command does not, as listed below.
+
+=================================================  ===========================================================
+Target                                             Measured on
+=================================================  ===========================================================
+miss-token latency, 8 cycles                       the testbench's latency run (FIGURE miss_latency_cycles)
+receive spread, 40 ps                              each group's capture flops on the routed layout, SS and FF
+transmit window, +/-45 ps                          each group's ports on the routed layout, SS and FF
+insertion and skew                                 the clock trees at SS and FF, both modes
+SLVT share, 28%                                    the final netlist
+utilization, regions, pins, orientation, layers    the placed design and the flow settings
+scan chains                                        a shift simulation through every chain
+no unknown control output                          a four-state Icarus run after reset
+=================================================  ===========================================================
