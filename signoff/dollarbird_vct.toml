@@ -45,6 +45,77 @@ name  = "fakeregfile_64x64"
 model = ["rtl/models/fakeregfile_64x64.sv"]
 
 # ------------------------------------------------------------------
+# Port budgets of the project's own
+# ------------------------------------------------------------------
+
+# Shift mode: the tester drives and strobes every data port 2 ns from the
+# mean arrival of scan_clk at the registers. The scan ports shift through
+# it, and the functional ports are held steady and share it. The SDC puts
+# -max 2000 and -min 0 on every such input and output. A [0.0, 0.0]
+# input budget fails the sdc check ("max above 0"), and functional
+# outputs without a delay fail constrained, so every port needs this entry.
+[[timing.port]]
+name      = ["scan_in*", "scan_out*", "rx_data*", "rx_valid*", "tx_*", "db_*", "cfg_*", "rst_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+# Functional mode: the chains idle and the last flop of each is timed to
+# its scan_out port with a zero delay from the mean core_clk arrival.
+# scan_in is held low by case analysis in this mode and needs no entry.
+[[timing.port]]
+name      = ["scan_out*"]
+modes     = ["func"]
+output_ns = [0.0, 0.0]
+
+# ------------------------------------------------------------------
+# Registers clocked apart from the mean for pin timing
+# ------------------------------------------------------------------
+
+# Only the whole run can confirm these (the clocks check). Drop either
+# table if that run shows its registers within the kit's 30 ps of the mean.
+[[timing.offset]]
+name   = ["u_link_rx*.rise_*", "u_link_rx*.fall_*"]
+reason = "receive capture flops hang on a short branch after the scan mux and are timed against rx_fclkN at its pin (F9)"
+
+[[timing.offset]]
+name   = ["u_link_tx*.high_*", "u_link_tx*.low_*"]
+reason = "transmit output flops share one leaf with their forwarded clock's mux and are timed against tx_fclkN at its pin (F8)"
+
+# ------------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------------
+
+# write_gray[3] or read_gray[3] can be merged by synthesis with the top
+# bit of the binary pointer, so the source names cover both registers and
+# the sink names select the synchronizer.
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_link_rx*.write_*"]
+to     = ["u_link_rx*.u_write_sync.sync_first"]
+modes  = ["func"]
+reason = "Gray write pointer of each elastic buffer, one two-flop synchronizer per bit into core_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_link_rx*.read_*"]
+to     = ["u_link_rx*.u_read_sync.sync_first"]
+modes  = ["func"]
+reason = "Gray read pointer of each elastic buffer, one two-flop synchronizer per bit into its receive clock"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_link_rx*.buffer"]
+modes  = ["func"]
+reason = "elastic-buffer words, read on core_clk only below the synchronized write pointer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n", "rst_cfg_n", "rst_rx_n"]
+modes  = ["func"]
+reason = "asynchronous reset ports, each through a two-flop synchronizer in every domain that it resets"
+
+# ------------------------------------------------------------------
 # Scan, added by the flow
 # ------------------------------------------------------------------
 
