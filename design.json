@@ -79,6 +79,12 @@
     "top": "vct_tb",
     "files": [
       "tb/vct_tb_pkg.sv",
+      "tb/vct_tb_test_pkg.sv",
+      "tb/vct_rx_group.sv",
+      "tb/vct_tx_group.sv",
+      "tb/vct_die_model.sv",
+      "tb/vct_bank_model.sv",
+      "tb/vct_axi_master.sv",
       "tb/vct_tb.sv"
     ],
     "inc": [],
@@ -86,7 +92,18 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=basic"
+      "+test=basic",
+      "+test=workload",
+      "+test=same_set",
+      "+test=pmt_full",
+      "+test=insert_gap",
+      "+test=reset_rx",
+      "+test=reset_core",
+      "+test=reset_cfg",
+      "+test=reset_all",
+      "+test=axi",
+      "+test=latency",
+      "+test=random +seed=7"
     ]
   },
   "spec": "doc/specification.rst",

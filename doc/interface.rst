@@ -162,6 +162,7 @@ Bits       Field        Meaning
 19:4       rtag         request tag chosen by the compute die, returned in each response to that request
 55:20      addr         36-bit slice-local line address
 56         dirty        line is dirty (INSERT, LINE, WRITEBACK), or rtag is valid (RESTART)
+63:57      reserved
 68:64      qcredits     request-queue credits returned, 0 to 16 (transmit headers only)
 75:69      vcredits     victim-buffer credits returned, 0 to 64 (transmit headers only)
 255:76     reserved

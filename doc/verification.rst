@@ -1,0 +1,301 @@
+=====================================
+Dollarbird-VCT top-level verification
+=====================================
+
+1 Testbench
+===========
+
+The top-level testbench ``vct_tb`` checks Dollarbird-VCT at its ports against the Dollarbird-VCT interface
+datasheet, and was written from that datasheet alone. It instantiates the block once, as ``dut``, with the RTL and the
+project's macro models, and surrounds it with models of the compute die, the neighboring data-array controllers and
+an AXI4-Lite master. A reference model of the tag array predicts every response and every data-bank command. The
+bench is built with ``verilator --binary --timing`` and has twelve runs, each selected by a plusarg and each ending in
+``BENCH PASS`` or ``BENCH FAIL``.
+
+The parts of the bench are listed in the table below.
+
+========================  ===========================================================================================
+Part                      Function
+========================  ===========================================================================================
+``vct_tb``                ports of the block, core_clk, reset ports, checks while a reset is asserted, watchdog
+``vct_rx_group`` (x4)     DDR driver of one receive group, with its own rx_fclk phase
+``vct_tx_group`` (x4)     DDR sampler of one transmit group
+``vct_die_model``         compute die: requests, credits, rtags, RESTART handling, start word, flit decoding
+``vct_bank_model``        data-array controllers: line commands, read beats with random latency and order
+``vct_axi_master``        AXI4-Lite master on cfg_clk_out
+``vct_tb_pkg``            reference model, scoreboard, acceptance of requests across resets
+``vct_tb_test_pkg``       the twelve runs and their helpers
+========================  ===========================================================================================
+
+2 Clocks and port timing
+========================
+
+The clocks that the bench drives are listed in the table below. scan_clk stands still, and scan_mode and scan_en are 0.
+
+============  ==========================  ===========================================================================
+Clock         Period                      Phase
+============  ==========================  ===========================================================================
+core_clk      +period_ns (1.176 ns)       from time 0
+rx_fclk0-3    1.25 ns                     each group has its own offset of 100 to 1,150 ps, drawn from the seed
+cfg_clk_out   from the block              the AXI4-Lite master samples at its falling edge and drives 100 ps after
+                                          its rising edge
+============  ==========================  ===========================================================================
+
+The compute die updates its four group words every 1.25 ns. Each group takes the word at its own offset, so the four
+words of one flit leave in the same forwarded-clock cycle of every group and arrive skewed. The lanes change a quarter
+period before each rx_fclk edge, midway between edges, and are stable around both capture edges. Idle words carry
+random data.
+
+The transmit groups are sampled a quarter core_clk period after each tx_fclk edge. word[31:0] and the first valid bit
+are taken after the rising edge and word[63:32] and the second valid bit after the falling edge. A flit is formed when
+every group holds a word, and its four words must come from the same transmit cycle.
+
+The data-bank model samples the block's outputs at the falling edge of core_clk and drives db_cmd_ready and read data
+100 ps after the rising edge, so a transfer takes effect at the next rising edge.
+
+3 Models
+========
+
+3.1 Compute die
+---------------
+
+The die sends one flit per 1.25 ns cycle at most. It spends a request-queue credit on each LOOKUP and INSERT and a
+victim-buffer credit on each INSERT, and it sends a request only with credits, except in the random run, which sends
+requests without a credit on purpose. Credits come back in every transmit header. After RESTART the die sets both
+counts to zero, finishes a message that it has begun, and sends the start word on all four groups. Requests waiting
+for credits then go in the first cycle that the returned credits allow. rtags count up from zero.
+
+An INSERT may pause between its header and its first data flit and between its two data flits. The die can also send
+a reserved valid code or a start word on one group in an idle cycle, and a header of a reserved kind.
+
+3.2 Data-array controllers
+--------------------------
+
+The model keeps every line written to it. A write takes beat 0 with the command and beat 1 in the next cycle. A read
+returns its two beats in either order, each at a random latency, one beat per cycle, and never ahead of an earlier read
+of the same address. db_cmd_ready is random. The modes used by the runs are listed below.
+
+=========  ===============  =====================  ==============================================================
+Mode       db_cmd_ready     Latency (core_clk)     Runs
+=========  ===============  =====================  ==============================================================
+fast       always           4 to 14                workload, latency, setup phases
+normal     70 to 80 %       2 to 30                basic, same_set, insert_gap, reset runs, axi, random
+slow       30 to 50 %       10 to 90               pmt_full, random, reset_rx
+stalled    never            not applicable         axi (PMT_USED), random (buffer credits)
+=========  ===============  =====================  ==============================================================
+
+Read data owed across a core reset is driven while the reset is asserted, where the block must ignore it, and is
+dropped when the reset is released.
+
+3.3 Reference model
+-------------------
+
+The reference model holds the 1,024 sets of eight sectors, their line-valid and line-dirty bits, the tree pseudo-LRU
+bits of every set and the data of every line. It applies the requests one at a time in acceptance order, as section 5.2
+of the interface datasheet states, and gives the responses that each request owes and the data-bank commands that it
+causes at the addresses {set, way, line}. It also counts the events of the counter registers.
+
+A request is taken as accepted 200 ns after its last flit was sent, unless a core or receive reset is asserted before
+that. Requests still open at a reset wait for RESTART. After a receive reset, the requests up to the rtag that RESTART
+names are accepted and the later ones are lost. After a core reset, the responses still owed become optional, because
+the reset may cut them, and the model starts again from the empty array.
+
+3.4 Checks
+----------
+
+The checks that every run makes are listed in the table below. A section number refers to the interface datasheet.
+
+=======================================================  ====================================================  ========
+Check                                                    Failing when                                          Section
+=======================================================  ====================================================  ========
+kind, rtag, dirty and data of each response              a field differs from the model                        5.2
+responses of one line address in request order           a response overtakes an earlier one of its line       6
+WRITEBACKs of one insert in increasing line order        a higher line leaves before a lower one               5.2
+no missing or extra response                             one is owed or unmatched when the block is idle       5.2
+three flits of LINE and WRITEBACK in consecutive cycles  a data flit follows a gap                             4.3
+reserved header bits 63:57 and 255:76                    a transmit header has one set                         4.2
+data-bank command address, kind and write data           a command differs from the model's at its address     5.5
+commands of one address in request order                 a command overtakes an earlier one of its address     6
+reads of an insert's evicted lines before its write      the write is sent before one of the reads             6
+no write command in the cycle after a write              two writes transfer back to back                      5.5
+read command ID line field and uniqueness                the line differs, or an ID is reused in flight        5.5
+credits held by the die                                  more than 16 or 64, or credits before the start word  5.3, 5.4
+credits when idle                                        not exactly 16 and 64                                 5.3
+RESTART                                                  without a reset, with credits, with a wrong rtag,     5.4
+                                                         or within 256 cycles of a core reset's release
+transmit valid lane                                      (1, 0) or (0, 1), or the groups disagree              4.1
+outputs while a reset is asserted                        tx valid, db_cmd_valid or an AXI4-Lite ready high     3.2
+                                                         after 8 core cycles, or cfg_clk_out high after 16
+counters                                                 a counter differs from the model's count              7
+=======================================================  ====================================================  ========
+
+The bench also flags an unknown tx valid, db_cmd_valid or AXI4-Lite valid or ready after reset. Verilator simulates
+two states, so this check only acts in a four-state simulator.
+
+4 Runs
+======
+
+Each run is selected by ``+test=NAME``, and ``+seed=N`` changes the random choices. The runs are listed in the table
+below. F1 to F9 and R1 to R6 are the faults of the first and second design reviews.
+
+==========  ====================================================  ============================================  ==============
+Run         Drives                                                Checks beyond section 3.4                     Covers
+==========  ====================================================  ============================================  ==============
+basic       misses on the empty array, inserts to free ways,      way choice through the command addresses,     F7
+            hits, lines added to present sectors, present lines   writeback data, counters
+            inserted again, evictions of clean and dirty lines
+            after pseudo-LRU touches, a way emptied by lookups
+workload    dirty inserts each evicting one dirty line, lookups   the three rate figures of section 5, and one  F5, R5, R6
+            hitting sequential lines of one sector, a mix of      writeback per insert in the receive window
+            hits, misses and inserts after the queue was filled
+            with issue held
+same_set    lookup right behind an insert of its line, two        WRITEBACK before MISS of one line, counters   R1, F6
+            lookups of one line, insert evicting a dirty line
+            followed at once by its lookup, insert evicting four
+            dirty lines then a hit and an insert of the set,
+            storms on four sets
+pmt_full    slow neighbor, the PMT held full by back-to-back      PMT_USED reaches at least 24 entries,         F4, F5, F6, F7
+            hits and inserts, inserts evicting four dirty lines   counters
+            with out-of-order returns, each followed at once by
+            a hit and an insert of the same set
+insert_gap  insert headers followed by pauses of 40 to 400        lookups right after return the inserted data  R2
+            cycles before their data, and between the data
+            flits, with a lookup of the line right after
+reset_rx    rst_rx_n alone in mid-traffic, four times in the      lost requests, exact credits after a restart  F3, R3, R4
+            middle of an insert, twice back to back, three times  with issue held, no credit while the queue
+            against a slow neighbor                               is full
+reset_core  rst_core_n alone with receive traffic and read data   CONTROL, ID and STATUS after the reset,       F3, R4
+            in flight, requests waiting for the first credits     RESTART after the sweep, counters
+reset_cfg   rst_cfg_n alone during AXI4-Lite and link traffic,    link undisturbed, CONTROL at its reset value  F1
+            with issue held, and with a write in flight           releases held requests, counters from zero
+reset_all   each of the seven combinations of the three resets    ID read in the first cycle after, CONTROL,    F1, F3
+            four times, 16 core cycles long, after random         restart, counters
+            traffic, released at 28 phases of rx_fclk
+axi         every register, byte offsets, DECERR reads and        responses, strobes of CONTROL, write-first    F2
+            writes, strobes, three write orders, a read with a    order, ISSUE_EN and COUNT_EN, QUEUE_USED,
+            write, ISSUE_EN and COUNT_EN, link errors             VB_FREE, PMT_USED, STALL_CYCLES, COUNT_CLEAR
+latency     one LOOKUP miss at a time on an idle block, twelve    the miss latency figure of section 5
+            times at different phases
+random      long random mix on twelve sets with reserved valid    LINK_ERRORS with requests sent without a      F7
+            codes, reserved kinds, start words on running         credit, counters
+            groups, reserved header bits set, requests without a
+            queue or buffer credit, changing neighbor modes
+==========  ====================================================  ============================================  ==============
+
+F2 is covered in part, since the master runs on cfg_clk_out, and F8 and F9 are timing faults outside the bench. Every
+run has a watchdog of 400 us of simulated time.
+
+5 Figures
+=========
+
+The figures that the runs print are listed in the table below. The specification's limit for the three rates is 1.0,
+and the workload run fails when a rate printed to three decimals is below it.
+
+===============================  ================================================================================
+Figure                           Measurement
+===============================  ================================================================================
+tag_accesses_per_cycle           Requests leave the queue in acceptance order, and each returned queue credit marks
+                                 one. A miss costs one access, and a hit or an insert two. The window runs from the
+                                 first credit returned after ISSUE_EN is set on a full queue to the return of the
+                                 request 16 before the end of the stream. The figure is the access cost of the
+                                 requests returned in that window over its length in core cycles.
+rx_flits_per_fclk_cycle          Flits sent by the die over rx_fclk cycles, from the first to the last cycle of a
+                                 stream of 256 dirty inserts that each evict one dirty line.
+tx_flits_per_fclk_cycle          Transmit flits of every kind over tx_fclk cycles, from the header of the 17th LINE
+                                 to the last flit of the 240th of a stream of 256 lookups hitting sequential lines
+                                 of 64 sectors.
+miss_latency_cycles              Worst time, rounded up to core cycles, from the last receive edge of a LOOKUP to
+                                 the tx_fclk edge that puts its MISS on the lanes.
+===============================  ================================================================================
+
+The mix of the tag-port window has five hits, four misses and three inserts in every twelve requests. It keeps the
+tag port busy while the receive link runs at about 0.9 flit per cycle and the transmit link at about 0.95, so that
+neither link limits the rate.
+
+The latency is bounded from outside by the specification's 8 core cycles plus the crossing, which takes at most one
+rx_fclk cycle to write the elastic buffer and three core_clk cycles of pointer synchronizer. At 1.176 ns this gives 13
+core cycles.
+
+6 Trace check
+=============
+
+With ``+trace`` the bench prints one line for each request, response, credit return, reset and start word. The Python
+model checks such a trace on its own. It tracks the die's credits, decides from them which requests were sent without
+a credit, resolves the requests around each reset from the RESTART rtags, and applies the accepted requests to its own
+tag array. Each response must then match in kind, rtag, dirty bit and data, in request order for its line address.
+The case ``tests/cases/bad_trace.txt`` is the first part of a basic run with one data bit of a LINE flipped, which the
+check must reject.
+
+7 Make targets
+==============
+
+The targets of the bench are listed in the table below. The bench builds under build/tb.
+
+===================================  ============================================================================
+Target                               Action
+===================================  ============================================================================
+``make bench``                       builds the bench and runs all twelve runs, with a table of verdicts and times
+``make tb-run RUN=NAME SEED=N``      one run
+``make tb-model``                    traced runs of basic, same_set, reset_rx, reset_core and random, each checked
+                                     by the Python model
+``make tb-model-bad``                passes only when the Python model rejects the corrupted trace
+===================================  ============================================================================
+
+8 Readings of the datasheet
+===========================
+
+Where the interface datasheet leaves room, the bench takes the readings listed below.
+
+================================================  ===============================================================
+Point                                             Reading of the bench
+================================================  ===============================================================
+order of the WRITEBACKs of one insert             Section 5.2 sends them in increasing line order. The bench
+                                                  checks that, although section 6 lets different line addresses
+                                                  leave in any order.
+time for a reset to act at the ports              Outputs must be quiet 8 core cycles after a reset is asserted.
+                                                  cfg_clk_out may run on for up to the minimum reset length of
+                                                  16 cycles, since the configuration domain takes its reset on
+                                                  cfg_clk edges.
+link errors                                       A reserved valid code or a start word counts once per group
+                                                  word, so the bench sends them on one group at a time.
+requests without a credit                         Sent only when the queue is full with issue held, or when every
+                                                  buffer line is held by a stalled neighbor, so that the block
+                                                  has no room either way.
+header bits 63:57                                 The header table leaves them out, and they are taken as
+                                                  reserved.
+dirty bit of MISS, CREDIT and RESTART rtag        Not checked, except that RESTART carries no credit.
+a read accepted after a write completes           Returns the written value, as a read accepted in the same cycle
+                                                  does.
+PMT_USED                                          Counts one entry for each request that holds the data bank.
+STALL_CYCLES                                      Zero for requests to distinct sets, and not zero after
+                                                  back-to-back requests of one set at the queue head.
+================================================  ===============================================================
+
+9 Status
+========
+
+The runs were made on the RTL with Verilator 5.046 at a core_clk period of 1.176 ns. Their results are listed in the
+table below.
+
+==============  ==========  ===========================================================================
+Run             Result      Note
+==============  ==========  ===========================================================================
+basic           fail        WRITEBACKs of one insert leave in the order of their read returns
+workload        pass        the three rates at 1.000
+same_set        fail        as basic
+pmt_full        fail        as basic
+insert_gap      pass
+reset_rx        pass
+reset_core      pass
+reset_cfg       pass
+reset_all       pass
+axi             pass
+latency         pass        miss_latency_cycles 9 against a bound of 13
+random          fail        as basic
+==============  ==========  ===========================================================================
+
+With the WRITEBACK order check reporting instead of failing, every run passes, the runs reach every line and branch
+of the RTL, and the Python model agrees with every traced run. On the RTL as Yosys reads it, with unknown values
+drawn at random, basic, same_set, pmt_full and random fail. There, inserts that evict several dirty lines send some
+WRITEBACKs under the rtag of an earlier insert, and others never leave. Until this is mended the mutant check cannot
+run. No gate-level run has been made.

@@ -1,0 +1,1380 @@
+// ------------------------------------------------------------------
+// vct_tb_test_pkg.sv
+// Test sequences of the top-level testbench
+// ------------------------------------------------------------------
+
+`timescale 1ns/1ps
+
+package vct_tb_test_pkg;
+
+  import vct_tb_pkg::*;
+
+  class vct_tests;
+
+    // ------------------------------------------------------------------
+    // Resets
+    // ------------------------------------------------------------------
+
+    bit counters_valid = 1'b0;
+
+    function void assert_resets(bit core, bit cfg, bit rx);
+      if (core) begin
+        reset_core_low = 1'b1;
+        counters_valid = 1'b0;
+        core_reset_event();
+      end
+      if (rx) begin
+        reset_rx_low = 1'b1;
+        rx_reset_event();
+      end
+      if (cfg) begin
+        reset_cfg_low  = 1'b1;
+        counters_valid = 1'b0;
+        if (trace_enable)
+          $display("TRACE %0.3f RESET cfg low", now_ns());
+      end
+    endfunction
+
+    function void release_resets(bit core, bit cfg, bit rx);
+      if (core) begin
+        reset_core_low    = 1'b0;
+        core_release_time = now_ns();
+      end
+      if (rx) begin
+        reset_rx_low = 1'b0;
+      end
+      if (cfg) begin
+        reset_cfg_low = 1'b0;
+      end
+      if (trace_enable)
+        $display("TRACE %0.3f RESET release core=%0d cfg=%0d rx=%0d", now_ns(), core, cfg, rx);
+    endfunction
+
+    task reset_pulse(bit core, bit cfg, bit rx, int length);
+      assert_resets(core, cfg, rx);
+      #(length * core_period_ns);
+      release_resets(core, cfg, rx);
+    endtask
+
+    // ------------------------------------------------------------------
+    // Sequencer helpers
+    // ------------------------------------------------------------------
+
+    task cycles(int count);
+      repeat (count) @(core_tick);
+    endtask
+
+    task wait_ns(real time_ns);
+      #(time_ns);
+    endtask
+
+    function die_command_t new_command(die_action_e action);
+      die_command_t command;
+      command.action        = action;
+      command.address       = '0;
+      command.dirty         = 1'b0;
+      command.data          = '0;
+      command.header_gap    = 0;
+      command.data_gap      = 0;
+      command.count         = 0;
+      command.no_credit     = 1'b0;
+      command.window        = 1'b0;
+      command.noisy         = 1'b0;
+      command.reserved_kind = '0;
+      return command;
+    endfunction
+
+    function void push_lookup(bit [35:0] address, bit window = 1'b0);
+      die_command_t command;
+      command         = new_command(DIE_LOOKUP);
+      command.address = address;
+      command.window  = window;
+      die_commands.push_back(command);
+    endfunction
+
+    function void push_insert(bit [35:0] address, bit dirty, int header_gap = 0, int data_gap = 0,
+                                        bit window = 1'b0);
+      die_command_t command;
+      command            = new_command(DIE_INSERT);
+      command.address    = address;
+      command.dirty      = dirty;
+      command.data       = random_line();
+      command.header_gap = header_gap;
+      command.data_gap   = data_gap;
+      command.window     = window;
+      die_commands.push_back(command);
+    endfunction
+
+    function void push_idle(int count);
+      die_command_t command;
+      command       = new_command(DIE_IDLE);
+      command.count = count;
+      die_commands.push_back(command);
+    endfunction
+
+    function void push_link_error(int which);
+      die_command_t command;
+      if (which == 0) begin
+        command               = new_command(DIE_RESERVED_KIND);
+        command.reserved_kind = 4'(random_range(3, 16));
+        command.address       = {random32(), 4'h0};
+      end else if (which == 1) begin
+        command       = new_command(DIE_RESERVED_VALID);
+        command.count = random_range(0, 3);
+      end else begin
+        command       = new_command(DIE_START_RUNNING);
+        command.count = random_range(0, 3);
+      end
+      die_commands.push_back(command);
+    endfunction
+
+    function void set_bank(int ready_percent, int latency_min, int latency_max);
+      bank_ready_percent = ready_percent;
+      bank_latency_min   = latency_min;
+      bank_latency_max   = latency_max;
+    endfunction
+
+    function bit quiet();
+      return die_commands.size() == 0 && !die_in_message && !die_need_start && die_link_running &&
+             unconfirmed.size() == 0 && !episode_active && board.empty() && bank_pending == 0 &&
+             die_queue_credits == QUEUE_PLACES && die_buffer_credits == BUFFER_LINES;
+    endfunction
+
+    task wait_quiet(string where, int limit = 40000);
+      int count;
+      count = 0;
+      while (!quiet()) begin
+        @(core_tick);
+        count++;
+        if (count > limit) begin
+          fail($sformatf("%s: not idle after %0d cycles (die commands %0d, unconfirmed %0d, reset episode %0d, responses expected %0d, unmatched %0d, commands expected %0d, unmatched %0d, bank beats %0d, credits %0d and %0d)",
+                         where, limit, die_commands.size(), unconfirmed.size(), episode_active,
+                         board.expected_response_count, board.actual_response_count,
+                         board.expected_command_count, board.actual_command_count, bank_pending,
+                         die_queue_credits, die_buffer_credits));
+          board.final_check();
+          return;
+        end
+      end
+    endtask
+
+    task wait_restart(string where, int limit = 4000);
+      int count;
+      count = 0;
+      while (episode_active || die_need_start || !die_link_running) begin
+        @(core_tick);
+        count++;
+        if (count > limit) begin
+          fail($sformatf("%s: no RESTART and link start within %0d cycles", where, limit));
+          return;
+        end
+      end
+    endtask
+
+    task wait_sent(int limit = 20000);
+      int count;
+      count = 0;
+      while (die_commands.size() > 0 || die_in_message) begin
+        @(core_tick);
+        count++;
+        if (count > limit) begin
+          fail($sformatf("the die could not send its requests within %0d cycles", limit));
+          return;
+        end
+      end
+    endtask
+
+    // ------------------------------------------------------------------
+    // AXI4-Lite access
+    // ------------------------------------------------------------------
+
+    int axi_number = 0;
+
+    task axi_transfer(axi_request_t request, output axi_result_t result);
+      int count;
+      request.number = axi_number;
+      axi_number++;
+      axi_requests.push_back(request);
+      count = 0;
+      forever begin
+        @(core_tick);
+        count++;
+        foreach (axi_results[i])
+          if (axi_results[i].number == request.number) begin
+            result = axi_results[i];
+            axi_results.delete(i);
+            return;
+          end
+        if (count > 3000) begin
+          fail($sformatf("AXI4-Lite %s of %03h did not complete", request.write ? "write" : "read", request.address));
+          foreach (axi_requests[i])
+            if (axi_requests[i].number == request.number) begin
+              axi_requests.delete(i);
+              break;
+            end
+          result         = '{default: '0};
+          result.aborted = 1'b1;
+          return;
+        end
+      end
+    endtask
+
+    task register_read(bit [11:0] address, output bit [31:0] value, output bit [1:0] response,
+                                 output bit aborted);
+      axi_request_t request;
+      axi_result_t  result;
+      request         = '{default: '0};
+      request.address = address;
+      axi_transfer(request, result);
+      value    = result.read_data;
+      response = result.read_response;
+      aborted  = result.aborted;
+    endtask
+
+    task register_write(bit [11:0] address, bit [31:0] value, output bit [1:0] response,
+                                  input bit [3:0] strobe = 4'hF, input int order = 2, input int delay = 0);
+      axi_request_t request;
+      axi_result_t  result;
+      request         = '{default: '0};
+      request.write   = 1'b1;
+      request.address = address;
+      request.data    = value;
+      request.strobe  = strobe;
+      request.order   = order;
+      request.delay   = delay;
+      axi_transfer(request, result);
+      response = result.aborted ? 2'b10 : result.write_response;
+      if (result.aborted)
+        fail($sformatf("AXI4-Lite write of %03h was cut off", address));
+    endtask
+
+    task read_expect(bit [11:0] address, bit [31:0] expected, string what, bit [1:0] expected_response = 2'b00);
+      bit [31:0] value;
+      bit [1:0]  response;
+      bit        aborted;
+      register_read(address, value, response, aborted);
+      if (aborted)
+        fail($sformatf("read of %s was cut off", what));
+      else if (response != expected_response)
+        fail($sformatf("read of %s at %03h: response %0d, expected %0d", what, address, response, expected_response));
+      else if (value != expected)
+        fail($sformatf("read of %s at %03h: %08h, expected %08h", what, address, value, expected));
+    endtask
+
+    task write_expect(bit [11:0] address, bit [31:0] value, string what, bit [1:0] expected_response = 2'b00,
+                                bit [3:0] strobe = 4'hF, int order = 2, int delay = 0);
+      bit [1:0] response;
+      register_write(address, value, response, strobe, order, delay);
+      if (response !== expected_response)
+        fail($sformatf("write of %s at %03h: response %0d, expected %0d", what, address, response, expected_response));
+    endtask
+
+    task set_control(bit issue_enable, bit count_enable);
+      write_expect(REG_CONTROL, {30'd0, count_enable, issue_enable}, "CONTROL");
+      cycles(12);
+    endtask
+
+    function bit [31:0] idle_status();
+      return {1'b0, 7'(BUFFER_LINES), 3'd0, 5'd0, 1'b0, 7'd0, 6'd0, 1'b1, 1'b1};
+    endfunction
+
+    task read_counters(output bit [31:0] values [8]);
+      bit [1:0] response;
+      bit       aborted;
+      for (int r = 0; r < 8; r++) begin
+        register_read(12'(REG_LOOKUPS + 4 * r), values[r], response, aborted);
+        if (aborted || response != 0)
+          fail($sformatf("counter read at %03h failed", REG_LOOKUPS + 4 * r));
+      end
+    endtask
+
+    task read_status(output bit [31:0] status);
+      bit [1:0] response;
+      bit       aborted;
+      register_read(REG_STATUS, status, response, aborted);
+      if (aborted || response != 0)
+        fail("STATUS read failed");
+    endtask
+
+    // ------------------------------------------------------------------
+    // Counters against the reference model
+    // ------------------------------------------------------------------
+
+    int     base_link_errors = 0;
+    longint base_tx_flits    = 0;
+
+    task clear_counters();
+      write_expect(REG_COUNT_CLEAR, 32'd1, "COUNT_CLEAR");
+      model.clear_counts();
+      base_link_errors = link_errors_sent;
+      base_tx_flits    = tx_flits;
+      counters_valid   = 1'b1;
+    endtask
+
+    task check_counters(string where);
+      bit [31:0] stalls;
+      bit [1:0]  response;
+      bit        aborted;
+      if (!counters_valid) begin
+        fail($sformatf("%s: counters were not cleared at a quiet point", where));
+        return;
+      end
+      read_expect(REG_LOOKUPS,     32'(model.lookups),                "LOOKUPS");
+      read_expect(REG_LOOKUP_HITS, 32'(model.lookup_hits),            "LOOKUP_HITS");
+      read_expect(REG_INSERTS,     32'(model.inserts),                "INSERTS");
+      read_expect(REG_EVICTIONS,   32'(model.evictions),              "EVICTIONS");
+      read_expect(REG_WRITEBACKS,  32'(model.writebacks),             "WRITEBACKS");
+      read_expect(REG_LINK_ERRORS, 32'(link_errors_sent - base_link_errors), "LINK_ERRORS");
+      read_expect(REG_TX_FLITS,    32'(tx_flits - base_tx_flits),     "TX_FLITS");
+      register_read(REG_STALLS, stalls, response, aborted);
+      if (aborted || response != 0)
+        fail("STALL_CYCLES read failed");
+      $display("%s: %0d lookups, %0d hits, %0d inserts, %0d evictions, %0d writebacks, %0d link errors, %0d transmit flits, %0d stall cycles",
+               where, model.lookups, model.lookup_hits, model.inserts, model.evictions, model.writebacks,
+               link_errors_sent - base_link_errors, tx_flits - base_tx_flits, stalls);
+    endtask
+
+    // ------------------------------------------------------------------
+    // Traffic
+    // ------------------------------------------------------------------
+
+    int pool_sets[$];
+
+    function void make_pool(int count, int first, int step);
+      pool_sets.delete();
+      for (int i = 0; i < count; i++)
+        pool_sets.push_back((first + i * step) % SETS);
+    endfunction
+
+    function void random_traffic(int count, bit with_errors, bit with_noise = 1'b0);
+      for (int i = 0; i < count; i++) begin
+        int        pick;
+        int        set;
+        bit [63:0] found;
+        bit [35:0] address;
+        pick    = random_range(0, 99);
+        set     = pool_sets[random_range(0, pool_sets.size() - 1)];
+        address = line_address(24'hA00 + 24'(random_range(0, 11)), set, random_range(0, 3));
+        if (pick < 40) begin
+          found = shadow.any_line(set);
+          push_lookup(found[63] ? found[35:0] : address);
+        end else if (pick < 55) begin
+          push_lookup(address);
+        end else if (pick < 92) begin
+          if (chance(10))
+            push_insert(address, chance(60), random_range(1, 40), random_range(0, 12));
+          else
+            push_insert(address, chance(60));
+        end else if (pick < 96 || !with_errors) begin
+          push_idle(random_range(1, 12));
+        end else begin
+          push_link_error(random_range(0, 2));
+        end
+        if (with_noise && die_commands.size() > 0 && chance(10))
+          die_commands[die_commands.size() - 1].noisy = 1'b1;
+      end
+    endfunction
+
+    // fills a set with eight sectors, each with the given lines dirty
+    function void fill_set(int set, bit [23:0] first_tag, bit [3:0] lines, bit dirty);
+      for (int w = 0; w < WAYS; w++)
+        for (int l = 0; l < 4; l++)
+          if (lines[l])
+            push_insert(line_address(first_tag + 24'(w), set, l), dirty);
+    endfunction
+
+    // lines of the way that the next new sector in this set replaces
+    function int victim_lines(int set, output bit [35:0] lines [4]);
+      int way;
+      way = shadow.victim_way(set);
+      for (int l = 0; l < 4; l++)
+        lines[l] = line_address(shadow.tag[set][way], set, l);
+      return way;
+    endfunction
+
+    // ------------------------------------------------------------------
+    // Link start
+    // ------------------------------------------------------------------
+
+    task link_up();
+      int count;
+      count = 0;
+      while (!(die_link_running && die_queue_credits == QUEUE_PLACES && die_buffer_credits == BUFFER_LINES)) begin
+        @(core_tick);
+        count++;
+        if (count > 3000) begin
+          fail($sformatf("link did not start: running %0d, credits %0d and %0d", die_link_running,
+                         die_queue_credits, die_buffer_credits));
+          return;
+        end
+      end
+    endtask
+
+    // ------------------------------------------------------------------
+    // Run basic
+    // ------------------------------------------------------------------
+
+    task run_basic();
+      bit [35:0] lines [4];
+      int        way;
+
+      set_bank(80, 2, 20);
+      clear_counters();
+
+      // misses on the empty array
+      for (int i = 0; i < 8; i++)
+        push_lookup(line_address(24'h10 + 24'(i), 3 + 17 * i, i % 4));
+      wait_quiet("basic misses");
+
+      // inserts to free ways, then hits, then misses of the same lines
+      for (int i = 0; i < 16; i++)
+        push_insert(line_address(24'h100 + 24'(i), 40 + i, i % 4), i % 2);
+      wait_quiet("basic inserts");
+      for (int i = 0; i < 16; i++)
+        push_lookup(line_address(24'h100 + 24'(i), 40 + i, i % 4));
+      for (int i = 0; i < 16; i++)
+        push_lookup(line_address(24'h100 + 24'(i), 40 + i, i % 4));
+      wait_quiet("basic hits");
+
+      // lines added to a present sector, and a present line inserted again
+      push_insert(line_address(24'h200, 100, 0), 1'b0);
+      push_insert(line_address(24'h200, 100, 1), 1'b1);
+      push_insert(line_address(24'h200, 100, 2), 1'b0);
+      wait_quiet("basic sector");
+      push_insert(line_address(24'h200, 100, 1), 1'b0);
+      push_insert(line_address(24'h200, 100, 2), 1'b1);
+      wait_quiet("basic sector again");
+      for (int l = 0; l < 4; l++)
+        push_lookup(line_address(24'h200, 100, l));
+      wait_quiet("basic sector lookups");
+
+      // evictions with dirty lines, after touches that move the pseudo-LRU tree
+      for (int w = 0; w < WAYS; w++)
+        for (int l = 0; l < 4; l++)
+          if (((w + l) % 3) != 0)
+            push_insert(line_address(24'h300 + 24'(w), 200, l), (w + l) % 2);
+      wait_quiet("basic fill");
+      push_lookup(line_address(24'h303, 200, 1));
+      push_lookup(line_address(24'h306, 200, 2));
+      push_insert(line_address(24'h301, 200, 0), 1'b1);
+      wait_quiet("basic touches");
+      for (int k = 0; k < 10; k++) begin
+        way = victim_lines(200, lines);
+        push_insert(line_address(24'h400 + 24'(k), 200, k % 4), k % 3 == 0);
+        for (int l = 0; l < 4; l++)
+          push_lookup(lines[l]);
+        wait_quiet("basic eviction");
+      end
+
+      // every path of the tree, with sectors of four dirty lines
+      fill_set(300, 24'h500, 4'b1111, 1'b1);
+      wait_quiet("basic full sectors");
+      for (int k = 0; k < 20; k++) begin
+        push_insert(line_address(24'h600 + 24'(k), 300, random_range(0, 3)), 1'b1);
+        if (k % 5 == 4)
+          wait_quiet("basic tree");
+      end
+      wait_quiet("basic tree end");
+
+      // a way emptied by lookups is chosen before the pseudo-LRU way
+      fill_set(400, 24'h700, 4'b0001, 1'b1);
+      wait_quiet("basic empty way fill");
+      push_lookup(line_address(24'h705, 400, 0));
+      push_insert(line_address(24'h7F0, 400, 3), 1'b0);
+      push_lookup(line_address(24'h705, 400, 0));
+      push_lookup(line_address(24'h7F0, 400, 3));
+      wait_quiet("basic empty way");
+
+      check_counters("basic");
+    endtask
+
+    // ------------------------------------------------------------------
+    // Run workload
+    // ------------------------------------------------------------------
+
+    task run_workload();
+      int        rx_sets [32];
+      int        pattern [12] = '{0, 1, 2, 0, 1, 0, 2, 1, 0, 2, 1, 0};
+      int        hit_index;
+      int        miss_index;
+      int        insert_index;
+      int        stream;
+      int        first_accept;
+      int        departure;
+      longint    accesses;
+      longint    first_cycle;
+      longint    last_cycle;
+      longint    flits;
+      real       tag_rate;
+      real       rx_rate;
+      real       tx_rate;
+      longint    writebacks;
+
+      set_bank(100, 4, 14);
+      for (int k = 0; k < 32; k++)
+        rx_sets[k] = 8 + 32 * k;
+
+      // sets of eight ways with one dirty line each
+      for (int r = 0; r < 8; r++)
+        for (int k = 0; k < 32; k++)
+          push_insert(line_address(24'h1000 + 24'(r), rx_sets[k], r % 4), 1'b1);
+      wait_quiet("workload receive setup");
+
+      // receive window: each dirty insert evicts one dirty line
+      window_flits = 0;
+      window_idle  = 0;
+      writebacks = model.writebacks;
+      for (int r = 8; r < 16; r++)
+        for (int k = 0; k < 32; k++)
+          push_insert(line_address(24'h1000 + 24'(r), rx_sets[k], r % 4), 1'b1, 0, 0, 1'b1);
+      wait_quiet("workload receive window");
+      if (model.writebacks - writebacks != 256)
+        fail($sformatf("the 256 inserts of the receive window wrote back %0d lines", model.writebacks - writebacks));
+      rx_rate = real'(window_flits) / real'(window_flits + window_idle);
+
+      // sectors of four lines for the transmit window
+      for (int l = 0; l < 4; l++)
+        for (int k = 0; k < 64; k++)
+          push_insert(line_address(24'h2000, 1 + 16 * k, l), k % 2);
+      wait_quiet("workload transmit setup");
+
+      // transmit window: lookups that hit sequential lines of one sector
+      record_enable = 1'b1;
+      message_records.delete();
+      tx_flit_cycles.delete();
+      credit_records.delete();
+      for (int k = 0; k < 64; k++)
+        for (int l = 0; l < 4; l++)
+          push_lookup(line_address(24'h2000, 1 + 16 * k, l));
+      wait_quiet("workload transmit window");
+      record_enable = 1'b0;
+      tx_rate = 0.0;
+      if (message_records.size() != 256) begin
+        fail($sformatf("transmit window saw %0d messages instead of 256 LINEs", message_records.size()));
+      end else begin
+        first_cycle = message_records[16].first;
+        last_cycle  = message_records[239].last;
+        flits       = 0;
+        foreach (tx_flit_cycles[i])
+          if (tx_flit_cycles[i] >= first_cycle && tx_flit_cycles[i] <= last_cycle)
+            flits++;
+        tx_rate = real'(flits) / real'(last_cycle - first_cycle + 1);
+      end
+
+      // lines for the hits of the tag-port window
+      for (int k = 0; k < 256; k++)
+        push_insert(line_address(24'h3000, 2 + 4 * k, 0), k % 2);
+      wait_quiet("workload tag setup");
+
+      // Tag-port window: the queue is filled while issue is held, then a mix of
+      // hits, misses and inserts that neither link can starve keeps it full.
+      set_control(1'b0, 1'b1);
+      first_accept = accepted_count;
+      hit_index    = 0;
+      miss_index   = 0;
+      insert_index = 0;
+      stream       = 600;
+      for (int i = 0; i < stream; i++) begin
+        case (pattern[i % 12])
+          0: begin
+            push_lookup(line_address(24'h3000, 2 + 4 * hit_index, 0));
+            hit_index++;
+          end
+          1: begin
+            push_lookup(line_address(24'hF00000 + 24'(miss_index), (4 * miss_index) % SETS, 1));
+            miss_index++;
+          end
+          default: begin
+            push_insert(line_address(24'h3100, 3 + 4 * insert_index, 2), 1'b0);
+            insert_index++;
+          end
+        endcase
+      end
+      while (die_queue_credits > 0)
+        @(core_tick);
+      wait_ns(CONFIRM_NS + 50.0);
+      record_enable = 1'b1;
+      credit_records.delete();
+      departure = queue_credits_total - QUEUE_PLACES;
+      if (departure != first_accept)
+        fail($sformatf("tag window: %0d requests left the queue before the window, %0d expected", departure, first_accept));
+      set_control(1'b1, 1'b1);
+      wait_quiet("workload tag window");
+      record_enable = 1'b0;
+
+      accesses    = 0;
+      first_cycle = -1;
+      last_cycle  = -1;
+      foreach (credit_records[i]) begin
+        for (int j = 0; j < credit_records[i].queue_credits; j++) begin
+          if (i > 0)
+            accesses += model.cost[accepted_order[departure]];
+          departure++;
+        end
+        if (i == 0)
+          first_cycle = credit_records[i].cycle;
+        last_cycle = credit_records[i].cycle;
+        if (departure >= first_accept + stream - QUEUE_PLACES)
+          break;
+      end
+      tag_rate = last_cycle > first_cycle ? real'(accesses) / real'(last_cycle - first_cycle) : 0.0;
+
+      $display("tag window: %0d accesses in %0d core cycles", accesses, last_cycle - first_cycle);
+      $display("receive window: %0d flits, %0d idle cycles", window_flits, window_idle);
+      $display("FIGURE tag_accesses_per_cycle %0.3f", tag_rate);
+      $display("FIGURE rx_flits_per_fclk_cycle %0.3f", rx_rate);
+      $display("FIGURE tx_flits_per_fclk_cycle %0.3f", tx_rate);
+      if ($rtoi(tag_rate * 1000.0 + 0.5) < 1000)
+        fail($sformatf("tag port sustains %0.3f accesses per cycle, below 1.0", tag_rate));
+      if ($rtoi(rx_rate * 1000.0 + 0.5) < 1000)
+        fail($sformatf("receive link sustains %0.3f flits per cycle, below 1.0", rx_rate));
+      if ($rtoi(tx_rate * 1000.0 + 0.5) < 1000)
+        fail($sformatf("transmit link sustains %0.3f flits per cycle, below 1.0", tx_rate));
+    endtask
+
+    // ------------------------------------------------------------------
+    // Run same_set
+    // ------------------------------------------------------------------
+
+    task run_same_set();
+      bit [35:0] lines [4];
+      bit [35:0] address;
+      bit [35:0] found;
+      int        way;
+
+      set_bank(70, 2, 24);
+      clear_counters();
+
+      // lookup right behind the insert of the same line
+      for (int i = 0; i < 8; i++) begin
+        address = line_address(24'h500 + 24'(i), 500 + i, i % 4);
+        push_insert(address, i % 2);
+        push_lookup(address);
+      end
+      wait_quiet("same_set insert then lookup");
+
+      // two lookups of one line
+      for (int i = 0; i < 8; i++)
+        push_insert(line_address(24'h520 + 24'(i), 520 + i, 3 - i % 4), 1'b1);
+      wait_quiet("same_set two lookups setup");
+      for (int i = 0; i < 8; i++) begin
+        push_lookup(line_address(24'h520 + 24'(i), 520 + i, 3 - i % 4));
+        push_lookup(line_address(24'h520 + 24'(i), 520 + i, 3 - i % 4));
+      end
+      wait_quiet("same_set two lookups");
+
+      // insert evicting a dirty line, then at once a lookup of that line
+      for (int s = 0; s < 8; s++)
+        fill_set(540 + s, 24'h540, 4'(1 + s % 15), 1'b1);
+      wait_quiet("same_set eviction setup");
+      for (int s = 0; s < 8; s++) begin
+        way = victim_lines(540 + s, lines);
+        push_insert(line_address(24'h5F0, 540 + s, s % 4), 1'b1);
+        push_lookup(lines[0]);
+        push_lookup(lines[s % 4]);
+      end
+      wait_quiet("same_set eviction then lookup");
+
+      // insert evicting four dirty lines, a hit, and another insert, back to back
+      for (int s = 0; s < 4; s++)
+        fill_set(560 + s, 24'h560, 4'b1111, 1'b1);
+      wait_quiet("same_set four-line setup");
+      for (int s = 0; s < 4; s++) begin
+        way   = victim_lines(560 + s, lines);
+        found = line_address(shadow.tag[560 + s][(way + 3) % WAYS], 560 + s, 2);
+        push_insert(line_address(24'h5E0, 560 + s, 1), 1'b1);
+        push_lookup(found);
+        push_insert(line_address(24'h5E1, 560 + s, 3), 1'b0);
+        push_lookup(lines[1]);
+      end
+      wait_quiet("same_set insert hit insert");
+
+      // a line inserted twice, then looked up
+      for (int i = 0; i < 8; i++) begin
+        address = line_address(24'h580 + 24'(i), 580 + i, i % 4);
+        push_insert(address, i % 2);
+        push_insert(address, (i / 2) % 2);
+        push_lookup(address);
+        push_lookup(address);
+      end
+      wait_quiet("same_set double insert");
+
+      // storms on four sets
+      make_pool(4, 600, 1);
+      for (int round = 0; round < 6; round++) begin
+        random_traffic(60, 1'b0);
+        wait_quiet("same_set storm");
+      end
+      check_counters("same_set");
+    endtask
+
+    // ------------------------------------------------------------------
+    // Run pmt_full
+    // ------------------------------------------------------------------
+
+    task run_pmt_full();
+      bit [35:0] lines [4];
+      bit [31:0] status;
+      int        way;
+      int        most_used;
+
+      set_bank(100, 2, 10);
+      for (int k = 0; k < 160; k++)
+        push_insert(line_address(24'h800, k, k % 4), k % 3 == 0);
+      for (int s = 0; s < 12; s++)
+        fill_set(640 + s, 24'h810, 4'b1111, 1'b1);
+      wait_quiet("pmt_full setup", 80000);
+
+      // back-to-back hits and inserts against a slow neighbor
+      set_bank(30, 30, 90);
+      clear_counters();
+      for (int k = 0; k < 160; k++) begin
+        push_lookup(line_address(24'h800, k, k % 4));
+        if (k % 3 == 2)
+          push_insert(line_address(24'h820, 700 + k, k % 4), k % 2);
+      end
+      most_used = 0;
+      while (die_commands.size() > 0) begin
+        read_status(status);
+        if (int'(status[14:8]) > most_used)
+          most_used = int'(status[14:8]);
+      end
+      note($sformatf("pending-miss table use reached %0d entries under the slow neighbor", most_used));
+      if (most_used < 24)
+        fail($sformatf("pending-miss table use reached only %0d entries; the run did not hold it nearly full", most_used));
+
+      // inserts evicting four dirty lines, returned out of order, each followed
+      // at once by a hit and another insert of the same set
+      for (int s = 0; s < 12; s++) begin
+        way = victim_lines(640 + s, lines);
+        push_insert(line_address(24'h830, 640 + s, s % 4), 1'b1);
+        push_lookup(line_address(shadow.tag[640 + s][(way + 5) % WAYS], 640 + s, 3));
+        push_insert(line_address(24'h831, 640 + s, (s + 1) % 4), 1'b0);
+      end
+      wait_quiet("pmt_full", 120000);
+      set_bank(100, 2, 10);
+      check_counters("pmt_full");
+    endtask
+
+    // ------------------------------------------------------------------
+    // Run insert_gap
+    // ------------------------------------------------------------------
+
+    task run_insert_gap();
+      bit [35:0] address;
+
+      set_bank(80, 2, 20);
+      clear_counters();
+      for (int i = 0; i < 24; i++)
+        push_insert(line_address(24'h900 + 24'(i), 800 + i, 0), 1'b1);
+      wait_quiet("insert_gap setup");
+
+      for (int i = 0; i < 12; i++) begin
+        address = line_address(24'h940 + 24'(i), 850 + 2 * i, i % 4);
+        push_lookup(line_address(24'h900 + 24'(2 * i), 800 + 2 * i, 0));
+        push_insert(address, i % 2, random_range(40, 400), i % 3 == 0 ? random_range(20, 200) : 0);
+        push_lookup(address);
+        push_insert(line_address(24'h940 + 24'(i), 850 + 2 * i, (i + 1) % 4), 1'b1, random_range(1, 60));
+        push_lookup(line_address(24'h900 + 24'(2 * i + 1), 800 + 2 * i + 1, 0));
+        push_lookup(line_address(24'h940 + 24'(i), 850 + 2 * i, (i + 1) % 4));
+      end
+      wait_quiet("insert_gap", 80000);
+
+      // a present line inserted again after a pause
+      address = line_address(24'h990, 900, 2);
+      push_insert(address, 1'b1);
+      push_insert(address, 1'b0, 300, 100);
+      push_lookup(address);
+      wait_quiet("insert_gap present line");
+      check_counters("insert_gap");
+    endtask
+
+    // ------------------------------------------------------------------
+    // Run reset_rx
+    // ------------------------------------------------------------------
+
+    task run_reset_rx();
+      int accepted_before;
+      int inserts_queued;
+
+      set_bank(80, 2, 24);
+      make_pool(48, 100, 7);
+
+      // in mid-traffic, with an insert waiting for its data
+      for (int round = 0; round < 4; round++) begin
+        random_traffic(40, 1'b0);
+        push_insert(line_address(24'hB00 + 24'(round), 50 + round, round), 1'b1,
+                    round % 2 == 0 ? 80 : 0, round % 2 == 0 ? 0 : 80);
+        random_traffic(40, 1'b0);
+        while (!(die_in_message && die_commands.size() <= 40))
+          @(core_tick);
+        cycles(random_range(0, 20));
+        reset_pulse(1'b0, 1'b0, 1'b1, RESET_CYCLES + random_range(0, 12) * (round % 2));
+        wait_restart("reset_rx");
+        if (round == 3) begin
+          // a second reset while the credits are being advertised again
+          cycles(random_range(0, 6));
+          reset_pulse(1'b0, 1'b0, 1'b1, RESET_CYCLES);
+          wait_restart("reset_rx second");
+        end
+        wait_quiet("reset_rx traffic", 60000);
+      end
+
+      // Exact credits: with issue held, the restart must return the free
+      // places and lines alone, with the cut-off insert's line freed.
+      set_control(1'b0, 1'b1);
+      for (int i = 0; i < 6; i++)
+        push_lookup(line_address(24'hB10, 200 + i, i % 4));
+      for (int i = 0; i < 4; i++)
+        push_insert(line_address(24'hB20, 210 + i, i % 4), 1'b1);
+      wait_sent();
+      wait_ns(CONFIRM_NS + 50.0);
+      accepted_before = 10;
+      inserts_queued  = 4;
+      if (die_queue_credits != QUEUE_PLACES - accepted_before || die_buffer_credits != BUFFER_LINES - inserts_queued)
+        fail($sformatf("credits before the reset are %0d and %0d", die_queue_credits, die_buffer_credits));
+      push_insert(line_address(24'hB30, 220, 1), 1'b1, 200, 0);
+      while (!die_in_header_gap)
+        @(core_tick);
+      cycles(10);
+      reset_pulse(1'b0, 1'b0, 1'b1, RESET_CYCLES);
+      wait_restart("reset_rx held");
+      wait_ns(300.0);
+      if (die_queue_credits != QUEUE_PLACES - accepted_before || die_buffer_credits != BUFFER_LINES - inserts_queued)
+        fail($sformatf("after the restart the die holds %0d queue and %0d buffer credits, expected %0d and %0d",
+                       die_queue_credits, die_buffer_credits, QUEUE_PLACES - accepted_before,
+                       BUFFER_LINES - inserts_queued));
+
+      // the credits just returned are spent at once and fill the queue
+      for (int i = 0; i < QUEUE_PLACES - accepted_before; i++)
+        push_lookup(line_address(24'hB40, 230 + i, 0));
+      wait_sent();
+      wait_ns(300.0);
+      if (die_queue_credits != 0)
+        fail($sformatf("%0d queue credits returned while issue is held and the queue is full", die_queue_credits));
+      set_control(1'b1, 1'b1);
+      wait_quiet("reset_rx held queue");
+
+      // many resets against a busy queue and a slow neighbor
+      set_bank(50, 10, 60);
+      for (int round = 0; round < 3; round++) begin
+        random_traffic(120, 1'b0);
+        cycles(random_range(100, 300));
+        reset_pulse(1'b0, 1'b0, 1'b1, RESET_CYCLES + round);
+        wait_restart("reset_rx busy");
+      end
+      wait_quiet("reset_rx busy", 80000);
+    endtask
+
+    // ------------------------------------------------------------------
+    // Run reset_core
+    // ------------------------------------------------------------------
+
+    task run_reset_core();
+      set_bank(60, 10, 40);
+      make_pool(48, 300, 11);
+      set_control(1'b1, 1'b0);
+
+      for (int round = 0; round < 3; round++) begin
+        // hits in flight, read data owed, and receive traffic going on
+        random_traffic(150, 1'b0);
+        cycles(random_range(150, 400));
+        reset_pulse(1'b1, 1'b0, 1'b0, RESET_CYCLES + 4 * round);
+        read_expect(REG_ID, ID_VALUE, "ID after the core reset");
+        read_expect(REG_CONTROL, 32'h3, "CONTROL after the core reset");
+        wait_restart("reset_core");
+        wait_quiet("reset_core", 60000);
+        read_expect(REG_STATUS, idle_status(), "STATUS after the core reset");
+        set_control(1'b1, 1'b0);
+      end
+
+      // a request in the first cycle that the credits allow
+      set_control(1'b1, 1'b1);
+      clear_counters();
+      random_traffic(30, 1'b0);
+      reset_pulse(1'b1, 1'b0, 1'b0, RESET_CYCLES);
+      random_traffic(60, 1'b0);
+      wait_restart("reset_core early request");
+      wait_quiet("reset_core early request", 60000);
+      clear_counters();
+      random_traffic(80, 1'b0);
+      wait_quiet("reset_core counters", 60000);
+      check_counters("reset_core");
+    endtask
+
+    // ------------------------------------------------------------------
+    // Run reset_cfg
+    // ------------------------------------------------------------------
+
+    bit background_axi = 1'b0;
+
+    task background_axi_traffic();
+      bit [31:0] value;
+      bit [1:0]  response;
+      bit        aborted;
+      bit [11:0] address;
+      while (background_axi) begin
+        address = 12'(4 * random_range(0, 11));
+        if (address == REG_CONTROL && chance(50)) begin
+          axi_request_t request;
+          axi_result_t  result;
+          request         = '{default: '0};
+          request.write   = 1'b1;
+          request.address = REG_CONTROL;
+          request.data    = 32'h3;
+          request.strobe  = 4'hF;
+          request.order   = random_range(0, 2);
+          request.delay   = random_range(0, 3);
+          axi_transfer(request, result);
+        end else begin
+          register_read(address, value, response, aborted);
+          if (!aborted && response != 0)
+            fail($sformatf("read of %03h returned response %0d", address, response));
+          if (!aborted && address == REG_ID && value != ID_VALUE)
+            fail($sformatf("ID reads %08h", value));
+          if (!aborted && address == REG_STATUS &&
+              (value[20:16] > QUEUE_PLACES || value[30:24] > BUFFER_LINES || value[31] || value[23:21] != 0 || value[15] || value[7:2] != 0))
+            fail($sformatf("STATUS reads %08h, out of range", value));
+        end
+        cycles(random_range(0, 6));
+      end
+    endtask
+
+    task run_reset_cfg();
+      set_bank(80, 2, 20);
+      make_pool(48, 500, 13);
+
+      // during AXI4-Lite and link traffic
+      for (int round = 0; round < 4; round++) begin
+        background_axi = 1'b1;
+        fork
+          background_axi_traffic();
+        join_none
+        random_traffic(80, 1'b0);
+        cycles(random_range(100, 300));
+        reset_pulse(1'b0, 1'b1, 1'b0, RESET_CYCLES + round);
+        background_axi = 1'b0;
+        cycles(1);
+        read_expect(REG_ID, ID_VALUE, "ID after the configuration reset");
+        read_expect(REG_CONTROL, 32'h3, "CONTROL after the configuration reset");
+        if (restart_count != 1)
+          fail("the configuration reset disturbed the link");
+        wait_quiet("reset_cfg traffic", 60000);
+      end
+
+      // CONTROL returns to its reset value, so held requests go on
+      set_control(1'b0, 1'b0);
+      for (int i = 0; i < 8; i++)
+        push_lookup(line_address(24'hC00, 20 + i, i % 4));
+      wait_sent();
+      wait_ns(CONFIRM_NS + 100.0);
+      if (board.expected_response_count != 8 || die_queue_credits != QUEUE_PLACES - 8)
+        fail($sformatf("with issue held: %0d responses outstanding, %0d queue credits", board.expected_response_count,
+                       die_queue_credits));
+      reset_pulse(1'b0, 1'b1, 1'b0, RESET_CYCLES);
+      wait_quiet("reset_cfg held requests");
+
+      // counters run again from zero under the reset value of CONTROL
+      reset_pulse(1'b0, 1'b1, 1'b0, RESET_CYCLES);
+      cycles(4);
+      counters_valid = 1'b1;
+      model.clear_counts();
+      base_link_errors = link_errors_sent;
+      base_tx_flits    = tx_flits;
+      read_expect(REG_LOOKUPS, 32'd0, "LOOKUPS after the configuration reset");
+      read_expect(REG_TX_FLITS, 32'd0, "TX_FLITS after the configuration reset");
+      random_traffic(60, 1'b1);
+      wait_quiet("reset_cfg counters");
+      check_counters("reset_cfg");
+
+      // a write cut off by the reset, and a write in the first cycle after
+      begin
+        axi_request_t request;
+        request         = '{default: '0};
+        request.write   = 1'b1;
+        request.address = REG_CONTROL;
+        request.data    = 32'h1;
+        request.strobe  = 4'hF;
+        request.order   = 0;
+        request.delay   = 6;
+        request.number  = -1;
+        axi_requests.push_back(request);
+        cycles(4);
+        reset_pulse(1'b0, 1'b1, 1'b0, RESET_CYCLES);
+        write_expect(REG_CONTROL, 32'h2, "CONTROL in the first cycle after the reset");
+        read_expect(REG_CONTROL, 32'h2, "CONTROL after the write");
+        write_expect(REG_CONTROL, 32'h3, "CONTROL");
+      end
+      if (restart_count != 1)
+        fail("the configuration reset disturbed the link");
+    endtask
+
+    // ------------------------------------------------------------------
+    // Run reset_all
+    // ------------------------------------------------------------------
+
+    task run_reset_all();
+      bit  core;
+      bit  cfg;
+      bit  rx;
+      real release_time;
+      real offset;
+
+      set_bank(70, 2, 30);
+      make_pool(64, 700, 5);
+      for (int round = 0; round < 28; round++) begin
+        core = (round % 7) inside {0, 3, 4, 6};
+        cfg  = (round % 7) inside {1, 3, 5, 6};
+        rx   = (round % 7) inside {2, 4, 5, 6};
+
+        // random start state
+        background_axi = 1'b1;
+        fork
+          background_axi_traffic();
+        join_none
+        random_traffic(60, 1'b0);
+        cycles(random_range(150, 500));
+
+        // The release lands at a new phase of rx_fclk and core_clk in each
+        // round, sweeping the cycles of the crossings.
+        offset       = (round * 0.043) + ((round * 9) % 28) * (1.25 / 28.0);
+        release_time = $ceil((now_ns() + RESET_CYCLES * core_period_ns + 2.0) / 1.25) * 1.25 + offset;
+        background_axi = 1'b0;
+        wait_ns(release_time - RESET_CYCLES * core_period_ns - now_ns());
+        assert_resets(core, cfg, rx);
+        wait_ns(release_time - now_ns());
+        release_resets(core, cfg, rx);
+        read_expect(REG_ID, ID_VALUE, "ID in the first cycle after the reset");
+        if (core || cfg)
+          read_expect(REG_CONTROL, 32'h3, "CONTROL after the reset");
+        if (core || rx)
+          wait_restart("reset_all");
+        wait_quiet("reset_all", 60000);
+      end
+      clear_counters();
+      random_traffic(60, 1'b1);
+      wait_quiet("reset_all counters");
+      check_counters("reset_all");
+    endtask
+
+    // ------------------------------------------------------------------
+    // Run axi
+    // ------------------------------------------------------------------
+
+    task run_axi();
+      bit [31:0]    value;
+      bit [31:0]    status;
+      bit [1:0]     response;
+      bit           aborted;
+      axi_request_t request;
+      axi_result_t  result;
+      bit [11:0]    unmapped [6] = '{12'h030, 12'h034, 12'h100, 12'h7FC, 12'h800, 12'hFFC};
+      bit [31:0]    counts_before [8];
+      bit [31:0]    counts_after [8];
+
+      set_bank(80, 2, 16);
+
+      // reset values
+      read_expect(REG_ID, ID_VALUE, "ID");
+      read_expect(REG_CONTROL, 32'h3, "CONTROL");
+      read_expect(REG_STATUS, idle_status(), "STATUS");
+      read_expect(REG_COUNT_CLEAR, 32'd0, "COUNT_CLEAR");
+      for (int r = 4; r < 11; r++)
+        read_expect(12'(4 * r), 32'd0, "a counter after reset");
+      read_expect(REG_TX_FLITS, 32'(tx_flits), "TX_FLITS after reset");
+
+      // byte address bits are ignored, unmapped offsets give DECERR
+      read_expect(12'h001, ID_VALUE, "ID at byte 1");
+      read_expect(12'h006, 32'h3, "CONTROL at byte 2");
+      read_expect(12'h00F, 32'd0, "COUNT_CLEAR at byte 3");
+      foreach (unmapped[i]) begin
+        read_expect(unmapped[i], 32'd0, "an unmapped offset", 2'b11);
+        write_expect(unmapped[i], 32'h0, "an unmapped offset", 2'b11);
+      end
+      read_expect(REG_CONTROL, 32'h3, "CONTROL after unmapped writes");
+
+      // read-only registers ignore writes
+      write_expect(REG_ID, 32'h0, "ID");
+      write_expect(REG_STATUS, 32'h0, "STATUS");
+      write_expect(REG_LOOKUPS, 32'h1234, "LOOKUPS");
+      read_expect(REG_ID, ID_VALUE, "ID after a write");
+      read_expect(REG_LOOKUPS, 32'd0, "LOOKUPS after a write");
+
+      // strobes and write orders
+      write_expect(REG_CONTROL, 32'h0, "CONTROL without byte 0", 2'b00, 4'b1110);
+      read_expect(REG_CONTROL, 32'h3, "CONTROL after a write without byte 0");
+      write_expect(REG_CONTROL, 32'hFFFF_FFF0, "CONTROL byte 0", 2'b00, 4'b0001);
+      read_expect(REG_CONTROL, 32'h0, "CONTROL after clearing byte 0");
+      write_expect(REG_CONTROL, 32'hFFFF_FFFF, "CONTROL", 2'b00, 4'hF, 0, 3);
+      read_expect(REG_CONTROL, 32'h3, "CONTROL with writable bits only");
+      write_expect(REG_CONTROL, 32'h2, "CONTROL data first", 2'b00, 4'hF, 1, 4);
+      read_expect(REG_CONTROL, 32'h2, "CONTROL after a data-first write");
+      write_expect(REG_CONTROL, 32'h1, "CONTROL address first", 2'b00, 4'hF, 0, 5);
+      read_expect(REG_CONTROL, 32'h1, "CONTROL after an address-first write");
+
+      // a read and a write in the same cycle are ordered write first
+      for (int i = 0; i < 4; i++) begin
+        request              = '{default: '0};
+        request.write        = 1'b1;
+        request.address      = REG_CONTROL;
+        request.data         = 32'(i % 4);
+        request.strobe       = 4'hF;
+        request.order        = 2;
+        request.with_read    = 1'b1;
+        request.read_address = REG_CONTROL;
+        axi_transfer(request, result);
+        if (result.aborted || result.write_response != 0 || result.read_response != 0)
+          fail("write and read together failed");
+        else if (result.read_cycle >= result.write_cycle && result.read_data != 32'(i % 4))
+          fail($sformatf("read accepted with the write of CONTROL returns %08h, expected %08h", result.read_data, i % 4));
+      end
+      write_expect(REG_CONTROL, 32'h3, "CONTROL");
+
+      // ISSUE_EN holds the queue and its credits
+      clear_counters();
+      for (int i = 0; i < 12; i++)
+        push_insert(line_address(24'hD00 + 24'(i), 60 + 8 * i, i % 4), i % 2);
+      wait_quiet("axi setup");
+      set_control(1'b0, 1'b1);
+      for (int i = 0; i < 5; i++)
+        push_lookup(line_address(24'hD00 + 24'(i), 60 + 8 * i, i % 4));
+      push_insert(line_address(24'hD80, 30, 1), 1'b1);
+      push_insert(line_address(24'hD81, 31, 1), 1'b0);
+      wait_sent();
+      wait_ns(CONFIRM_NS + 100.0);
+      if (board.expected_response_count != 5 || die_queue_credits != QUEUE_PLACES - 7)
+        fail($sformatf("with ISSUE_EN clear: %0d responses outstanding and %0d queue credits", board.expected_response_count,
+                       die_queue_credits));
+      read_status(status);
+      if (status[20:16] != 7 || status[30:24] != BUFFER_LINES - 2 || status[14:8] != 0 || status[1:0] != 2'b11)
+        fail($sformatf("STATUS with seven requests held reads %08h", status));
+      set_control(1'b1, 1'b1);
+      wait_quiet("axi issue enable");
+
+      // PMT_USED with hits held by a stalled neighbor
+      set_bank(0, 2, 16);
+      for (int i = 5; i < 8; i++)
+        push_lookup(line_address(24'hD00 + 24'(i), 60 + 8 * i, i % 4));
+      wait_sent();
+      cycles(60);
+      read_status(status);
+      if (status[14:8] != 3)
+        fail($sformatf("STATUS.PMT_USED reads %0d with three hits waiting for the neighbor", status[14:8]));
+      set_bank(80, 2, 16);
+      wait_quiet("axi pending-miss table");
+
+      // STALL_CYCLES stays at zero without a same-set meeting
+      for (int i = 8; i < 12; i++)
+        push_lookup(line_address(24'hD00 + 24'(i), 60 + 8 * i, i % 4));
+      wait_quiet("axi distinct sets");
+      read_expect(REG_STALLS, 32'd0, "STALL_CYCLES after lookups of distinct sets");
+
+      // back-to-back requests of one set at the queue head must wait
+      push_insert(line_address(24'hD90, 90, 0), 1'b1);
+      wait_quiet("axi stall setup");
+      set_control(1'b0, 1'b1);
+      push_insert(line_address(24'hD91, 90, 1), 1'b1);
+      push_insert(line_address(24'hD90, 90, 2), 1'b0);
+      push_lookup(line_address(24'hD90, 90, 0));
+      push_lookup(line_address(24'hD91, 90, 1));
+      wait_sent();
+      wait_ns(CONFIRM_NS);
+      set_control(1'b1, 1'b1);
+      wait_quiet("axi stall");
+      register_read(REG_STALLS, value, response, aborted);
+      if (aborted || response != 0 || value == 0)
+        fail($sformatf("STALL_CYCLES reads %0d after four back-to-back requests of one set", value));
+
+      // link errors of every kind
+      for (int i = 0; i < 3; i++) begin
+        push_link_error(i);
+        push_idle(4);
+      end
+      wait_quiet("axi link errors");
+      check_counters("axi");
+
+      // COUNT_EN stops every counter
+      set_control(1'b1, 1'b0);
+      read_counters(counts_before);
+      for (int i = 0; i < 4; i++)
+        push_insert(line_address(24'hDA0 + 24'(i), 70 + 8 * i, i % 4), 1'b1);
+      for (int i = 0; i < 4; i++)
+        push_lookup(line_address(24'hDA0 + 24'(i), 70 + 8 * i, i % 4));
+      push_link_error(0);
+      wait_quiet("axi count enable");
+      read_counters(counts_after);
+      for (int r = 0; r < 8; r++)
+        if (counts_after[r] != counts_before[r])
+          fail($sformatf("counter at %03h moved from %0d to %0d while COUNT_EN was clear", REG_LOOKUPS + 4 * r,
+                         counts_before[r], counts_after[r]));
+      set_control(1'b1, 1'b1);
+
+      // COUNT_CLEAR
+      write_expect(REG_COUNT_CLEAR, 32'd0, "COUNT_CLEAR with bit 0 clear");
+      read_expect(REG_LINK_ERRORS, counts_before[5], "LINK_ERRORS after writing 0 to COUNT_CLEAR");
+      clear_counters();
+      for (int r = 4; r < 12; r++)
+        read_expect(12'(4 * r), 32'd0, "a counter after COUNT_CLEAR");
+      read_expect(REG_COUNT_CLEAR, 32'd0, "COUNT_CLEAR");
+
+      // counts of mixed traffic
+      make_pool(16, 900, 3);
+      random_traffic(120, 1'b1);
+      wait_quiet("axi counters", 60000);
+      check_counters("axi mixed");
+    endtask
+
+    // ------------------------------------------------------------------
+    // Run latency
+    // ------------------------------------------------------------------
+
+    task run_latency();
+      real capture_time;
+      real latency;
+      real worst;
+      real best;
+      int  bound;
+      int  worst_offset;
+
+      set_bank(100, 4, 8);
+      worst_offset = 0;
+      foreach (rx_offset_ps[g])
+        if (rx_offset_ps[g] > worst_offset)
+          worst_offset = rx_offset_ps[g];
+      worst = 0.0;
+      best  = 1.0e9;
+      for (int trial = 0; trial < 12; trial++) begin
+        wait_quiet("latency idle");
+        cycles(20 + trial);
+        record_enable = 1'b1;
+        message_records.delete();
+        push_lookup(line_address(24'hE00 + 24'(trial), 10 * trial, trial % 4));
+        wait_quiet("latency");
+        record_enable = 1'b0;
+        if (message_records.size() != 1 || message_records[0].kind != KIND_MISS) begin
+          fail("latency: the lookup did not return a single MISS");
+          continue;
+        end
+
+        // the receive words end at the falling edge of the latest group
+        capture_time = last_capture_time + 0.001 + worst_offset * 0.001 + 0.937;
+        latency      = (message_records[0].header_time - capture_time) / core_period_ns;
+        if (latency > worst)
+          worst = latency;
+        if (latency < best)
+          best = latency;
+      end
+
+      // The crossing adds at most one rx_fclk cycle to write the elastic buffer
+      // and three core_clk cycles of pointer synchronizer to the 8 cycles.
+      bound = 8 + 3 + $rtoi($ceil(1.25 / core_period_ns));
+      $display("miss latency from the last receive edge to the transmit edge: %0.2f to %0.2f core cycles, bound %0d",
+               best, worst, bound);
+      $display("FIGURE miss_latency_cycles %0d", $rtoi($ceil(worst)));
+      if (worst > bound)
+        fail($sformatf("miss latency of %0.2f cycles exceeds the bound of %0d", worst, bound));
+    endtask
+
+    // ------------------------------------------------------------------
+    // Run random
+    // ------------------------------------------------------------------
+
+    task run_random();
+      int modes [4][3] = '{'{100, 2, 12}, '{80, 2, 30}, '{40, 20, 70}, '{95, 1, 4}};
+      int mode;
+
+      make_pool(12, random_range(0, SETS - 1), 17);
+      clear_counters();
+      background_axi = 1'b1;
+      fork
+        background_axi_traffic();
+      join_none
+      for (int block = 0; block < 120; block++) begin
+        mode = random_range(0, 3);
+        set_bank(modes[mode][0], modes[mode][1], modes[mode][2]);
+        random_traffic(60, 1'b1, 1'b1);
+        if (block % 30 == 29) begin
+          background_axi = 1'b0;
+          wait_quiet("random", 80000);
+
+          // requests without a credit, with the queue full and issue held
+          set_control(1'b0, 1'b1);
+          for (int i = 0; i < QUEUE_PLACES; i++)
+            push_lookup(line_address(24'hF10, random_range(0, SETS - 1), i % 4));
+          wait_sent();
+          wait_ns(CONFIRM_NS + 100.0);
+          begin
+            die_command_t command;
+            command           = new_command(DIE_LOOKUP);
+            command.address   = line_address(24'hF20, random_range(0, SETS - 1), 0);
+            command.no_credit = 1'b1;
+            die_commands.push_back(command);
+            command           = new_command(DIE_INSERT);
+            command.address   = line_address(24'hF21, random_range(0, SETS - 1), 1);
+            command.data      = random_line();
+            command.no_credit = 1'b1;
+            die_commands.push_back(command);
+          end
+          wait_sent();
+          wait_ns(CONFIRM_NS);
+          set_control(1'b1, 1'b1);
+          wait_quiet("random without credit", 80000);
+          background_axi = 1'b1;
+          fork
+            background_axi_traffic();
+          join_none
+        end
+      end
+      background_axi = 1'b0;
+      wait_quiet("random end", 80000);
+
+      // an insert without a buffer credit, once every line is held
+      set_bank(0, 2, 12);
+      for (int i = 0; i < BUFFER_LINES; i++)
+        push_insert(line_address(24'hF30, (8 * i + 3) % SETS, i % 4), 1'b0);
+      for (int count = 0; count < 4000 && (die_commands.size() > 0 || die_in_message); count++)
+        @(core_tick);
+      die_commands.delete();
+      wait_ns(CONFIRM_NS + 100.0);
+      if (die_buffer_credits == 0 && die_queue_credits > 0) begin
+        die_command_t command;
+        command           = new_command(DIE_INSERT);
+        command.address   = line_address(24'hF40, 5, 1);
+        command.data      = random_line();
+        command.no_credit = 1'b1;
+        die_commands.push_back(command);
+        wait_sent();
+        wait_ns(CONFIRM_NS);
+      end else begin
+        note($sformatf("the pending-miss table holds fewer inserts than there are buffer lines (credits %0d and %0d); no insert was sent without a buffer credit",
+                       die_queue_credits, die_buffer_credits));
+      end
+      set_bank(90, 2, 20);
+      wait_quiet("random buffer credits", 80000);
+      check_counters("random");
+    endtask
+
+    // ------------------------------------------------------------------
+    // Dispatch
+    // ------------------------------------------------------------------
+
+    task run(string name);
+      case (name)
+        "basic":      run_basic();
+        "workload":   run_workload();
+        "same_set":   run_same_set();
+        "pmt_full":   run_pmt_full();
+        "insert_gap": run_insert_gap();
+        "reset_rx":   run_reset_rx();
+        "reset_core": run_reset_core();
+        "reset_cfg":  run_reset_cfg();
+        "reset_all":  run_reset_all();
+        "axi":        run_axi();
+        "latency":    run_latency();
+        "random":     run_random();
+        default:      fail($sformatf("unknown test %s", name));
+      endcase
+    endtask
+  endclass
+
+endpackage
