@@ -44,8 +44,8 @@ The faults of the first review are listed in the table below.
    * - F5
      - Returned read data has no reserved space and is dropped at a full queue.
      - high
-     - A line slot is reserved at issue for each line that a request may read.
-     - bench runs pmt_full and workload
+     - A line slot is taken when the data-bank sequencer loads a read command, and the sequencer waits while none is free, so no read is sent without a slot. Issue reserves only the PMT entry and the miss token. This is an architecture change from the reviewed fix, which reserved four slots at issue for every insert and so held inserts that each evict one dirty line to 0.80 flit per core cycle. Taking the slot at the read command keeps them at the full receive rate for a neighbor latency of up to 19 cycles.
+     - bench runs pmt_full and workload (rx_flits_per_fclk_cycle 1.000 on inserts that each evict one dirty line)
    * - F6
      - An insert evicting four dirty lines writes five payload words in one cycle.
      - high
@@ -104,8 +104,8 @@ The faults of the second review are listed in the table below. Each held for the
    * - R5
      - Sequential lines share a set, and a set-wide block serves them at about 0.2 flit per cycle.
      - high
-     - A PMT entry blocks only its own lines, and the tag read-after-write check covers T1 and T2 only, so the lines of one sector issue every third cycle.
-     - bench run workload, with sequential hits in the transmit window
+     - A PMT entry blocks only its own lines, and the same-set check covers T1 and T2 only. T2 drives the tag write pins directly, so the row is written at the clock edge that ends T2, nothing issues into T1 in that cycle, and the next line of the sector issues in the cycle after. Sequential lines of one sector thus issue one lookup every 3 cycles.
+     - bench run workload, with sequential hits in the transmit window (tx_flits_per_fclk_cycle 1.000)
    * - R6
      - One data-bank command per flit cannot carry dirty inserts at the link rate.
      - medium

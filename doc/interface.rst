@@ -101,7 +101,7 @@ needs after it. The resets may be asserted in any combination and any order. The
 Reset        Clears                                                  Seen at the other interfaces
 ===========  ======================================================  ==================================================
 rst_core_n   every register of the block, the tag array (by the      tx valid low, db_cmd_valid low, every AXI4-Lite
-             initialization sweep), the pending-miss table, the      ready low and cfg_clk_out low from 10 core_clk
+             initialization sweep), the pending-miss table, the      ready low and cfg_clk_out low from 12 core_clk
              victim buffer, the receive groups and the               cycles after assertion until after release.
              configuration registers                                 Read data and receive words are ignored. After
                                                                      release, RESTART follows the sweep (section 5.4).

@@ -6,11 +6,11 @@ Dollarbird-VCT design specification
 ========
 
 Dollarbird-VCT is the tag controller of one 2 MB slice of the stacked victim-cache die. It is built on ASAP7 at
-850 MHz (SS, 0.63 V, 100 C) as one flat block, ``dollarbird_vct``, with about 50,000 instances and eight SRAM macros.
-Its ports, messages, registers and order rules are those of the Dollarbird-VCT interface datasheet. The findings of
-the Dollarbird-VCT design review that shaped it are cited below by their identifiers (F1 to F9 and R1 to R6).
+850 MHz (SS, 0.63 V, 100 C) as one flat block, ``dollarbird_vct``, of 50,574 cells at its first synthesis, eight of
+them SRAM macros. Its ports, messages, registers and order rules are those of the Dollarbird-VCT interface datasheet,
+and the findings of the Dollarbird-VCT design review that shaped it are cited by identifier (F1 to F9, R1 to R6).
 
-The block is hardened flat. Eight macros and about 50,000 instances fit one placement and one clock tree, and a
+The block is hardened flat. Eight macros and about 50,600 cells fit one placement and one clock tree, and a
 partition would add port budgets, abstracts and a second tree without relieving any target. The four receive groups
 are kept apart by placement regions and by clock branches of their own.
 
@@ -33,7 +33,7 @@ Tag pipeline        vct_tag_pipe       clk_core             issue, T1, T2, sweep
 Pseudo-LRU store    vct_plru           clk_core             u_plru_rf (fakeregfile_128x64)
 Pending-miss table  vct_pmt            clk_core             entry state in flops, job FIFO, payload in u_pmt_rf
 Data-bank port      vct_db_port        clk_core             sequencer, victim-buffer staging, port registers
-Responses           vct_resp           clk_core             miss-token FIFO, line slots, transmit select, credits
+Responses           vct_resp           clk_core             miss-token FIFO, line slots, select, flit register, credits
 Link transmit, x4   vct_link_tx        clk_core             output registers and 34 DDR output muxes
 Configuration       vct_cfg            clk_cfg, clk_core    AXI4-Lite slave and CONTROL, event counters on clk_core
 Clocks and resets   vct_clk_rst        all                  scan clock muxes, cfg_clk divider, reset synchronizers
@@ -56,13 +56,13 @@ touch writes seven bits through the write mask, so no read-modify-write of the w
 ----------------------
 
 Every request that uses the data bank (a lookup hit or an insert) holds one pending-miss table (PMT) entry from T2
-until its data-bank work is done. The entry count is the package parameter ``PMT_ENTRIES``, 64 as planned, and any
-value from 32 to 96 is accepted. The first synthesis sets it to come nearest 50,000 instances. The payload register
-file is a fakeregfile_64x64 up to 64 entries and a fakeregfile_128x64 above. The entry field of every data-bank ID
-stays 7 bits wide, so that with the line and beat bits the ID names every flit in flight (F7). The state of an entry
-is held in flops. It consists of a valid bit, the set index, a line mask of the lines that the entry blocks (a
-lookup's own line, or an insert's line and the dirty lines that it evicts), the lines whose last flit has not yet been
-selected for transmission, and, for an insert, a bit for the write command not yet accepted.
+until its data-bank work is done. The entry count is the package parameter ``PMT_ENTRIES``, and any value from 32 to
+96 is accepted. It stays at the planned 64, since the first synthesis of the trial netlist gives 50,574 cells with it,
+the nearest to the planned 50,000. The payload register file is a fakeregfile_64x64 up to 64 entries and a
+fakeregfile_128x64 above. The entry field of every data-bank ID stays 7 bits wide, so that with the line and beat bits
+the ID names every flit in flight (F7). The state of an entry is held in flops as a valid bit, the set index, a mask
+of the lines that the entry blocks (a lookup's own line, or an insert's line and the dirty lines that it evicts), the
+lines whose last flit has not yet been selected for transmission and, for an insert, a write-pending bit.
 
 T2 writes one 64-bit payload word per request through the single write port, which is why an insert keeps all its
 evicted lines in one word (F6). The layout is given below.
@@ -86,63 +86,82 @@ Bits     Field          Content
 
 The buffers between the units are listed below. Sizes other than ``PMT_ENTRIES`` are fixed in the package.
 
-=====================  ==========================  =================================================================
+=====================  ==========================  =====================================================================
 Buffer                 Size                        Allocated and freed
-=====================  ==========================  =================================================================
+=====================  ==========================  =====================================================================
 Elastic buffer         8 words of 66 bits, x4      written on clk_rx for every non-idle word, popped on clk_core
-Request queue          16 requests of 60 bits      written at decode, an insert only once both data flits are in
-                                                   the victim buffer (R2), left at issue (returns a queue credit)
-Victim buffer          64 lines, VB0 and VB1       line taken by an accepted insert header, freed in the cycle that
-                                                   carries beat 1 of its write (returns a victim-buffer credit)
-Job FIFO               PMT_ENTRIES x 7 bits        entry index written at T2, bypassed when empty
-Sequencer jobs         2                           payload word read from the register file, held until done
-Line slots             8 of header + 2 x 256 bits  reserved at issue, taken by a read command, reservation returned
-                                                   with the line's header and slot freed with its last flit
-Miss-token FIFO        8 tokens of 52 bits         reserved at issue, written at T2, freed when the MISS is selected
-=====================  ==========================  =================================================================
+Request queue          16 requests of 60 bits      filled at decode (an insert with its second data flit), left at issue
+Victim buffer          64 lines, VB0 and VB1       taken by an accepted insert header, freed with beat 1 of its write
+Job FIFO               PMT_ENTRIES x 7 bits        entry index written at T2 unless the sequencer takes it at once
+Sequencer jobs         2                           payload word from the register file or from T2, held until done
+Line slots             8 of header + 2 x 256 bits  taken by a read command load, freed when the last flit is selected
+Miss-token FIFO        8 tokens of 52 bits         reserved at issue, written at T2 unless sent at once, freed when sent
+=====================  ==========================  =====================================================================
 
-Line slots exist because the neighbor returns read data without backpressure. A slot is reserved for every line that a
-request may read, so a returned flit always has a place (F5). The victim buffer keeps the first flit of every line in
-VB0 and the second in VB1, with the line index as word address, so a write command can read both beats in one cycle.
+Line slots exist because the neighbor returns read data without backpressure. A read command is loaded only while a
+slot is free, so every returned flit has a place (F5), and issue reserves no slot. VB0 holds the first flit of every
+line and VB1 the second, at the line index, so a write command reads both beats in one cycle.
 
 2 Pipeline
 ==========
 
-2.1 Miss token
+2.1 Receive framing
+-------------------
+
+After a core or receive reset each receive group drops every word that it pops until it pops a start word, and then
+runs. Once all four groups run and each holds a data word, the four words are popped together into the flit register.
+A running group drops a start or reserved word on its own, so the other groups keep their alignment. Idle words never
+enter the elastic buffers.
+
+The flit register is decoded in the next cycle. A LOOKUP is accepted when the request queue has a free place, and an
+INSERT when a victim-buffer line is also free, which it takes at once. The INSERT enters the queue with its second
+data flit (R2), and an INSERT refused for lack of credit drops its two data flits too. LINK_ERRORS counts a reserved
+valid code in any group state, a start word on a running group, a header of a reserved kind and a request refused for
+lack of credit, up to five in one cycle.
+
+2.2 Miss token
 --------------
 
-A lookup that misses passes through the stages below, starting in the cycle in which its four words are popped from
-the elastic buffers and ending in the cycle in which its MISS header is on the lanes. It spends 7 cycles against the
-specification's limit of 8, and the spare cycle is kept for a timing fix on the transmit side (section 4.3). The
-token is written into its FIFO at T2 and selected from it in the next cycle, never in its T2 cycle, because the
-select feeds the falling-edge transmit registers half a cycle later and must start from registers.
+A lookup that misses passes through the stages below, from the cycle in which its four words are popped (C0) to the
+cycle in which its MISS header is on the lanes (C6). These seven cycles are counted as in the Dollarbird-VCT interface
+datasheet, section 8, one fewer than the specification's limit of 8. When no token is waiting, a token from T2 is
+selected in its own cycle, past the miss-token FIFO, and the flit leaves from a register.
 
-=====  =========  =============================================================================================
+=====  =========  =================================================================================================
 Cycle  Stage      Work
-=====  =========  =============================================================================================
+=====  =========  =================================================================================================
 C0     align      the words of all four running groups are popped into the 256-bit flit register
 C1     decode     header decode, credit check, queue write and the issue checks for the next cycle
 C2     T0 issue   issue decision and reservations, bank enable and row address to the tag macros, PLRU read
-C3     T1 read    row read (218 ps), eight 24-bit compares beside each bank, results and addressed row registered
-C4     T2 decide  bank select, hit detect, way choice and new row, miss token written into its FIFO
-C5     respond    MISS header selected, word[31:0] loaded on the falling edge and word[63:32] on the rising edge
+C3     T1 read    row read, compares beside each bank, bank select and victim choice, all registered
+C4     T2 decide  hit detect, one-hot way select and new row on the write pins, MISS into the flit register
+C5     flit       MISS in the flit register, word[31:0] loaded on the falling edge and word[63:32] at the end of C5
 C6     transmit   the word on the lanes through the DDR output muxes
-=====  =========  =============================================================================================
+=====  =========  =================================================================================================
 
-2.2 Tag port
-------------
+The receive crossing adds half an rx_fclk cycle for the elastic-buffer write and one to two core cycles of pointer
+synchronizer, so from the last receive edge to the tx_fclk edge that starts C6 a miss takes 7.5 to 8.5 core cycles.
+The testbench's latency run reports this, rounded up, as miss_latency_cycles 9.
+
+2.3 Tag port and initialization
+-------------------------------
 
 Each bank takes one access per cycle, and the four banks are used as one port because the pipeline issues one request
-per cycle. A read is presented to the macro by the issue decision in T0, and its data appears in T1. A lookup hit or
-an insert presents its new row in T2, so that the write occupies the clock edge at the end of T2. No request issues in
-that cycle, since its read would need the same edge. A lookup miss writes nothing, so it costs one access and a lookup
-hit or an insert two.
+per cycle. The issue decision in T0 drives the bank enable and row address, and the row appears in T1. A lookup hit or
+an insert writes its new row in T2. The T2 logic drives the write pins directly, so the write takes the clock edge at
+the end of T2, and nothing issues into T1 in that cycle. A lookup miss writes nothing, so it costs one access and a
+lookup hit or an insert two. A lookup of the next line of a sector shares the set, waits while the one ahead is in T1
+and T2, and issues in the cycle after, so sequential lines issue one lookup every 3 cycles (R5).
 
-2.3 Issue
+After the core reset the tag pipeline writes row ``init_row`` of all four banks to zero in each of 256 cycles, and
+PLRU word ``init_row`` in the first 128 of them. INIT_DONE rises after the last row. Nothing issues before, and
+RESTART waits for it.
+
+2.4 Issue
 ---------
 
-The queue head issues in a cycle when none of the conditions below holds. The last column gives the reason for each,
-with the finding of the Dollarbird-VCT design review that it answers.
+The queue head issues in a cycle when none of the conditions below holds. A reason cites the design review finding
+that it answers, where there is one.
 
 =============  ============================================  ====================================================
 Condition      Check                                         Reason
@@ -152,71 +171,65 @@ same set       the head's set equals the set of the          the row in T1 or T2
 line block     a valid PMT entry, or the entry allocated in  a writeback leaves before a later lookup of its line
                the cycle before (stage W), has the head's    (R1), and only the entry's own lines are blocked, so
                set and the head's line in its mask           sequential lines of a sector still flow (R5)
-reservation    a free PMT entry, with a free miss token and  two back-to-back requests must not take the same
-               line slot for a lookup, or four free line     last entry or slot (F4), so requests in T1 and T2
-               slots for an insert                           are counted
+reservation    a free PMT entry, and for a lookup a free     two back-to-back requests must not take the same
+               miss token                                    last entry or token (F4), so T1 and T2 are counted
 write slot     the request in T2 writes its row              one tag access per cycle
 ISSUE_EN       CONTROL.ISSUE_EN is 0                         the queue is held by software
 init           the initialization sweep is running           the tag array is not yet empty
 =============  ============================================  ====================================================
 
-T2 gives back what the request turned out not to need, one cycle later. A miss returns its entry and line slot, a hit
-returns its miss token, and an insert returns the line slots beyond its evicted dirty lines.
+T2 gives back what the request turned out not to need, through a register in the next cycle. A miss returns its PMT
+entry and a hit its miss token.
 
-The same-set and line-block checks form a one-cycle loop from the queue head to the issue enable, since an issue
-changes the head. Both are therefore computed one cycle ahead for the two possible next heads (the head if it stays,
-and the second entry if it issues, with the request being written taking the place of either when the queue is short)
-and registered. The issue decision only selects the registered result. The entry allocated at the end of T2 was not
-visible to that precomputation, so it is compared live in stage W. STALL_CYCLES counts the cycles in which a waiting
-head is held by the same-set check.
+The same-set and line-block checks would form a one-cycle loop through the queue head, which an issue changes. Both
+are therefore computed a cycle ahead and registered for the two possible next heads (the head if it stays and the
+second entry if it issues, or the request being written when the queue is short), and the issue only selects. The
+entry allocated at the end of T2 was not visible to that precomputation, so it is compared live in stage W.
+STALL_CYCLES counts only the cycles in which a waiting head is held by the same-set check against T1 and T2.
 
-2.4 Job FIFO and data-bank sequencer
+2.5 Job FIFO and data-bank sequencer
 ------------------------------------
 
-T2 allocates the lowest free PMT entry for a hit or an insert, writes its payload word, and pushes the entry index
-into the job FIFO. An index bypasses the FIFO and the payload read when the FIFO is empty and the sequencer can take
-it. The sequencer handles jobs strictly in allocation order. A lookup hit issues one read command. An insert issues
-one read for each evicted dirty line in increasing line order, and then its write. Every command to one data-array
-address thus leaves in request order (Dollarbird-VCT interface datasheet, section 6).
+T2 allocates the lowest free PMT entry for a hit or an insert, writes its payload word and pushes the entry index into
+the job FIFO. The sequencer holds two jobs, pops an index while it has room for another, and receives the payload
+word a cycle later. An allocation that finds the FIFO empty, no payload read under way and room in the sequencer
+skips both and reaches the sequencer in its T2 cycle. Jobs are handled in allocation order. A lookup hit issues one
+read command, and an insert one read for each evicted dirty line in increasing line order and then its write, so
+commands to one data-array address leave in request order (Dollarbird-VCT interface datasheet, section 6).
 
-A read command is loaded only with a free line slot, into which the sequencer writes the line's header. A write
-command is loaded once both beats have been staged from VB0 and VB1. It is not loaded in the cycle after an accepted
-write, whose beat 1 then occupies db_wdata, but a read may go in that cycle (R6). The victim-buffer macros are
-single-port, and a receive write takes precedence over a staging read in the same cycle. Staging runs ahead for the
-next insert in order. The command, address, ID and write data leave from registers, and read data, its valid and its
-ID are registered at the port before use.
+A read command is loaded only while a line slot is free, and the load takes the slot and writes the line's header
+into it. A write command is loaded once both beats are staged, or arriving, from VB0 and VB1. No write is loaded in
+the cycle in which a write is accepted, since its beat 1 is on db_wdata in the next cycle, but a read may be (R6).
+Staging reads the line of the job in progress if it is an insert, and otherwise that of the next job, so the next
+write's data is ready ahead. A receive write to the single-port victim-buffer macros goes before a staging read.
+Commands, IDs and write data leave from registers, and read data, valid and ID are registered at the port.
 
 A PMT entry is released when its write command has been accepted and the last flit of every line it read has been
 selected for transmission. Its lines stay blocked until then (R1).
 
-2.5 Responses and credits
+2.6 Responses and credits
 -------------------------
 
-The transmit select chooses one flit per cycle in the priority order below. The three flits of a LINE or WRITEBACK are
-sent in consecutive cycles and are never interleaved.
+The transmit select chooses one flit per cycle in the priority order below and loads it into the flit register, from
+which the four transmit groups take their words. The three flits of a LINE or WRITEBACK are sent in consecutive
+cycles and are never interleaved.
 
-========  ===================================  ===================================================================
+========  ===================================  ===============================================================
 Priority  Source                               Condition
-========  ===================================  ===================================================================
-1         RESTART                              pending after a core or receive reset, once the sweep has ended
-                                               and the receive side is out of reset
-2         miss-token FIFO, oldest first        a token is waiting
-3         line slots, oldest complete first    both beats of a line have been received
+========  ===================================  ===============================================================
+1         RESTART                              pending after a reset, sweep ended, receive side out of reset
+2         miss-token FIFO, oldest first        a token is waiting, or one comes from T2 to an empty FIFO
+3         line slots, oldest complete first    both beats in, and no earlier slot of the same PMT entry held
 4         CREDIT                               credits are pending and no other header leaves
-========  ===================================  ===================================================================
+========  ===================================  ===============================================================
 
-Miss tokens go ahead of lines, so an older token never waits behind a newer line (R1). Every header except RESTART
-carries the pending request-queue and victim-buffer credits, which are then cleared. A request-queue credit is counted
-when a request issues, and a victim-buffer credit when a line is freed. Credits are held at zero from a core or
-receive reset until all four groups run again. In the first cycle after that, the counts are set to the free queue
-places and free victim-buffer lines, so that credits from before the reset are never counted twice (R4).
+Miss tokens go ahead of lines, so an older token never waits behind a newer line (R1). The slots of an insert are
+taken in increasing line order, so its WRITEBACKs leave in that order whatever the order of their data.
 
-2.6 Initialization
-------------------
-
-After the core reset the tag pipeline writes row ``init_row`` of all four banks to zero in each of 256 cycles, and
-PLRU word ``init_row`` in the first 128 of them. INIT_DONE rises after the last row. Nothing issues before, and
-RESTART waits for it.
+Every header except RESTART carries the pending request-queue and victim-buffer credits, which are then cleared. A
+queue credit is counted when a request issues, and a victim-buffer credit when a line is freed. Credits stay at zero
+while LINK_RUNNING is 0, from a core or receive reset until all four groups have popped a start word. In the first
+cycle with it at 1 they are set to the free queue places and victim-buffer lines, so that no credit counts twice (R4).
 
 3 Clocks, resets and modes
 ==========================
@@ -246,22 +259,21 @@ between them are timed as single-cycle paths.
 3.2 Clock structure
 -------------------
 
-A scan clock mux (``vct_clock_mux``, an AO22x2 cell named ``u_cell``) sits at the root of each domain (core, cfg and
-each receive group). It selects scan_clk when scan_mode is 1. scan_mode is static in every mode, so the mux needs no
-glitch guard and no generated clock of its own.
+A scan clock mux (``vct_clock_mux``, an AO22x2 cell named ``u_cell`` and an inverter) sits at the root of each
+domain (core, cfg and each receive group). It selects scan_clk when scan_mode is 1. scan_mode is static in every
+mode, so the mux needs no glitch guard and no generated clock of its own.
 
 cfg_clk is divided from the muxed core clock by one flop. The flop drives a named buffer (``u_divider_buf``), whose
 output carries the generated clock, then the cfg scan mux. cfg_clk_out is buffered from the muxed cfg clock
 (``u_cfg_out_buf``) and drives the AXI4-Lite master, so the AXI4-Lite budgets count from that pin whatever phase the
-divider takes after reset (F2). The divider stops six core cycles after the core reset rises. The cfg_clk domain
+divider takes after reset (F2). The divider stops eight core cycles after the core reset rises. The cfg_clk domain
 thereby takes its reset, and drops every AXI4-Lite ready, before its clock stands still.
 
 Each transmit lane, the valid lane and the forwarded clock are driven by the same DDR output mux (``vct_ddr_out``, an
-AO222x2 and an inverter). The mux selects word[31:0] while clk_core is high and word[63:32] while it is low, from a
-register loaded on the falling and on the rising edge respectively, so each register is stable while selected and the
-lanes change only through the select. The clock lane has constant inputs 1 and 0. The 34 muxes of a group hang on one
-leaf buffer, so data and clock are built alike (F8). The clock lane alone carries a delay of about 14 ps, which places
-the data mid-window (section 4.5).
+AO22x2 and an inverter). It selects word[31:0] while clk_core is high and word[63:32] while it is low, from registers
+loaded on the falling and the rising edge, so each register is stable while selected. The clock lane has constant
+inputs 1 and 0. The 34 muxes of a group hang on one leaf buffer, so data and clock are built alike (F8). The clock
+lane alone carries a delay of about 14 ps, which places the data mid-window (section 4.5).
 
 The 66 capture flops of a receive group hang on a short branch right after the group's scan mux, and its elastic
 buffer on a branch of its own (F9).
@@ -273,35 +285,34 @@ Every reset port is asynchronous and is synchronized by two flops in each domain
 resets are synchronous and active high. Only control state is reset (valid bits, pointers, counters and state
 machines), and wide data registers are left without reset. The internal resets are listed below.
 
-==============  =========  ======================================================================================
+==============  =========  =====================================================================================
 Reset           Clock      Source
-==============  =========  ======================================================================================
+==============  =========  =====================================================================================
 reset_core      clk_core   rst_core_n through two flops
 reset_cfg_core  clk_core   reset_core or rst_cfg_n through two flops, held seven core cycles after both end, and
                            registered, so that the cfg_clk domain sees its reset after the divider restarts (F1)
 reset_cfg       clk_cfg    reset_cfg_core registered on clk_cfg
 reset_rx_core   clk_core   reset_core or rst_rx_n through two flops, registered
 reset_rx[N]     clk_rx[N]  rst_rx_n or rst_core_n, each through two flops on clk_rx[N]
-==============  =========  ======================================================================================
+==============  =========  =====================================================================================
 
 What each reset port does alone is listed below. The external view is given in the Dollarbird-VCT interface datasheet,
 section 3.2.
 
-===========  ===========================================================================================
+===========  ==========================================================================================================
 Reset        Effect inside the block
-===========  ===========================================================================================
-rst_core_n   every unit. The cfg_clk domain is reset first and its clock stops six core cycles later.
-             The receive groups, elastic buffers and aligner are reset through reset_rx and
-             reset_rx_core, so no word is accepted behind a core in reset (F3). Transmit valid drops
-             within one cycle. After release the sweep runs, RESTART is sent, and the link restarts at
-             the start word.
-rst_rx_n     write pointers (reset_rx), read pointers, aligner framing, flit register and link-error
-             count (reset_rx_core). An insert waiting for its data frees its victim-buffer line, since
-             framing and buffer must restart together (F3). Credits are held at zero and RESTART is made
-             pending. Queued and issued requests go on.
-rst_cfg_n    AXI4-Lite channels and CONTROL (reset_cfg), counters (reset_cfg_core). ISSUE_EN and COUNT_EN
-             return to 1. The core, the link and the credits are untouched.
-===========  ===========================================================================================
+===========  ==========================================================================================================
+rst_core_n   every unit. The cfg_clk domain is reset first and its clock stops eight core cycles later. The receive
+             groups, elastic buffers and aligner are reset through reset_rx and reset_rx_core, so no word is accepted
+             behind a core in reset (F3). Transmit valid drops within one cycle. After release the sweep runs, RESTART
+             is sent, and the link restarts at the start word.
+rst_rx_n     write pointers (reset_rx), read pointers, aligner framing, flit register and link-error count
+             (reset_rx_core). An insert waiting for its data frees its victim-buffer line, since framing and buffer
+             must restart together (F3). Credits are held at zero and RESTART is made pending. Queued and issued
+             requests go on.
+rst_cfg_n    AXI4-Lite channels and CONTROL (reset_cfg), counters (reset_cfg_core). ISSUE_EN and COUNT_EN return to
+             1. The core, the link and the credits are untouched.
+===========  ==========================================================================================================
 
 Every reset is held for at least 16 core_clk cycles (18.8 ns) with all clocks running (Dollarbird-VCT interface
 datasheet, section 3.2). The longest chain that a reset must clear sets that length, as follows.
@@ -311,12 +322,12 @@ datasheet, section 3.2). The longest chain that a reset must clear sets that len
   the next cfg_clk edge, which loads reset_cfg, and one more cfg_clk edge to clear its flops. That is eight core
   cycles. The seven-cycle stretch then gives it at least three more cfg_clk edges after release.
 - The Gray pointer synchronizers are not reset. A pointer is zero within 5.9 ns of the port falling on clk_core and
-  5.0 ns on clk_rx, and its copy in the other domain follows two cycles of that domain later. The other side leaves
-  reset at least two of its own cycles after the port rises, so a reset of 6 ns or more restarts the elastic buffers
-  with both pointer copies at zero.
-- The core reset stops the divider within ten core cycles of the port, with the cfg_clk domain already in reset.
+  5.0 ns on clk_rx, and its copy follows two cycles of the other domain later. The other side leaves reset at least
+  two of its own cycles after the port rises, so 6 ns restart the elastic buffers with both copies at zero.
+- The core reset stops the divider within twelve core cycles of the port (three of synchronizer and nine of stop
+  delay), with the cfg_clk domain already in reset.
 
-The longest of these is ten core cycles, so 16 cycles leave six cycles of margin.
+The longest of these is twelve core cycles, so 16 cycles leave four cycles of margin.
 
 3.4 Modes
 ---------
@@ -335,61 +346,65 @@ table (access 218 ps) for every corner. They are replaced by the flow's reports 
 4.1 Area
 --------
 
-The macro sizes come from their LEF views. The standard-cell area is an estimate until the first synthesis of the RTL,
-from about 13,400 flops (of which 4,600 hold the line slots) and about 36,000 other cells.
+The macro sizes come from their LEF views, and the standard-cell area from the first synthesis of the trial netlist
+(ASAP7 LVT and SLVT cells). That synthesis reports 50,574 cells and 21,911 um2 in total, of which 14,547 um2 are the
+eight macros at their Liberty areas, a little below their LEF outlines. The remaining 50,566 standard cells
+include 13,603 flops and 294 clock gates, and 7.9% of them are SLVT. The flow sizes the core from the synthesized
+cell area as in the table below, and the die is 2.7 um larger on each side.
 
-===============================================  ============  ===================
-Item                                             Area (um2)    Basis
-===============================================  ============  ===================
-4 tag banks, fakeram7_256x256, 33.25 x 84 um     11,172        LEF
-2 victim-buffer macros, fakeram7_64x256,         3,112         LEF
-33.25 x 46.8 um
-fakeregfile_128x64, 8.36 x 33.6 um               281           LEF
-fakeregfile_64x64, 8.36 x 28 um                  234           LEF
-standard cells                                   9,000         estimate
-total                                            23,800
-core at 54% utilization                          44,070        265 x 166 um, 1.6:1
-===============================================  ============  ===================
-
-The flow sizes the core from the synthesized cell area, with 10% added for the scan flops, plus the macros, at 54%.
-The die is 2.7 um larger on each side.
+========================================================  ==========  ===========================
+Item                                                      Area (um2)  Basis
+========================================================  ==========  ===========================
+4 tag banks, fakeram7_256x256, 33.25 x 84 um              11,172      LEF
+2 victim-buffer macros, fakeram7_64x256, 33.25 x 46.8 um  3,112       LEF
+fakeregfile_128x64, 8.36 x 33.6 um                        281         LEF
+fakeregfile_64x64, 8.36 x 28 um                           234         LEF
+standard cells                                            7,364       first synthesis
+scan flops, 10% of the standard cells                     736         allowance
+total                                                     22,899
+core at 54% utilization                                   42,407      260.5 x 162.8 um, 1.6:1
+========================================================  ==========  ===========================
 
 4.2 Tag read and compare
 ------------------------
 
-The T1 path runs from the tag macro clock through the read, the wire to the compares in the bank's channel and the
-24-bit compare into the compare register. Of the 1,176 ps period, 35 ps of setup uncertainty, up to 80 ps of skew and
-30 ps of register setup leave 1,031 ps. The path takes about 380 ps.
+The T1 path runs from the tag macro clock through the read, the wire to the compares in the bank's channel, the
+24-bit compare and the 4:1 bank select into the T2 register. Of the 1,176 ps period, 35 ps of setup uncertainty, up
+to 80 ps of skew and 30 ps of register setup leave 1,031 ps. The path takes about 480 ps.
 
 - Access 240 ps, which is the typical 218 ps with 10% added for SS and OCV.
 - Wire 40 ps from the read pins, which occupy the lower 37 um of the 84 um pin edge, into the channel.
 - Compare 100 ps, an XNOR and a 24-input AND tree in four levels.
+- Bank select 100 ps, by set[1:0] from the T1 register, with the wire out of the channel.
 
-That leaves about 650 ps. The row of the addressed bank reaches the T2 row register through a 4:1 select and up to
-100 um of wire, about 150 ps after the read, within the same margin. Bank select, line-bit select and hit detect were
-moved into T2, where they start from registers.
+The row of the addressed bank reaches the T2 row register through a 4:1 select and up to 100 um of wire about 150 ps
+after the read, and the victim choice that follows it ends about 540 ps after the clock. In T2 the new entry of each
+way is formed beside it from registers and picked by a one-hot way select, which is the line hits for a lookup, the
+sector hits for an insert that has one, and the decoded victim otherwise. The write data thus waits for no encoded
+way, and its path to the macro pins, with about 200 um of wire along the banks, takes about 450 ps against 1,011 ps
+(the macro's setup is 50 ps).
 
-4.3 Issue loop, transmit select and miss-token latency
-------------------------------------------------------
+4.3 Issue loop and transmit path
+--------------------------------
 
-The issue enable is the one-cycle loop of the pipeline. It starts at the registered T1 compares, passes the bank
-select, line-valid select and an 8-input OR (the write slot), joins the registered same-set, line-block and
-reservation results, and fans out to the queue shift (about 1,000 flops), the T1 register and the tag macro enables.
-That is about 16 levels at 25 ps and 100 ps of wire, about 500 ps against 1,031 ps. The precomputation beside it
-compares the two candidate heads with 64 entries each and with T1, ending in a 64-input OR and a select by the issue
-enable, about 600 ps.
+The issue enable is the one-cycle loop of the pipeline. It starts at the T2 registers, passes the line-valid select,
+the hit detect and an 8-input OR (the write slot), joins the registered same-set, line-block and reservation results,
+and fans out to the queue shift (about 1,000 flops), the T1 register and the tag macro pins, about 13 levels at 25 ps
+and 100 ps of wire or 450 ps against 1,031 ps. The precomputation beside it compares the two candidate heads with 64
+entries each and with T1, ending in a 64-input OR and a select by the issue enable. It starts at the flit register
+when the queue is short and takes about 700 ps.
 
-The word[31:0] half of each transmit word is loaded on the falling edge in C5, half a cycle after the select registers
-change. The select, an 8:1 slot mux and the wire to the west edge must fit in 588 ps less 35 ps of uncertainty and
-30 ps of setup. About 65 ps of clock-to-output, 200 ps of logic and 120 ps of wire leave about 140 ps. The line slots
-are placed toward the west edge to keep this wire short (section 5.1). If the half-cycle path fails, a flit register
-in front of the transmit groups takes the spare cycle of the miss-token path, which then takes 8 cycles.
+For a fresh miss token the transmit select runs in T2's cycle, through the hit detect, the select and the header mux
+into the flit register, about 14 levels and 100 ps of wire or 500 ps. The transmit groups load word[31:0] from the
+flit register on the next falling edge. Of that half cycle of 588 ps, 35 ps of uncertainty, 80 ps of skew, 30 ps of
+setup and 65 ps of clock-to-output leave about 380 ps for the wire, so the flit register is placed beside the
+transmit groups (section 5.1).
 
 4.4 Clock insertion and skew
 ----------------------------
 
-The core tree drives about 10,800 flops, the macro clock pins and the 136 transmit mux selects from the middle of the
-north edge. Its estimated insertion at SS is listed below.
+The core tree drives about 11,100 flops, the macro clock pins and the 136 transmit output muxes, each with two clock
+pins (the AO22x2 and its inverter), from the middle of the north edge. Its estimated insertion at SS is listed below.
 
 ===========================================================  ==============
 Part                                                         ps, estimate
@@ -400,13 +415,12 @@ three branch levels                                          120
 leaf buffer and wire                                         50
 core_clk insertion (limit 350)                               300
 branch to the divider flop, its clock-to-Q and buffer        145
-cfg scan mux and a tree of about 150 flops                   130
+cfg scan mux and a tree of 66 flops                          130
 cfg_clk insertion (limit 420)                                315
 ===========================================================  ==============
 
 The cfg_clk limit is 70 ps higher than core_clk's because its path contains the divider flop. The cfg tree is built to
-end within 80 ps of the core sinks, since paths between the two domains are timed as single-cycle paths. The event
-counters sit on clk_core, because events can come in every core cycle, and clk_cfg reads them as synchronous signals.
+end within 80 ps of the core sinks, since paths between the two domains are timed as single-cycle paths.
 
 4.5 Transmit window
 -------------------
@@ -424,29 +438,20 @@ lane-to-lane mismatch. At FF the delay and the OCV share both shrink, and the of
 
 Receive data is valid from 300 ps after each forwarded clock edge until 80 ps after the next, a window of 405 ps
 around the capture edge 625 ps later. With the capture edge in the middle of the window, data must be delayed 122.5 ps
-more than the capture clock, so the data lanes are built about 120 ps later than the clock (section 3.2).
-
-==========================================  =========  =========
-Item                                        Setup, ps  Hold, ps
-==========================================  =========  =========
-window edge to capture edge, centred        202        202
-uncertainty                                 -38        -8
-flop setup or hold                          -15        -10
-5% OCV on about 280 ps of paths             -14        -14
-spread within the group, half of 40 ps      -20        -20
-margin, estimate                            115        150
-==========================================  =========  =========
-
-A single tree per group, with about 175 ps of insertion and 35 ps of data delay, would miss hold by about 70 ps (F9).
+more than the capture clock, so the data lanes are built about 120 ps later than the clock (section 3.2). Of the
+202 ps on each side, uncertainty takes 38 ps for setup and 8 ps for hold, the flop 15 ps and 10 ps, 5% OCV on about
+280 ps of paths 14 ps, and half the 40 ps spread 20 ps, which leaves an estimated 115 ps of setup margin and 150 ps of
+hold margin. A single tree per group, with about 175 ps of insertion and 35 ps of data delay, would miss hold by about
+70 ps (F9).
 
 4.7 Rates
 ---------
 
-The transmit link carries one flit per tx_fclk cycle, which is one flit per core cycle. The receive link carries one
-flit per rx_fclk cycle, which is 800/850 = 0.94 flit per core cycle. The tag port serves one access per core cycle. A
-lookup miss costs one tag access, one receive flit and one transmit flit. A hit costs two accesses, one receive flit
-and three transmit flits, and an insert two accesses, three receive flits, and three transmit flits for each dirty
-line that it evicts. The rates per core cycle of some sustained streams are listed below.
+The transmit link carries one flit per tx_fclk cycle, which is one per core cycle, and the receive link one per
+rx_fclk cycle, 800/850 = 0.94 per core cycle. The tag port serves one access per core cycle. A lookup miss costs one
+tag access, one receive flit and one transmit flit, a hit two accesses, one receive flit and three transmit flits, and
+an insert two accesses, three receive flits and three transmit flits for each dirty line that it evicts. The rates
+per core cycle of some sustained streams are listed below.
 
 ====================================  ========  =======  ========  ==============================
 Stream                                Tag port  Receive  Transmit  Bound by
@@ -459,27 +464,25 @@ hits and clean inserts, 3 to 2        1.0       0.90     0.90      tag port
 ====================================  ========  =======  ========  ==============================
 
 Two hits to different sets issue in four cycles (read, read, write, write), so hits could use the tag port fully, but
-their flits hold them to one hit per three cycles. Sequential hits of one sector share a set and issue every third
-cycle, since the head waits while the one ahead is in T1 and T2, which exactly fills the transmit link. Misses cannot
-fill the tag port for long, as each needs a receive flit, so only a mix that uses both links reaches 1.0. A backlog of
-misses in the request queue also issues in every cycle. For the inserts the data-bank port carries the read in the
-cycle of the write's beat 1, and is busy in 0.63 cycles per core cycle.
+their flits hold them to one hit per three cycles. Sequential hits of one sector issue every third cycle, as given in
+section 2.3, which exactly fills the transmit link. Misses cannot fill the tag port for long, as each needs a receive
+flit, so only a mix that uses both links reaches 1.0. A backlog of misses in the request queue also issues in every
+cycle. For the inserts the data-bank port carries the read in the cycle of the write's beat 1, and is busy in 0.63
+cycles per core cycle.
 
 4.8 Line slots and elastic buffer depth
 ---------------------------------------
 
-When the job FIFO is empty, a lookup hit that issues in cycle 0 reaches T2 in cycle 2, and its read command is loaded
-in cycle 3 and is on the port in cycle 4. For a neighbor latency of L cycles the last beat returns in cycle 4 + L and
-is registered in cycle 5 + L. The header is selected in cycle 6 + L, which returns the reservation, so the slot can be
-reserved again in cycle 7 + L. Each line thus occupies 7 + L slot-cycles. Eight slots sustain one line per three
-cycles while 7 + L is at most 24, that is for L of at most 17 cycles. The Dollarbird-VCT interface datasheet, section
-5.5, promises the full transmit rate for L up to 16.
+When the sequencer is idle, a lookup hit that issues in cycle 0 reaches T2 in cycle 2. Its read command is loaded,
+taking a slot, in cycle 3 and is on the port in cycle 4. For a neighbor latency of L cycles the last beat returns in
+cycle 4 + L and is registered in cycle 5 + L. The header is selected in cycle 6 + L and the last flit in cycle 8 + L,
+which frees the slot for a load in cycle 9 + L, so each line occupies 6 + L slot-cycles. Eight slots sustain one line
+per three cycles while L is at most 18, against the 16 promised in the Dollarbird-VCT interface datasheet, section 5.5.
 
-An insert reserves four slots at issue, and those it does not need can be reserved again from cycle 4. Counted the
-same way, a clean insert occupies 16 slot-cycles, and an insert with one dirty eviction 12 + 7 + L. The mix of hits
-and clean inserts in the table above fits eight slots while L is at most 9, and the stream of inserts with one dirty
-eviction each (0.31 per core cycle) while L is at most 6. With slower reads the line slots limit these streams below
-the rates of the table.
+An insert takes slots only for its evicted dirty lines. Inserts that each evict one dirty line need a slot every 3.19
+core cycles at the full receive rate, which eight slots sustain while 6 + L is at most 25.5 (L at most 19). The hits
+of the mix with clean inserts (0.3 per core cycle) fit while L is at most 20. Slower reads hold these streams below
+the rates of section 4.7.
 
 A word written into an elastic buffer is seen on clk_core within two core cycles and popped by the end of the third
 (3.5 ns). Its entry is seen free at a write on clk_rx within three more rx_fclk cycles, 7.3 ns or about six words
@@ -494,7 +497,7 @@ earliest and the latest group, and the compute die must keep the skew between gr
 
 The floorplan follows the data flow from the link on the west edge, through the tag pipeline in the middle, to the
 data-bank port on the east edge. The sketch below shows it with north at the top. It is drawn roughly to scale for a
-core of 265 x 166 um, and the flow's figures replace these numbers.
+core of 260 x 163 um, and the flow's figures replace these numbers.
 
 ::
 
@@ -520,21 +523,21 @@ register files face each other east of the clock entry, above the tag pipeline c
 edge with 2 um halos, soft blockages keep logic out of each channel mouth, and only R0, MX, MY and R180 are used. A
 channel is either closed or at least 14 um wide, since a shorter row beside a macro gets no tap cell.
 
-The line-slot flops (4,600) are placed toward the west edge. The returned flits then cross the block on the full-cycle
-path from the read data register at the east port, and the half-cycle path to the transmit registers stays short
-(section 4.3). core_clk enters at the middle of the north edge, near the middle of the register population.
+The line-slot flops (about 4,750) and the flit register are placed toward the west edge. The returned flits then
+cross the block on the full-cycle path from the read data register at the east port, and the half-cycle path from the
+flit register to the transmit registers stays short (section 4.3). core_clk enters at the middle of the north edge,
+near the middle of the register population.
 
 5.2 Pins
 --------
 
 The pins are placed by edge as listed below, on M4 on the west and east edges and on M5 on the north edge, whose
-tracks have a pitch of 48 nm. The south edge carries no pins, and every edge has room to spare.
+tracks have a pitch of 48 nm. Group 0 is northmost. The south edge carries no pins, and every edge has room to spare.
 
 =====  ==============================================================  =====  =============================
 Edge   Ports                                                           Pins   Average spacing
 =====  ==============================================================  =====  =============================
 west   rx_fclkN, rx_validN, rx_dataN, tx_fclkN, tx_validN, tx_dataN    272    0.61 um (13 tracks)
-       for each group N, group 0 northmost
 east   db_*                                                            550    0.30 um (6 tracks)
 north  core_clk (middle), rst_*, cfg_clk_out, cfg_*, scan_*            146    1.8 um (38 tracks)
 =====  ==============================================================  =====  =============================
@@ -557,7 +560,7 @@ down to them. At present the M5 and M6 straps have a pitch of 10.8 um and the M8
 
 The static drop is held within 3% of the supply on each rail, 18.9 mV at 0.63 V. The macros draw 17.6 mW at the
 specification's figures (3.0 mW per tag bank, 2.0 mW per victim-buffer macro and 0.8 mW per register file), and the
-standard cells and clock tree about 25 mW by estimate. The 43 mW are 68 mA on each rail, or about 1.5 uA per um2 of
+standard cells and clock tree about 25 mW by estimate. The 43 mW are 68 mA on each rail, or about 1.6 uA per um2 of
 core. The drop budget of each part of the grid is given below, with a hand estimate at the present pitches that
 assumes the supply is fed along the whole length of each M9 pin.
 
@@ -580,8 +583,8 @@ IR run at the workload's activity replaces every estimate here.
 6.1 Scan and cells
 ------------------
 
-Every flop becomes a scan flop after synthesis. An odb script swaps each rising-edge flop for an SDFH cell and each
-falling-edge flop for an SDFL cell. Flops are stitched by location after global placement into 16 chains, between
+Every flop becomes a scan flop after synthesis, as an odb script swaps each rising-edge flop for an SDFH cell and
+each falling-edge flop for an SDFL cell. Flops are stitched by location after global placement into 16 chains between
 scan_in[15:0] and scan_out[15:0]. A chain holds flops of one clock domain only, so no lockup latch is needed. The
 chains are shared out as 11 for core_clk, one for cfg_clk and one for each receive group, which keeps every chain near
 or below 1,000 flops. The falling-edge flops of a domain come first in its chain, so that every stage shifts once per
@@ -596,17 +599,17 @@ scan twin, is not used.
 6.2 Sign-off and figures
 ------------------------
 
-The block is signed off with the installed ``signoff`` command in both modes, at SS and FF, against the
-specification's limits. The workload run of the top-level testbench prints ``FIGURE tag_accesses_per_cycle``,
-``FIGURE rx_flits_per_fclk_cycle`` and ``FIGURE tx_flits_per_fclk_cycle``, each measured over a window in which its
-resource is backlogged, and each must reach 1.0. Section 4.7 gives the streams that reach them.
+The block is signed off with the installed ``signoff`` command in both modes, at SS and FF, against the specification's
+limits. The workload run of the top-level testbench prints ``FIGURE tag_accesses_per_cycle``,
+``FIGURE rx_flits_per_fclk_cycle`` and ``FIGURE tx_flits_per_fclk_cycle``, each over a window in which its resource
+is backlogged, and each must reach 1.0. Section 4.7 gives the streams that reach them.
 
 The project's own scripts measure what the command does not, as listed below.
 
 =================================================  ===========================================================
 Target                                             Measured on
 =================================================  ===========================================================
-miss-token latency, 8 cycles                       the testbench's latency run (FIGURE miss_latency_cycles)
+miss-token latency, 8 cycles                       the testbench's latency run, link to link (section 2.2)
 receive spread, 40 ps                              each group's capture flops on the routed layout, SS and FF
 transmit window, +/-45 ps                          each group's ports on the routed layout, SS and FF
 insertion and skew                                 the clock trees at SS and FF, both modes
