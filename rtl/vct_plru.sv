@@ -34,15 +34,17 @@ module vct_plru (
 
   assign read_bits = read_word[7*read_slot +: 7];
 
-  // set s of a word sits at bits 7s+6:7s
+  // Set s of a word sits at bits 7s+6:7s. The field is shifted into place
+  // because a part-select target with a variable base is written out by
+  // synthesis as a select with a negative base, which Verilator drops.
   always_comb begin
     write_word = 64'd0;
     write_mask = 64'd0;
     if (clear_enable) begin
       write_mask = {64{1'b1}};
     end else begin
-      write_word[7*write_set[2:0] +: 7] = write_bits;
-      write_mask[7*write_set[2:0] +: 7] = 7'h7f;
+      write_word = 64'(write_bits) << (7 * write_set[2:0]);
+      write_mask = 64'h7f << (7 * write_set[2:0]);
     end
   end
 
