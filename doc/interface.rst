@@ -165,7 +165,8 @@ Bits       Field        Meaning
 63:57      reserved
 68:64      qcredits     request-queue credits returned, 0 to 16 (transmit headers only)
 75:69      vcredits     victim-buffer credits returned, 0 to 64 (transmit headers only)
-255:76     reserved
+83:76      restart      restart number (RESTART only)
+255:84     reserved
 =========  ===========  ==================================================================================
 
 The line address is split as follows.
@@ -207,7 +208,7 @@ Kind     Name        Flits    Content
 0x4      WRITEBACK   3        address and data of a dirty line evicted by an insert, with the insert's
                               rtag, dirty set to 1
 0x5      CREDIT      1        credits only
-0x6      RESTART     1        rtag of the last accepted request, and dirty as its valid bit
+0x6      RESTART     1        restart number, rtag of the last accepted request, and dirty as its valid bit
 =======  ==========  =======  ========================================================================
 
 The three flits of a LINE or WRITEBACK are sent in consecutive cycles.
@@ -256,22 +257,34 @@ when no other header is ready. A request sent without a credit is discarded and 
 5.4 Link restart
 ----------------
 
-After rst_core_n or rst_rx_n, each receive group discards every word until it receives a start word, and stores the
-words that follow. The start word marks the same flit boundary on all four groups, so the flits that follow are aligned
-and begin with a header. A start word on a running group is discarded and counted as a link error.
+After rst_core_n or rst_rx_n, each receive group discards every word until it receives the start word that answers
+the block's last RESTART, and stores the words that follow. The start word marks the same flit boundary on all four
+groups, so the flits that follow are aligned and begin with a header. A start word on a running group is discarded and
+counted as a link error.
 
 The block sends RESTART once its receive groups have left reset and, after a core reset, the initialization sweep has
-ended. RESTART carries the rtag of the last request that the block accepted, with its valid bit clear if none has been
-accepted since the core reset. A request is accepted when it enters the request queue, which for an INSERT happens once
-both data flits are stored. Requests sent after the accepted one and before the start word are lost and receive no
-response.
+ended. RESTART carries a restart number in bits 83:76, which counts the RESTARTs sent since the core reset, starting at
+1 and wrapping after 255 to 0. It also carries the rtag of the last request that the block accepted, with its valid bit
+clear if none has been accepted since the core reset. A request is accepted when it enters the request queue, which for
+an INSERT happens once both data flits are stored. Requests sent after the accepted one and before the start word are
+lost and receive no response.
 
 On RESTART the compute die stops sending requests, sets both credit counts to zero, and sends a start word on all four
-groups after its last flit. No credit is returned between a reset and the start word. Once all four groups have
-received it, the block sends the number of free request-queue places and free victim-buffer lines as returned credits,
-and then returns credits as in section 5.3. Requests accepted before the reset complete normally, and their places and
-lines are returned when they are freed. A restart leaves rst_cfg_n out of it, and rst_cfg_n leaves the credits
-unchanged.
+groups after its last flit, with the restart number in word[7:0] of each group. A receive group takes a start word only
+after the block has sent its last RESTART and only with that RESTART's number. Other start words, and every other word
+of a group that is not running, are discarded and not counted. The number is needed because a receive reset can follow
+a RESTART before the compute die answers it, and a start word that answers the earlier RESTART would otherwise start the
+link while the compute die still expects the later one.
+
+No credit is returned between a reset and the start word. Once all four groups have received it, the block sends the
+number of free request-queue places and free victim-buffer lines as returned credits, and then returns credits as in
+section 5.3. Requests accepted before the reset complete normally, and their places and lines are returned when they
+are freed. A restart leaves rst_cfg_n out of it, and rst_cfg_n leaves the credits unchanged.
+
+The compute die sends rtags in an order that it can follow and keeps each rtag distinct among its requests still
+outstanding, so that it can tell from RESTART which requests were lost. Since an INSERT returns no message, the compute
+die keeps the line until the INSERT is known to be accepted, that is until a RESTART names it or a later request, or
+until a response to a later request arrives.
 
 5.5 Data-bank port
 ------------------
@@ -292,7 +305,8 @@ command.
 6 Order rules
 =============
 
-Responses to different line addresses may leave in any order. The rules below hold where requests meet.
+Responses to different line addresses may leave in any order, except the WRITEBACKs of one INSERT, which leave in
+increasing line order. The rules below hold where requests meet.
 
 - Responses for one line address leave in the order of their requests. A WRITEBACK of a line leaves before the MISS or
   LINE of any later LOOKUP of that line, and a LINE leaves before the response to any later request for that line.
