@@ -137,7 +137,7 @@ Valid (rise, fall)   Word          Handling
 (0, 0)               idle          discarded
 (1, 1)               data          stored, when the group is running
 (1, 0)               start         marks the flit boundary after a restart (section 5.4)
-(0, 1)               reserved      discarded and counted as a link error
+(0, 1)               reserved      discarded, and counted as a link error when the group is running
 ===================  ============  ============================================================================
 
 The four groups together carry one 256-bit flit per cycle. Group N carries flit[64N+63:64N]. The words of one flit are
@@ -335,7 +335,7 @@ Offset   Name           Access  Reset      Content
 0x018    INSERTS        RO      0          INSERT requests that entered the tag pipeline
 0x01C    EVICTIONS      RO      0          sectors replaced that held at least one valid line
 0x020    WRITEBACKS     RO      0          WRITEBACK messages
-0x024    LINK_ERRORS    RO      0          reserved valid codes, reserved kinds, start words on a running group,
+0x024    LINK_ERRORS    RO      0          reserved valid codes and start words on a running group, reserved kinds,
                                            and requests without a credit
 0x028    STALL_CYCLES   RO      0          core cycles in which the queue head waited on the same-set check
 0x02C    TX_FLITS       RO      0          flits sent, idle excluded

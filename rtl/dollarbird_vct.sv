@@ -194,11 +194,15 @@ module dollarbird_vct
   logic         last_valid;
   logic [15:0]  last_rtag;
   logic [2:0]   link_errors;
+  logic         restart_sent;
+  logic [7:0]   restart_number;
 
   vct_rx_align u_rx_align (
     .clk             (clk),
     .reset           (reset),
     .rx_reset        (rx_reset),
+    .restart_sent    (restart_sent),
+    .restart_number  (restart_number),
     .word_valid      (word_valid),
     .word            (word),
     .word_pop        (word_pop),
@@ -512,6 +516,8 @@ module dollarbird_vct
     .init_done       (init_done),
     .last_valid      (last_valid),
     .last_rtag       (last_rtag),
+    .restart_sent    (restart_sent),
+    .restart_number  (restart_number),
     .tx_valid        (tx_valid),
     .tx_flit         (tx_flit),
     .event_tx_flit   (event_tx_flit),

@@ -35,6 +35,8 @@ module vct_resp
   input  logic         init_done,
   input  logic         last_valid,
   input  logic [15:0]  last_rtag,
+  output logic         restart_sent,
+  output logic [7:0]   restart_number,
 
   // transmit
   output logic         tx_valid,
@@ -231,6 +233,18 @@ module vct_resp
     end
   end
 
+  // Number of the last RESTART sent. A receive reset leaves it alone, so a
+  // start word that answers a RESTART sent before it carries an old number.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      restart_number <= 8'd0;
+    end else if (select_restart) begin
+      restart_number <= restart_number + 8'd1;
+    end
+  end
+
+  assign restart_sent = ~restart_pending;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       running_before <= 1'b0;
@@ -294,6 +308,7 @@ module vct_resp
       header[3:0]   = KIND_RESTART;
       header[19:4]  = last_rtag;
       header[56]    = last_valid;
+      header[83:76] = restart_number + 8'd1;
     end else if (select_token) begin
       header[3:0]   = KIND_MISS;
       header[19:4]  = token_next.rtag;

@@ -10,6 +10,10 @@ module vct_rx_align
   input  logic                 reset,
   input  logic                 rx_reset,
 
+  // restart
+  input  logic                 restart_sent,
+  input  logic [7:0]           restart_number,
+
   // elastic buffers
   input  logic [3:0]           word_valid,
   input  logic [3:0][65:0]     word,
@@ -41,36 +45,64 @@ module vct_rx_align
 );
 
   // ------------------------------------------------------------------
+  // Expected start word
+  // ------------------------------------------------------------------
+
+  // Registered copies of the response side's restart state, so the start
+  // compare stays local to the elastic buffers. The extra cycle is harmless,
+  // since a RESTART needs two more cycles to reach the ports.
+  logic       start_open;
+  logic [7:0] start_number;
+
+  always_ff @(posedge clk) begin
+    if (rx_reset) begin
+      start_open <= 1'b0;
+    end else begin
+      start_open <= restart_sent;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    start_number <= restart_number;
+  end
+
+  // ------------------------------------------------------------------
   // Group framing (C0)
   // ------------------------------------------------------------------
 
   logic [3:0] running;
   logic [3:0] head_data;
   logic [3:0] head_start;
+  logic [3:0] start_match;
+  logic [3:0] start_taken;
   logic [3:0] pop_alone;
   logic [3:0] reserved_error;
   logic [3:0] start_error;
   logic       flit_ready;
 
   for (genvar g = 0; g < 4; g++) begin : g_group
-    assign head_data[g]  = word_valid[g] & (word[g][65:64] == CODE_DATA);
-    assign head_start[g] = word_valid[g] & (word[g][65:64] == CODE_START);
+    assign head_data[g]   = word_valid[g] & (word[g][65:64] == CODE_DATA);
+    assign head_start[g]  = word_valid[g] & (word[g][65:64] == CODE_START);
+    assign start_match[g] = word[g][7:0] == start_number;
   end
 
-  // A waiting group drops every word. A running group drops a start or
-  // reserved word on its own, so the other groups keep their alignment.
-  assign flit_ready = (&running) & (&head_data);
-  assign pop_alone  = word_valid & ~(running & head_data);
-  assign word_pop   = rx_reset ? 4'b0000 : (pop_alone | {4{flit_ready}});
+  // A waiting group drops every word without counting it, and takes only
+  // the start word that answers the last RESTART sent. A running group
+  // drops a start or reserved word on its own, so the other groups keep
+  // their alignment, and counts it.
+  assign flit_ready  = (&running) & (&head_data);
+  assign pop_alone   = word_valid & ~(running & head_data);
+  assign word_pop    = rx_reset ? 4'b0000 : (pop_alone | {4{flit_ready}});
+  assign start_taken = word_pop & ~running & head_start & start_match & {4{start_open}};
 
-  assign reserved_error = word_pop & ~head_data & ~head_start;
+  assign reserved_error = word_pop & running & ~head_data & ~head_start;
   assign start_error    = word_pop & running & head_start;
 
   always_ff @(posedge clk) begin
     if (rx_reset) begin
       running <= 4'b0000;
     end else begin
-      running <= running | (word_pop & head_start);
+      running <= running | start_taken;
     end
   end
 

@@ -49,11 +49,15 @@ module core_tb;
   logic         last_valid;
   logic [15:0]  last_rtag;
   logic [2:0]   link_errors;
+  logic         restart_sent;
+  logic [7:0]   restart_number;
 
   vct_rx_align u_rx_align (
     .clk             (clk),
     .reset           (reset),
     .rx_reset        (rx_reset),
+    .restart_sent    (restart_sent),
+    .restart_number  (restart_number),
     .word_valid      (word_valid),
     .word            (word),
     .word_pop        (word_pop),
@@ -366,6 +370,8 @@ module core_tb;
     .init_done       (init_done),
     .last_valid      (last_valid),
     .last_rtag       (last_rtag),
+    .restart_sent    (restart_sent),
+    .restart_number  (restart_number),
     .tx_valid        (tx_valid),
     .tx_flit         (tx_flit),
     .event_tx_flit   (event_tx_flit),
@@ -385,12 +391,19 @@ module core_tb;
   int          vb_credits = 0;
   int          restarts = 0;
   logic [16:0] restart_field;
+  logic [7:0]  restart_echo = 8'd0;
   logic [15:0] next_rtag = 16'h0100;
   int          tx_flits = 0;
   int          responses = 0;
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
+  end
+
+  int link_error_total = 0;
+
+  always @(posedge clk) begin
+    if (!rx_reset) link_error_total <= link_error_total + int'(link_errors);
   end
 
   task automatic fail(input string text);
@@ -430,9 +443,10 @@ module core_tb;
     end
   endtask
 
-  task automatic send_start();
+  // the die echoes the restart number in word[7:0] of every group
+  task automatic send_start(input logic [7:0] number);
     for (int g = 0; g < 4; g++) begin
-      group_words[g].push_back({2'b10, 64'd0});
+      group_words[g].push_back({2'b10, $urandom(), 24'($urandom()), number});
     end
   endtask
 
@@ -663,6 +677,9 @@ module core_tb;
         if (tx_flit[3:0] == KIND_RESTART) begin
           restarts++;
           restart_field = {tx_flit[56], tx_flit[19:4]};
+          restart_echo  = tx_flit[83:76];
+          if (tx_flit[83:76] != 8'(restarts)) fail($sformatf("RESTART %0d carries number %0d", restarts, tx_flit[83:76]));
+          if (tx_flit[75:64] != 12'd0) fail("RESTART carries credits");
         end else begin
           queue_credits += int'(tx_flit[68:64]);
           vb_credits    += int'(tx_flit[75:69]);
@@ -759,8 +776,47 @@ module core_tb;
     rx_reset = 1'b0;
     while (restarts == 0) @(negedge clk);
     if (restart_field[16]) fail("restart after reset carries a valid rtag");
-    send_start();
+    send_start(restart_echo);
     while (queue_credits != QUEUE_PLACES || vb_credits != VB_LINES) @(negedge clk);
+  endtask
+
+  // A start word left from before the core reset arrives during the sweep.
+  // The answer to RESTART 1 arrives after a receive reset, skewed so that
+  // groups 0 and 1 pop it before RESTART 2 leaves and groups 2 and 3 after.
+  // Every group must drop both uncounted, and the credits must leave once,
+  // after the answer to RESTART 2.
+  task automatic start_link_stale();
+    repeat (20) @(negedge clk);
+    reset = 1'b0;
+    @(negedge clk);
+    rx_reset = 1'b0;
+    repeat (20) @(negedge clk);
+    send_start(8'd1);
+    while (restarts == 0) @(negedge clk);
+    if (link_running) fail("a start word sent before RESTART 1 started the link");
+
+    // receive reset before the die answers
+    rx_reset = 1'b1;
+    repeat (16) @(negedge clk);
+    rx_reset = 1'b0;
+
+    // late answer to RESTART 1 around RESTART 2
+    for (int g = 0; g < 2; g++) group_words[g].push_back({2'b10, 56'd0, 8'd1});
+    while (restarts == 1) @(negedge clk);
+    if (restart_field[16]) fail("RESTART 2 carries a valid rtag");
+    for (int g = 2; g < 4; g++) group_words[g].push_back({2'b10, 56'd0, 8'd1});
+    group_words[3].push_back({2'b01, 64'd0});
+    repeat (40) @(negedge clk);
+    if (link_running) fail("the start word of RESTART 1 started the link");
+    if (queue_credits != 0 || vb_credits != 0) fail("credits returned before the start word of RESTART 2");
+
+    // answer to RESTART 2
+    send_start(restart_echo);
+    while (queue_credits != QUEUE_PLACES || vb_credits != VB_LINES) @(negedge clk);
+    repeat (100) @(negedge clk);
+    if (queue_credits != QUEUE_PLACES || vb_credits != VB_LINES) fail("credits returned more than once");
+    if (restarts != 2) fail($sformatf("%0d RESTARTs sent, 2 expected", restarts));
+    if (link_error_total != 0) fail($sformatf("%0d link errors counted while the groups waited", link_error_total));
   endtask
 
   task automatic drain();
@@ -947,19 +1003,13 @@ module core_tb;
     drain();
   endtask
 
-  int link_error_total = 0;
-
-  always @(posedge clk) begin
-    if (!rx_reset) link_error_total <= link_error_total + int'(link_errors);
-  end
-
   task automatic test_errors();
     logic [255:0] flit;
     flit      = 256'd0;
     flit[3:0] = 4'hf;
     send_flit(flit);
     group_words[2].push_back({2'b01, 64'd0});
-    send_start();
+    send_start(restart_echo);
     insert(address_of(24'h55, 60, 2), 1'b1);
     // a full queue, then a lookup and an insert without credit
     issue_enable = 1'b0;
@@ -981,6 +1031,7 @@ module core_tb;
   task automatic test_rx_reset();
     logic [255:0] flit;
     logic [15:0]  accepted;
+    int           sent;
     for (int i = 0; i < 6; i++) insert(address_of(24'h81, 70 + i, 1), 1'b1);
     lookup(address_of(24'h81, 70, 1));
     accepted = next_rtag - 16'd1;
@@ -995,18 +1046,37 @@ module core_tb;
     send_flit(flit);
     send_flit(256'd0);
     repeat (10) @(negedge clk);
+    sent     = restarts;
     rx_reset = 1'b1;
     for (int g = 0; g < 4; g++) group_words[g].delete();
     repeat (16) @(negedge clk);
     rx_reset = 1'b0;
-    while (restarts < 2) @(negedge clk);
+    while (restarts == sent) @(negedge clk);
     if (restart_field != {1'b1, accepted}) fail("restart does not carry the last accepted rtag");
     queue_credits = 0;
     vb_credits    = 0;
-    send_start();
+    send_start(restart_echo);
     insert(address_of(24'h82, 80, 0), 1'b0);
     lookup(address_of(24'h82, 80, 0));
     lookup(address_of(24'h81, 71, 1));
+    drain();
+  endtask
+
+  // restart numbers wrap from 255 to 0
+  task automatic test_restart_wrap();
+    while (restarts < 256) begin
+      int sent;
+      sent     = restarts;
+      rx_reset = 1'b1;
+      repeat (16) @(negedge clk);
+      rx_reset = 1'b0;
+      while (restarts == sent) @(negedge clk);
+    end
+    if (restart_echo != 8'd0) fail("RESTART 256 does not carry number 0");
+    queue_credits = 0;
+    vb_credits    = 0;
+    send_start(restart_echo);
+    lookup(address_of(24'h81, 72, 1));
     drain();
   endtask
 
@@ -1018,7 +1088,8 @@ module core_tb;
     void'($value$plusargs("latency=%d", max_latency));
     void'($value$plusargs("ready=%d", ready_percent));
     fixed_latency = $test$plusargs("fixed");
-    start_link();
+    if (test == "rx_reset") start_link_stale();
+    else start_link();
     case (test)
       "basic":    test_basic();
       "same_set": test_same_set();
@@ -1030,7 +1101,10 @@ module core_tb;
       "mix":      test_mix();
       "evict":    test_evict_four();
       "errors":   test_errors();
-      "rx_reset": test_rx_reset();
+      "rx_reset": begin
+        test_rx_reset();
+        test_restart_wrap();
+      end
       default:    fail("unknown test");
     endcase
     check_empty();
