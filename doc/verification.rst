@@ -30,16 +30,22 @@ Part                      Function
 2 Clocks and port timing
 ========================
 
-The clocks that the bench drives are listed in the table below. scan_clk stands still, and scan_mode and scan_en are 0.
+The clocks that the bench drives are listed in the table below. scan_mode and scan_en are 0 in every run.
 
 ============  ==========================  ===========================================================================
 Clock         Period                      Phase
 ============  ==========================  ===========================================================================
 core_clk      +period_ns (1.176 ns)       from time 0
 rx_fclk0-3    1.25 ns                     each group has its own offset of 100 to 1,150 ps, drawn from the seed
+scan_clk      10 ns                       toggles in basic, reset_cfg, reset_all, axi and random, from 1.3 ns after
+                                          the start of the run, and stands still in the other runs
 cfg_clk_out   from the block              the AXI4-Lite master samples at its falling edge and drives 100 ps after
                                           its rising edge
 ============  ==========================  ===========================================================================
+
+In functional mode scan_clk must have no effect. The bench therefore checks that every edge of cfg_clk_out falls
+on a rising edge of core_clk and that each high and low phase lasts exactly one core_clk period. Only a core reset
+may stretch a low phase, since the divider stands still while the core is in reset.
 
 The compute die updates its four group words every 1.25 ns. Each group takes the word at its own offset, so the four
 words of one flit leave in the same forwarded-clock cycle of every group and arrive skewed. The lanes change a quarter
@@ -62,8 +68,9 @@ The data-bank model samples the block's outputs at the falling edge of core_clk 
 The die sends one flit per 1.25 ns cycle at most. It spends a request-queue credit on each LOOKUP and INSERT and a
 victim-buffer credit on each INSERT, and it sends a request only with credits, except in the random run, which sends
 requests without a credit on purpose. Credits come back in every transmit header. After RESTART the die sets both
-counts to zero, finishes a message that it has begun, and sends the start word on all four groups. Requests waiting
-for credits then go in the first cycle that the returned credits allow. rtags count up from zero.
+counts to zero, finishes a message that it has begun, and sends the start word on all four groups, with the restart
+number of the last RESTART in word[7:0]. Requests waiting for credits then go in the first cycle that the returned
+credits allow. rtags count up from zero.
 
 An INSERT may pause between its header and its first data flit and between its two data flits. The die can also send
 a reserved valid code or a start word on one group in an idle cycle, and a header of a reserved kind.
@@ -73,15 +80,17 @@ a reserved valid code or a start word on one group in an idle cycle, and a heade
 
 The model keeps every line written to it. A write takes beat 0 with the command and beat 1 in the next cycle. A read
 returns its two beats in either order, each at a random latency, one beat per cycle, and never ahead of an earlier read
-of the same address. db_cmd_ready is random. The modes used by the runs are listed below.
+of the same address. db_cmd_ready is random, and a run can also let the model take a set number of commands and
+then hold db_cmd_ready low. The modes used by the runs are listed below.
 
 =========  ===============  =====================  ==============================================================
 Mode       db_cmd_ready     Latency (core_clk)     Runs
 =========  ===============  =====================  ==============================================================
 fast       always           4 to 14                workload, latency, setup phases
-normal     70 to 80 %       2 to 30                basic, same_set, insert_gap, reset runs, axi, random
+normal     60 to 80 %       2 to 30                basic, same_set, insert_gap, reset runs, axi, random
 slow       30 to 50 %       10 to 90               pmt_full, random, reset_rx
-stalled    never            not applicable         axi (PMT_USED), random (buffer credits)
+stalled    never            not applicable         axi (PMT_USED), random (buffer credits), pmt_full (held
+                                                   table), reset_rx (held buffer lines)
 =========  ===============  =====================  ==============================================================
 
 Read data owed across a core reset is driven while the reset is asserted, where the block must ignore it, and is
@@ -113,7 +122,8 @@ responses of one line address in request order           a response overtakes an
 WRITEBACKs of one insert in increasing line order        a higher line leaves before a lower one               5.2
 no missing or extra response                             one is owed or unmatched when the block is idle       5.2
 three flits of LINE and WRITEBACK in consecutive cycles  a data flit follows a gap                             4.3
-reserved header bits 63:57 and 255:76                    a transmit header has one set                         4.2
+reserved header bits                                     a transmit header has a bit of 63:57 or 255:84 set,   4.2
+                                                         or of 83:76 outside RESTART
 data-bank command address, kind and write data           a command differs from the model's at its address     5.5
 commands of one address in request order                 a command overtakes an earlier one of its address     6
 reads of an insert's evicted lines before its write      the write is sent before one of the reads             6
@@ -121,12 +131,18 @@ no write command in the cycle after a write              two writes transfer bac
 read command ID line field and uniqueness                the line differs, or an ID is reused in flight        5.5
 credits held by the die                                  more than 16 or 64, or credits before the start word  5.3, 5.4
 credits when idle                                        not exactly 16 and 64                                 5.3
-RESTART                                                  without a reset, with credits, with a wrong rtag,     5.4
-                                                         or within 256 cycles of a core reset's release
+RESTART                                                  without a reset, with credits, with a wrong rtag or   5.4
+                                                         restart number, or within 256 cycles of a core
+                                                         reset's release
 transmit valid lane                                      (1, 0) or (0, 1), or the groups disagree              4.1
 outputs while a reset is asserted                        tx valid, db_cmd_valid or an AXI4-Lite ready high     3.2
                                                          after 8 core cycles, or cfg_clk_out high after 16
+cfg_clk_out against core_clk                             an edge away from a rising edge of core_clk, or a     3.1
+                                                         phase other than one core_clk period outside a core
+                                                         reset
 counters                                                 a counter differs from the model's count              7
+STATUS at the end of the run                             not INIT_DONE and LINK_RUNNING with PMT_USED 0,       7
+                                                         QUEUE_USED 0 and VB_FREE 64
 =======================================================  ====================================================  ========
 
 The bench also flags an unknown tx valid, db_cmd_valid or AXI4-Lite valid or ready after reset. Verilator simulates
@@ -144,7 +160,8 @@ Run         Drives                                                Checks beyond 
 basic       misses on the empty array, inserts to free ways,      way choice through the command addresses,     F7
             hits, lines added to present sectors, present lines   writeback data, counters
             inserted again, evictions of clean and dirty lines
-            after pseudo-LRU touches, a way emptied by lookups
+            after pseudo-LRU touches, a way emptied by lookups,
+            scan_clk toggling
 workload    dirty inserts each evicting one dirty line, lookups   the three rate figures of section 5, and one  F5, R5, R6
             hitting sequential lines of one sector, a mix of      writeback per insert in the receive window
             hits, misses and inserts after the queue was filled
@@ -155,35 +172,97 @@ same_set    lookup right behind an insert of its line, two        WRITEBACK befo
             dirty lines then a hit and an insert of the set,
             storms on four sets
 pmt_full    slow neighbor, the PMT held full by back-to-back      PMT_USED reaches at least 24 entries,         F4, F5, F6, F7
-            hits and inserts, inserts evicting four dirty lines   counters
-            with out-of-order returns, each followed at once by
-            a hit and an insert of the same set
+            hits and inserts, inserts evicting four dirty lines   counters, and the checks of the deep rounds
+            with out-of-order returns, each followed at once by   (section 4.1)
+            a hit and an insert of the same set, then eighteen
+            deep rounds that hold the table to 33 to 64 entries
 insert_gap  insert headers followed by pauses of 40 to 400        lookups right after return the inserted data  R2
             cycles before their data, and between the data
             flits, with a lookup of the line right after
 reset_rx    rst_rx_n alone in mid-traffic, four times in the      lost requests, exact credits after a restart  F3, R3, R4
             middle of an insert, twice back to back, three times  with issue held, no credit while the queue
-            against a slow neighbor                               is full
+            against a slow neighbor, then three cut-off inserts   is full, and the checks of the cut-off
+            with 63, 62 and 8 to 40 buffer lines held by a        inserts (section 4.2)
+            stalled neighbor
 reset_core  rst_core_n alone with receive traffic and read data   CONTROL, ID and STATUS after the reset,       F3, R4
             in flight, requests waiting for the first credits     RESTART after the sweep, counters
 reset_cfg   rst_cfg_n alone during AXI4-Lite and link traffic,    link undisturbed, CONTROL at its reset value  F1
-            with issue held, and with a write in flight           releases held requests, counters from zero
+            with issue held, and with a write in flight,          releases held requests, counters from zero
+            scan_clk toggling
 reset_all   each of the seven combinations of the three resets    ID read in the first cycle after, CONTROL,    F1, F3
             four times, 16 core cycles long, after random         restart, counters
-            traffic, released at 28 phases of rx_fclk
+            traffic, released at 28 phases of rx_fclk, scan_clk
+            toggling
 axi         every register, byte offsets, DECERR reads and        responses, strobes of CONTROL, write-first    F2
             writes, strobes, three write orders, a read with a    order, ISSUE_EN and COUNT_EN, QUEUE_USED,
-            write, ISSUE_EN and COUNT_EN, link errors             VB_FREE, PMT_USED, STALL_CYCLES, COUNT_CLEAR
+            write, ISSUE_EN and COUNT_EN, link errors, scan_clk   VB_FREE, PMT_USED, STALL_CYCLES, COUNT_CLEAR
+            toggling
 latency     one LOOKUP miss at a time on an idle block, twelve    the miss latency figure of section 5
             times at different phases
 random      long random mix on twelve sets with reserved valid    LINK_ERRORS with requests sent without a      F7
             codes, reserved kinds, start words on running         credit, counters
             groups, reserved header bits set, requests without a
-            queue or buffer credit, changing neighbor modes
+            queue or buffer credit, changing neighbor modes,
+            every buffer line and table entry held by inserts,
+            scan_clk toggling
 ==========  ====================================================  ============================================  ==============
 
 F2 is covered in part, since the master runs on cfg_clk_out, and F8 and F9 are timing faults outside the bench. Every
 run has a watchdog of 400 us of simulated time.
+
+4.1 Deep table rounds
+---------------------
+
+The deep rounds of pmt_full hold the pending-miss table while requests of the same sets go on. Each round stalls the
+neighbor and sends a batch of requests to distinct sets: inserts to empty ways, lookup hits at chosen batch positions,
+and in some rounds last an insert that evicts four dirty lines. The batch is held when STATUS.PMT_USED equals its
+length. The datasheet leaves the choice of entry open. On the RTL the entries are handed out in batch order, as the
+highest command ID printed for each round shows, so a batch position is a table entry. The rounds are listed in the
+table below.
+
+=======  =======  ===================  ==================  ==============  ==========================================
+Rounds   Batch    Hits at positions    Evicting insert     Writes taken    Entries with a pending read
+=======  =======  ===================  ==================  ==============  ==========================================
+0 to 7   56 to    32, 40 and 48, plus  last position       first 16        32 to 62
+         63       the round number
+8, 9     64       63, 60 and 61, then  none                first 16        57, 58 and 60 to 63
+                  62, 57 and 58
+10 to    33 to    0, 8, 16 and 24,     none                none            0 to 31
+17       40       plus the round
+                  number
+=======  =======  ===================  ==================  ==============  ==========================================
+
+The steps of a round are listed below.
+
+======  ==========================================================================================================
+Step    Traffic and check
+======  ==========================================================================================================
+1       The neighbor takes the writes of the first inserts and then stalls again, so that the streams of step 2
+        find free entries while the rest of the batch stays pending. PMT_USED and VB_FREE must follow.
+2       Two queues of 16 lookups are released at once from a full queue. Each holds a lookup of a free set and then
+        lookups of other lines of 15 held sets. Each follows a control queue of the same shape to sets with nothing
+        pending. Every MISS must leave while the neighbor is still stalled, STALL_CYCLES must not rise, and the
+        MISS flits must span no more transmit cycles than those of the control queue.
+3       A queue of back-to-back pairs, two other lines of each held set of a group of eight positions, is released
+        the same way. Every MISS must leave while the neighbor is stalled.
+4       Behind a lookup of a free set, lookups of the pending hit lines, of two lines that the evicting insert
+        evicts and of held insert lines are queued and released together. The first waits at the queue head for
+        300 cycles before the neighbor moves again. Reads then return in command order at a fixed latency, so each
+        later lookup still finds its pending request. Each MISS must follow the LINE or WRITEBACK of its line, and
+        each LINE must carry the inserted data.
+5       The neighbor returns at 35 % ready, so the writes of low entries complete while high entries still
+        wait. Once the block is idle, STATUS must read PMT_USED 0, QUEUE_USED 0 and VB_FREE 64.
+======  ==========================================================================================================
+
+4.2 Cut-off inserts with the buffer held
+----------------------------------------
+
+The last part of reset_rx holds 63, 62 and then 8 to 40 victim-buffer lines with inserts that wait for a stalled
+neighbor. One more insert is then cut off by rst_rx_n, after its header in the first and third case and after its
+first data flit in the second. After the restart, STATUS must read as before the cut-off, and the restart must return
+the free queue places and exactly the free lines. The die then spends every remaining buffer credit, so that all 64
+lines hold data at once with VB_FREE at 0. The neighbor runs again while 32 more inserts take the lines as they come
+free. Every write command and a LINE of each inserted line are checked against the model.
 
 5 Figures
 =========
@@ -221,8 +300,8 @@ core cycles.
 
 With ``+trace`` the bench prints one line for each request, response, credit return, reset and start word. The Python
 model checks such a trace on its own. It tracks the die's credits, decides from them which requests were sent without
-a credit, resolves the requests around each reset from the RESTART rtags, and applies the accepted requests to its own
-tag array. Each response must then match in kind, rtag, dirty bit and data, in request order for its line address.
+a credit, resolves the requests around each reset from the RESTART rtags, checks the restart numbers, and applies the
+accepted requests to its own tag array. Each response must then match in kind, rtag, dirty bit and data, in request order for its line address.
 The case ``tests/cases/bad_trace.txt`` is the first part of a basic run with one data bit of a LINE flipped, which the
 check must reject.
 
@@ -236,8 +315,8 @@ Target                               Action
 ===================================  ============================================================================
 ``make bench``                       builds the bench and runs all twelve runs, with a table of verdicts and times
 ``make tb-run RUN=NAME SEED=N``      one run
-``make tb-model``                    traced runs of basic, same_set, reset_rx, reset_core and random, each checked
-                                     by the Python model
+``make tb-model``                    traced runs of basic, same_set, pmt_full, reset_rx, reset_core and random,
+                                     each checked by the Python model
 ``make tb-model-bad``                passes only when the Python model rejects the corrupted trace
 ===================================  ============================================================================
 
@@ -249,9 +328,6 @@ Where the interface datasheet leaves room, the bench takes the readings listed b
 ================================================  ===============================================================
 Point                                             Reading of the bench
 ================================================  ===============================================================
-order of the WRITEBACKs of one insert             Section 5.2 sends them in increasing line order. The bench
-                                                  checks that, although section 6 lets different line addresses
-                                                  leave in any order.
 time for a reset to act at the ports              Outputs must be quiet 8 core cycles after a reset is asserted.
                                                   cfg_clk_out may run on for up to the minimum reset length of
                                                   16 cycles, since the configuration domain takes its reset on
@@ -267,35 +343,70 @@ dirty bit of MISS, CREDIT and RESTART rtag        Not checked, except that RESTA
 a read accepted after a write completes           Returns the written value, as a read accepted in the same cycle
                                                   does.
 PMT_USED                                          Counts one entry for each request that holds the data bank.
-STALL_CYCLES                                      Zero for requests to distinct sets, and not zero after
-                                                  back-to-back requests of one set at the queue head.
+STALL_CYCLES                                      Zero for requests to distinct sets that no pending request
+                                                  holds a line of, and not zero after back-to-back requests of
+                                                  one set at the queue head.
+requests that meet a pending request of their     A request waits for a pending request of its set only where
+set                                               their lines meet, since section 8 has a stream of lookups
+                                                  hitting sequential lines of one sector fill the transmit
+                                                  link. Lookups of other lines neither wait for the neighbor nor
+                                                  leave more slowly than lookups of sets with nothing pending.
+                                                  How long a request waits behind the tag pipeline is not
+                                                  checked.
+scan_clk in functional mode                       Toggles at 10 ns with scan_mode low and changes no clock of
+                                                  the block.
+neighbor timing                                   db_cmd_ready may stay low and read data may return at any
+                                                  time after its command (section 5.5), so the bench holds the
+                                                  neighbor still for as long as a run needs.
+choice of a pending-miss table entry              Not checked. The deep rounds depend on it only for the entries
+                                                  that they reach, which each round prints.
 ================================================  ===============================================================
 
 9 Status
 ========
 
-The runs were made on the RTL with Verilator 5.046 at a core_clk period of 1.176 ns. Their results are listed in the
-table below.
+The runs were made on the RTL with Verilator 5.046 at a core_clk period of 1.176 ns. Every run passes, and the
+WRITEBACK order failures of the earlier RTL are mended. The results are listed in the table below, with the wall
+time of each run on one thread.
 
-==============  ==========  ===========================================================================
-Run             Result      Note
-==============  ==========  ===========================================================================
-basic           fail        WRITEBACKs of one insert leave in the order of their read returns
-workload        pass        the three rates at 1.000
-same_set        fail        as basic
-pmt_full        fail        as basic
-insert_gap      pass
-reset_rx        pass
-reset_core      pass
-reset_cfg       pass
-reset_all       pass
-axi             pass
-latency         pass        miss_latency_cycles 9 against a bound of 13
-random          fail        as basic
-==============  ==========  ===========================================================================
+==============  ==========  ======  ===========================================================================
+Run             Result      Time    Note
+==============  ==========  ======  ===========================================================================
+basic           pass        0.2 s
+workload        pass        0.2 s   the three rates at 1.000
+same_set        pass        0.2 s
+pmt_full        pass        1.3 s   table held to 64 entries, highest command ID 63
+insert_gap      pass        0.2 s
+reset_rx        pass        0.5 s
+reset_core      pass        0.2 s
+reset_cfg       pass        0.2 s
+reset_all       pass        0.8 s
+axi             pass        0.1 s
+latency         pass        0.1 s   miss_latency_cycles 9 against a bound of 13
+random          pass        1.1 s
+==============  ==========  ======  ===========================================================================
 
-With the WRITEBACK order check reporting instead of failing, every run passes, the runs reach every line and branch
-of the RTL, and the Python model agrees with every traced run. On the RTL as Yosys reads it, with unknown values
-drawn at random, basic, same_set, pmt_full and random fail. There, inserts that evict several dirty lines send some
-WRITEBACKs under the rtag of an earlier insert, and others never leave. Until this is mended the mutant check cannot
-run. No gate-level run has been made.
+The Python model agrees with the traced runs of basic, same_set, pmt_full, reset_rx, reset_core and random, and
+rejects the corrupted trace. The sign-off coverage check finds every line (708) and branch (301) of the RTL reached.
+Its mutant check catches 30 of 30 mutants over all modules and 20 of 20 in control logic in the default draw. In the
+draw of seed 2 it catches 26 of 30 and 18 of 20, and the survivors are listed in the table below.
+
+===================================================  ========================================================
+Mutant                                               Why no run fails
+===================================================  ========================================================
+pseudo-LRU clear address bit 1 inverted              The initialization sweep still clears every word, in
+                                                     another order.
+scan_mode stuck at 0 at the rx0 clock mux            Acts only with scan_mode high, which no run drives.
+slot 7 counted as eligible ahead of slot 0           Reorders lines of different addresses only, which
+                                                     section 6 leaves free.
+lowest-free bit 5 of entries 40 to 47 forced         Changes only which free entry is taken, unless the
+                                                     lowest free entry is 42 or 43 while entry 45 is free
+                                                     and entry 47 is busy. No run builds that pattern.
+slot 0 taken as valid in the read-data match         A free slot captures stale data, which its next
+                                                     allocation clears.
+elastic-buffer full of group 0 stuck at 0            The buffer fills only with a skew beyond the two
+                                                     rx_fclk cycles of section 4.1.
+===================================================  ========================================================
+
+The sign-off bench check needs the 10 ns period of scan_clk in the design description, since five runs toggle it.
+No gate-level run has been made.

@@ -92,7 +92,7 @@ tb-run: $(TB_BINARY)
 tb-model: $(TB_BINARY)
 	mkdir -p $(TB_BUILD)/traces
 	@status=0; \
-	for name in basic same_set reset_rx reset_core random; do \
+	for name in basic same_set pmt_full reset_rx reset_core random; do \
 	  $(TB_BINARY) +test=$$name +seed=7 +trace +period_ns=$(TB_PERIOD) > $(TB_BUILD)/traces/$$name.txt 2>&1; \
 	  $(PYTHON) model/check_trace.py $(TB_BUILD)/traces/$$name.txt > $(TB_BUILD)/traces/$$name.check || status=1; \
 	  head -n 1 $(TB_BUILD)/traces/$$name.check; tail -n 1 $(TB_BUILD)/traces/$$name.check; \

@@ -60,7 +60,9 @@ def parse(path):
                                    hex_field(values, "addr", number), int(values["dirty"]),
                                    hex_field(values, "data", number)))
                 elif kind == "RESTART":
-                    events.append(("restart", number, hex_field(values, "rtag", number), int(values["valid"])))
+                    restart_number = int(values["number"]) if "number" in values else None
+                    events.append(("restart", number, hex_field(values, "rtag", number), int(values["valid"]),
+                                   restart_number))
                 else:
                     raise TraceError("line %d: response kind %s" % (number, kind))
             elif what == "RESET":
@@ -100,6 +102,7 @@ class Checker:
         self.actual = defaultdict(list)
         self.headers = {}
         self.summary = defaultdict(int)
+        self.restarts = 0
 
     def fault(self, number, message):
         self.faults.append("line %d: %s" % (number, message))
@@ -161,6 +164,7 @@ class Checker:
             elif what == "reset":
                 if event[2] == "core":
                     # requests still pending may or may not have been answered before the reset
+                    self.restarts = 0
                     for request in self.pending:
                         request["status"] = "optional"
                     self.pending = []
@@ -170,6 +174,10 @@ class Checker:
             elif what == "restart":
                 if self.episode is None:
                     self.fault(number, "RESTART without a reset")
+                # RESTARTs are numbered from 1 after a core reset, modulo 256
+                self.restarts += 1
+                if event[4] is not None and event[4] != self.restarts % 256:
+                    self.fault(number, "RESTART number %d, expected %d" % (event[4], self.restarts % 256))
                 self.resolve(number, event[2], event[3])
                 self.credits.restart()
             elif what == "start":

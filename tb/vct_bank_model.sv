@@ -103,6 +103,10 @@ module vct_bank_model (
       command.address = db_cmd_addr;
       command.id      = db_cmd_id;
       command.arrival = board.next_command_arrival();
+      if (int'(db_cmd_id[8:2]) > bank_top_entry)
+        bank_top_entry = int'(db_cmd_id[8:2]);
+      if (bank_accept_budget > 0)
+        bank_accept_budget--;
       if (db_cmd_write) begin
         bank_writes++;
         if (write_before)
@@ -135,7 +139,7 @@ module vct_bank_model (
   always @(posedge core_clk) begin
     cycle++;
     #0.1;
-    db_cmd_ready = chance(bank_ready_percent);
+    db_cmd_ready = chance(bank_ready_percent) && bank_accept_budget != 0;
     if (beats.exists(cycle)) begin
       beat_t beat;
       beat           = beats[cycle];

@@ -100,13 +100,16 @@ module vct_die_model (
       return sent;
     end
 
+    // the start word echoes the number of the RESTART that it answers
     if (die_need_start) begin
       for (int g = 0; g < 4; g++)
         die_word[g] = {2'b10, random64()};
+      for (int g = 0; g < 4; g++)
+        die_word[g][7:0] = die_restart_number;
       die_need_start   = 1'b0;
       die_link_running = 1'b1;
       if (trace_enable)
-        $display("TRACE %0.3f START", now_ns());
+        $display("TRACE %0.3f START number=%0d", now_ns(), die_restart_number);
       return sent;
     end
 
@@ -283,7 +286,7 @@ module vct_die_model (
       return;
     end
 
-    if (flit[63:57] != 0 || flit[255:76] != 0)
+    if (flit[63:57] != 0 || flit[255:84] != 0 || (flit[3:0] != KIND_RESTART && flit[83:76] != 0))
       fail($sformatf("%s header has reserved bits set", kind_name(flit[3:0], 1'b1)));
     last_cycle   = cycle;
     header_time  = edge_time;
@@ -302,10 +305,11 @@ module vct_die_model (
         take_credits(flit, cycle);
       KIND_RESTART: begin
         if (trace_enable)
-          $display("TRACE %0.3f RSP RESTART rtag=%04h valid=%0d", now_ns(), flit[19:4], flit[56]);
+          $display("TRACE %0.3f RSP RESTART rtag=%04h valid=%0d number=%0d", now_ns(), flit[19:4], flit[56],
+                   flit[83:76]);
         if (flit[75:64] != 0)
           fail("RESTART carries credits");
-        restart_event(flit[19:4], flit[56]);
+        restart_event(flit[19:4], flit[56], flit[83:76]);
       end
       default:
         fail($sformatf("transmit header of reserved kind %0d", flit[3:0]));

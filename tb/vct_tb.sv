@@ -220,6 +220,49 @@ module vct_tb;
   end
 
   // ------------------------------------------------------------------
+  // Scan clock and the forwarded configuration clock
+  // ------------------------------------------------------------------
+
+  // scan_clk runs at its 10 ns period with scan_mode low, where it must
+  // have no effect on any clock of the block
+  initial begin
+    wait (scan_clock_enable);
+    #1.3;
+    forever begin
+      #5.0;
+      scan_clk = ~scan_clk;
+    end
+  end
+
+  real core_rise_time     = -1.0;
+  real cfg_edge_time      = -1.0;
+  bit  cfg_reset_interval = 1'b1;
+
+  always @(posedge core_clk)
+    core_rise_time = $realtime;
+
+  always @(negedge rst_core_n)
+    cfg_reset_interval = 1'b1;
+
+  // cfg_clk_out is core_clk divided by two, with both edges on rising edges
+  // of core_clk. Only a core reset may stretch a low phase.
+  always @(cfg_clk_out) begin
+    if (checks_enable && !$isunknown(cfg_clk_out)) begin
+      if ($realtime - core_rise_time > 0.0005)
+        fail($sformatf("cfg_clk_out %s %0.3f ns after a rising edge of core_clk", cfg_clk_out ? "rises" : "falls",
+                       $realtime - core_rise_time));
+      else if (cfg_edge_time >= 0.0 && (!cfg_clk_out || !cfg_reset_interval) &&
+               ($realtime - cfg_edge_time > core_period_ns + 0.0005 ||
+                $realtime - cfg_edge_time < core_period_ns - 0.0005))
+        fail($sformatf("cfg_clk_out stays %s for %0.3f ns instead of one core_clk period", cfg_clk_out ? "low" : "high",
+                       $realtime - cfg_edge_time));
+      cfg_edge_time = $realtime;
+      if (cfg_clk_out)
+        cfg_reset_interval = !rst_core_n;
+    end
+  end
+
+  // ------------------------------------------------------------------
   // Main sequence
   // ------------------------------------------------------------------
 
@@ -235,6 +278,7 @@ module vct_tb;
     if ($value$plusargs("seed=%d", seed))
       run_seed = seed;
     trace_enable = $test$plusargs("trace");
+    scan_clock_enable = test_name inside {"basic", "axi", "reset_cfg", "reset_all", "random"};
     random_seed(run_seed * 7919 + test_name.len());
     for (int g = 0; g < 4; g++)
       rx_offset_ps[g] = random_range(100, 1150);
@@ -257,6 +301,7 @@ module vct_tb;
     tests.run(test_name);
 
     tests.wait_quiet("end of run");
+    tests.check_idle_status("end of run");
     board.final_check();
     $display("%0d requests sent, %0d responses and %0d data-bank commands checked, %0d transmit flits, %0d restarts, %0d requests lost to resets, %0d read returns later than 16 cycles",
              request_count, board.matched_responses, board.matched_commands, tx_flits, restart_count, lost_requests,

@@ -711,6 +711,8 @@ package vct_tb_pkg;
   bit [15:0]    last_confirmed_rtag  = '0;
   bit           accepted_since_reset = 1'b0;
   int           restart_count        = 0;
+  int           restarts_since_core  = 0;
+  bit [7:0]     die_restart_number   = '0;
   int           lost_requests        = 0;
   int           accepted_order [int];
   int           accepted_count       = 0;
@@ -757,6 +759,11 @@ package vct_tb_pkg;
   longint       bank_reads           = 0;
   longint       bank_writes          = 0;
   longint       bank_late_returns    = 0;
+  int           bank_top_entry       = 0;
+  int           bank_accept_budget   = -1;
+
+  // scan clock, toggled in some functional runs
+  bit           scan_clock_enable    = 1'b0;
 
   // AXI4-Lite master
   typedef struct {
@@ -824,8 +831,9 @@ package vct_tb_pkg;
   endfunction
 
   function automatic void core_reset_event();
-    episode_active = 1'b1;
-    episode_core   = 1'b1;
+    episode_active      = 1'b1;
+    episode_core        = 1'b1;
+    restarts_since_core = 0;
     board.mark_all_optional();
     while (unconfirmed.size() > 0)
       apply_request(unconfirmed.pop_front(), 1'b1);
@@ -839,8 +847,12 @@ package vct_tb_pkg;
       $display("TRACE %0.3f RESET rx low", now_ns());
   endfunction
 
-  function automatic void restart_event(bit [15:0] rtag, bit valid);
+  function automatic void restart_event(bit [15:0] rtag, bit valid, bit [7:0] number);
     restart_count++;
+    restarts_since_core++;
+    if (number != 8'(restarts_since_core))
+      fail($sformatf("RESTART carries number %0d, expected %0d", number, 8'(restarts_since_core)));
+    die_restart_number = number;
     if (!episode_active)
       fail("RESTART without a reset of the core or the receive groups");
     if (reset_core_low || reset_rx_low)

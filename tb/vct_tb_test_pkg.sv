@@ -296,6 +296,33 @@ package vct_tb_test_pkg;
         fail("STATUS read failed");
     endtask
 
+    task check_idle_status(string where);
+      bit [31:0] status;
+      read_status(status);
+      if (status != idle_status())
+        fail($sformatf("%s: STATUS reads %08h on an idle block (PMT_USED %0d, QUEUE_USED %0d, VB_FREE %0d), expected %08h",
+                       where, status, status[14:8], status[20:16], status[30:24], idle_status()));
+    endtask
+
+    // polls STATUS until a field reaches its value, and fails after the limit
+    task wait_status(int low, int width, int value, string what, int limit = 60);
+      bit [31:0] status;
+      for (int i = 0; i < limit; i++) begin
+        read_status(status);
+        if (int'((status >> low) & ((32'd1 << width) - 1)) == value)
+          return;
+      end
+      fail($sformatf("STATUS.%s reads %0d, expected %0d", what, int'((status >> low) & ((32'd1 << width) - 1)), value));
+    endtask
+
+    task read_stalls(output bit [31:0] value);
+      bit [1:0] response;
+      bit       aborted;
+      register_read(REG_STALLS, value, response, aborted);
+      if (aborted || response != 0)
+        fail("STALL_CYCLES read failed");
+    endtask
+
     // ------------------------------------------------------------------
     // Counters against the reference model
     // ------------------------------------------------------------------
@@ -752,8 +779,196 @@ package vct_tb_test_pkg;
         push_insert(line_address(24'h831, 640 + s, (s + 1) % 4), 1'b0);
       end
       wait_quiet("pmt_full", 120000);
+
+      // The table held deep, round by round: pending reads in entries 32 to
+      // 62, then in the top four of a full table, then in entries 0 to 31.
+      set_bank(100, 2, 10);
+      hit_pool.delete();
+      for (int i = 0; i < 62; i++) begin
+        hit_pool.push_back(line_address(24'h87F, 230 + i, i % 4));
+        push_insert(hit_pool[i], i % 2);
+      end
+      for (int s = 0; s < 8; s++)
+        fill_set(300 + s, 24'h860, 4'b1111, 1'b1);
+      wait_quiet("pmt_full deep setup", 80000);
+      foreach (high_chunks[round])
+        deep_round(round, 56 + round, '{32 + round, 40 + round, 48 + round}, 160, 300 + round, 16, high_chunks[round],
+                   25 + round);
+      deep_round(8, 64, '{63, 60, 61}, 360, -1, 16, 7, 34);
+      deep_round(9, 64, '{62, 57, 58}, 360, -1, 16, 6, 34);
+      for (int round = 0; round < 8; round++)
+        deep_round(10 + round, 33 + round, '{round, 8 + round, 16 + round, 24 + round}, 310, -1, 0, round % 4,
+                   round < 4 ? 0 : 3 + round);
+
       set_bank(100, 2, 10);
       check_counters("pmt_full");
+    endtask
+
+    // ------------------------------------------------------------------
+    // Deep table rounds
+    // ------------------------------------------------------------------
+
+    localparam int STREAM_CYCLES = 600;
+
+    bit [35:0] hit_pool[$];
+
+    // Lookups of lines that no pending request holds, released at once from
+    // a full queue while the neighbor is stalled. They must all miss without
+    // waiting for the neighbor, and without a same-set stall where their sets
+    // differ. The span of their MISS flits is returned in transmit cycles.
+    task miss_stream(bit [35:0] addresses [$], string where, bit distinct_sets, output int span);
+      bit [31:0] stalls_before;
+      bit [31:0] stalls_after;
+      longint    start;
+      int        misses;
+
+      set_control(1'b0, 1'b1);
+      foreach (addresses[i]) begin
+        if (shadow.line_present(addresses[i]))
+          fail($sformatf("%s: line %09h of the stream is present", where, addresses[i]));
+        push_lookup(addresses[i]);
+      end
+      wait_sent();
+      wait_ns(CONFIRM_NS + 50.0);
+      read_stalls(stalls_before);
+      message_records.delete();
+      record_enable = 1'b1;
+      start = core_cycle;
+      set_control(1'b1, 1'b1);
+      while (message_records.size() < addresses.size() && core_cycle - start < STREAM_CYCLES)
+        @(core_tick);
+      record_enable = 1'b0;
+      tx_flit_cycles.delete();
+      credit_records.delete();
+      misses = 0;
+      foreach (message_records[i])
+        if (message_records[i].kind == KIND_MISS)
+          misses++;
+      span = message_records.size() > 0 ?
+             int'(message_records[message_records.size() - 1].first - message_records[0].first + 1) : 0;
+      read_stalls(stalls_after);
+      if (misses != addresses.size())
+        fail($sformatf("%s: %0d of %0d lookups returned MISS within %0d cycles while the neighbor held the pending requests of their sets",
+                       where, misses, addresses.size(), STREAM_CYCLES));
+      if (distinct_sets && stalls_after != stalls_before)
+        fail($sformatf("%s: STALL_CYCLES rose by %0d over lookups of distinct sets on lines that no pending request holds",
+                       where, stalls_after - stalls_before));
+    endtask
+
+    int high_chunks [8] = '{6, 5, 4, 3, 2, 6, 7, 7};
+
+    // A batch held by the stalled neighbor fills the table to depth entries:
+    // inserts to empty ways of consecutive sets from first_set, lookup hits at
+    // the given positions, and last, where full_set is given, an insert that
+    // evicts four dirty lines of that set. The writes of the first freed
+    // inserts then complete. Lookups of other lines of 30 held sets from
+    // position stream_start run past the rest, and lookups of the held lines
+    // wait for them.
+    task deep_round(int round, int depth, int hit_at [], int first_set, int full_set, int freed, int pair_chunk,
+                    int stream_start);
+      int        span [3];
+      int        control_span [2];
+      int        inserts;
+      int        last;
+      int        first_hit;
+      bit [23:0] tag;
+      bit [35:0] batch [$];
+      bit [35:0] stream [$];
+      bit [35:0] evicted [4];
+
+      tag            = 24'h880 + 24'(round);
+      inserts        = depth - hit_at.size();
+      last           = full_set >= 0 ? depth - 2 : depth - 1;
+      first_hit      = depth;
+      foreach (hit_at[i])
+        if (hit_at[i] < first_hit)
+          first_hit = hit_at[i];
+      span           = '{0, 0, 0};
+      control_span   = '{0, 0};
+      bank_top_entry = 0;
+
+      set_bank(0, 30, 30);
+      for (int k = 0; k < depth; k++) begin
+        if (k inside {hit_at}) begin
+          batch.push_back(hit_pool.pop_front());
+          push_lookup(batch[k]);
+        end else if (k == depth - 1 && full_set >= 0) begin
+          void'(victim_lines(full_set, evicted));
+          batch.push_back(line_address(tag, full_set, round % 4));
+          push_insert(batch[k], 1'b1);
+        end else begin
+          batch.push_back(line_address(tag, first_set + k, k % 4));
+          push_insert(batch[k], k % 2);
+        end
+      end
+      wait_sent();
+      wait_ns(CONFIRM_NS + 50.0);
+      wait_status(8, 7, depth, "PMT_USED with the batch held");
+      wait_status(24, 7, BUFFER_LINES - inserts, "VB_FREE with the batch held");
+
+      // the neighbor takes the writes of the first inserts only
+      if (freed > 0) begin
+        bank_accept_budget = freed;
+        set_bank(100, 30, 30);
+        wait_status(8, 7, depth - freed, "PMT_USED after the first writes");
+        set_bank(0, 30, 30);
+        bank_accept_budget = -1;
+        wait_status(24, 7, BUFFER_LINES - inserts + freed, "VB_FREE after the first writes");
+      end
+
+      // Other lines of the held sets, 15 distinct sets at a time behind a
+      // lookup of a free set, each after the same stream to sets with
+      // nothing pending. Both must leave at the same rate.
+      for (int part = 0; part < 2; part++) begin
+        stream.delete();
+        stream.push_back(line_address(24'h8A1, 1000, 0));
+        for (int k = stream_start + 15 * part; k < stream_start + 15 + 15 * part; k++)
+          stream.push_back(line_address(24'h8A0, (set_of(batch[k]) + 512) % SETS, line_of(batch[k]) + 1 + k % 3));
+        miss_stream(stream, $sformatf("deep round %0d control %0d", round, part), 1'b1, control_span[part]);
+        stream.delete();
+        stream.push_back(line_address(24'h8A1, 1000, 0));
+        for (int k = stream_start + 15 * part; k < stream_start + 15 + 15 * part; k++)
+          stream.push_back({batch[k][35:2], 2'(line_of(batch[k]) + 1 + k % 3)});
+        miss_stream(stream, $sformatf("deep round %0d stream %0d", round, part), 1'b1, span[part]);
+        if (span[part] > control_span[part])
+          fail($sformatf("deep round %0d stream %0d: lookups of free lines of held sets left over %0d transmit cycles, against %0d for sets with nothing pending",
+                         round, part, span[part], control_span[part]));
+      end
+
+      // two other lines of each held set of one group of eight, back to back
+      stream.delete();
+      for (int k = 8 * pair_chunk; k < 8 * pair_chunk + 8; k++)
+        if (k >= freed && k <= last) begin
+          stream.push_back({batch[k][35:2], 2'(line_of(batch[k]) + 1)});
+          stream.push_back({batch[k][35:2], 2'(line_of(batch[k]) + 2)});
+        end
+      miss_stream(stream, $sformatf("deep round %0d pairs", round), 1'b0, span[2]);
+
+      // Later requests of held lines, behind a lookup of a free set: MISS
+      // after LINE, MISS after WRITEBACK, and LINE with the inserted data.
+      // The first waits at the queue head until the neighbor moves. Reads
+      // then return in command order, so each later one that follows the
+      // order of the table still finds its pending request.
+      set_control(1'b0, 1'b1);
+      push_lookup(line_address(24'h8A2, 1001, 0));
+      foreach (hit_at[i])
+        push_lookup(batch[hit_at[i]]);
+      if (full_set >= 0) begin
+        push_lookup(evicted[0]);
+        push_lookup(evicted[3]);
+      end
+      for (int k = first_hit + 1; k < depth - 1; k += 8)
+        if (!(k inside {hit_at}))
+          push_lookup(batch[k]);
+      wait_sent();
+      wait_ns(CONFIRM_NS + 50.0);
+      set_control(1'b1, 1'b1);
+      cycles(300);
+      set_bank(35, 30, 30);
+      wait_quiet("pmt_full deep round", 40000);
+      $display("deep round %0d: %0d entries held, top entry %0d, miss streams over %0d (%0d), %0d (%0d) and %0d transmit cycles",
+               round, depth, bank_top_entry, span[0], control_span[0], span[1], control_span[1], span[2]);
+      check_idle_status($sformatf("deep round %0d", round));
     endtask
 
     // ------------------------------------------------------------------
@@ -864,6 +1079,62 @@ package vct_tb_test_pkg;
         wait_restart("reset_rx busy");
       end
       wait_quiet("reset_rx busy", 80000);
+
+      // cut-off inserts with the other buffer lines held
+      buffer_cut_off(BUFFER_LINES - 1, 1'b0, 24'hB60);
+      buffer_cut_off(BUFFER_LINES - 2, 1'b1, 24'hB64);
+      buffer_cut_off(random_range(8, 40), 1'b0, 24'hB68);
+    endtask
+
+    // The held lines wait for a stalled neighbor, then an insert is cut off by
+    // rst_rx_n while it waits for its data. Exactly its line must come free,
+    // all 64 lines must then carry their own data at once, and further
+    // inserts take the lines as they come free again.
+    task buffer_cut_off(int held, bit in_data, bit [23:0] tag);
+      bit [31:0] status_before;
+      bit [31:0] status_after;
+
+      set_bank(0, 2, 10);
+      for (int i = 0; i < held; i++)
+        push_insert(line_address(tag, 600 + i, i % 4), i % 2);
+      wait_sent();
+      wait_ns(CONFIRM_NS + 50.0);
+      wait_status(24, 7, BUFFER_LINES - held, "VB_FREE before the cut-off");
+      read_status(status_before);
+      push_insert(line_address(tag + 24'd1, 600, 0), 1'b1, in_data ? 0 : 300, in_data ? 300 : 0);
+      while (!die_in_message)
+        @(core_tick);
+      cycles(in_data ? 16 : 8);
+      reset_pulse(1'b0, 1'b0, 1'b1, RESET_CYCLES);
+      wait_restart("reset_rx cut-off");
+      wait_ns(300.0);
+      if (die_queue_credits != QUEUE_PLACES - int'(status_before[20:16]) || die_buffer_credits != BUFFER_LINES - held)
+        fail($sformatf("after a cut-off with %0d lines held the restart returns %0d queue and %0d buffer credits, expected %0d and %0d",
+                       held, die_queue_credits, die_buffer_credits, QUEUE_PLACES - int'(status_before[20:16]),
+                       BUFFER_LINES - held));
+      read_status(status_after);
+      if (status_after != status_before)
+        fail($sformatf("STATUS reads %08h after a cut-off with %0d lines held, %08h before it", status_after, held,
+                       status_before));
+
+      for (int i = held; i < BUFFER_LINES; i++)
+        push_insert(line_address(tag, 600 + i, i % 4), i % 2);
+      wait_sent();
+      wait_ns(CONFIRM_NS + 50.0);
+      wait_status(24, 7, 0, "VB_FREE with every buffer line in use");
+      if (die_buffer_credits != 0)
+        fail($sformatf("%0d buffer credits at the die with every line in use", die_buffer_credits));
+
+      set_bank(60, 5, 30);
+      for (int i = 0; i < 32; i++)
+        push_insert(line_address(tag + 24'd2, 680 + i, i % 4), 1'b1);
+      wait_quiet("reset_rx cut-off", 60000);
+      for (int i = 0; i < BUFFER_LINES; i++)
+        push_lookup(line_address(tag, 600 + i, i % 4));
+      for (int i = 0; i < 32; i++)
+        push_lookup(line_address(tag + 24'd2, 680 + i, i % 4));
+      wait_quiet("reset_rx cut-off lookups", 60000);
+      check_idle_status("reset_rx cut-off");
     endtask
 
     // ------------------------------------------------------------------
