@@ -1,0 +1,153 @@
+# ------------------------------------------------------------------
+# flow.mk
+# Physical flow targets through placement
+# ------------------------------------------------------------------
+
+FLOW_THREADS   ?= $(if $(THREADS),$(THREADS),8)
+FLOW_BUILD     ?= build/flow
+FLOW_RTL       ?= $(sort $(wildcard rtl/*.sv))
+FLOW_SDC       ?= constraints/func.sdc
+FLOW_GPL_TIMING ?= 1
+
+# The platform sets its own DONT_USE_CELLS, so this list goes on the
+# command line. DFFHQx4 and DFFLQx4 have no scan twin, and the
+# asynchronous set-reset flop has none either.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* DFFLQx4_ASAP7* DFFASRHQNx1_ASAP7*
+
+ORFS_RESULTS = $(FLOW_BUILD)/orfs/results/asap7/dollarbird_vct/base
+ORFS_MAKE    = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+               DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+               WORK_HOME=$(abspath $(FLOW_BUILD))/orfs \
+               NUM_CORES=$(FLOW_THREADS) \
+               VERILOG_FILES="$(abspath $(FLOW_RTL))" \
+               SDC_FILE=$(abspath $(FLOW_SDC)) \
+               DONT_USE_CELLS="$(FLOW_DONT_USE)"
+
+OPENROAD_RUN = env FLOW_BUILD=$(FLOW_BUILD) FLOW_SDC=$(FLOW_SDC) FLOW_THREADS=$(FLOW_THREADS) \
+                   FLOW_GPL_TIMING=$(FLOW_GPL_TIMING) \
+               openroad -exit -no_init -no_splash -threads $(FLOW_THREADS)
+
+FLOW_TCL = $(sort $(wildcard flow/scripts/*.tcl))
+
+SHELL := /bin/bash
+
+# ------------------------------------------------------------------
+# Content stamps
+# ------------------------------------------------------------------
+
+# A stage reruns when the digest of its inputs changes, not their dates.
+# The stamp is rewritten only when its content differs.
+define content_stamp
+	@mkdir -p $(@D)
+	@{ md5sum $(1); echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+endef
+
+.PHONY: flow-force
+flow-force:
+
+$(FLOW_BUILD)/stamps/synth.md5: $(FLOW_RTL) flow/config.mk flow/synth.tcl $(FLOW_SDC) flow-force
+	$(call content_stamp,$(FLOW_RTL) flow/config.mk flow/synth.tcl $(FLOW_SDC),$(FLOW_DONT_USE))
+
+$(FLOW_BUILD)/stamps/floorplan.md5: $(FLOW_BUILD)/1_synth.v $(FLOW_TCL) $(FLOW_SDC) flow-force
+	$(call content_stamp,$(FLOW_BUILD)/1_synth.v $(FLOW_TCL) $(FLOW_SDC),)
+
+$(FLOW_BUILD)/stamps/global_place.md5: $(FLOW_BUILD)/2_floorplan.odb $(FLOW_TCL) $(FLOW_SDC) flow-force
+	$(call content_stamp,$(FLOW_BUILD)/2_floorplan.odb $(FLOW_TCL) $(FLOW_SDC),timing $(FLOW_GPL_TIMING))
+
+$(FLOW_BUILD)/stamps/place.md5: $(FLOW_BUILD)/3_1_place_gp.odb $(FLOW_TCL) $(FLOW_SDC) flow-force
+	$(call content_stamp,$(FLOW_BUILD)/3_1_place_gp.odb $(FLOW_TCL) $(FLOW_SDC),)
+
+# ------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------
+
+.PHONY: synth
+synth: $(FLOW_BUILD)/1_synth.v
+
+$(FLOW_BUILD)/1_synth.v: $(FLOW_BUILD)/stamps/synth.md5
+	@mkdir -p $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports
+	rm -rf $(FLOW_BUILD)/orfs
+	$(FLOW_TIME) -o $(FLOW_BUILD)/logs/1_synth.time $(ORFS_MAKE) do-yosys-canonicalize
+	$(FLOW_TIME) -a -o $(FLOW_BUILD)/logs/1_synth.time $(ORFS_MAKE) do-yosys
+	cp $(FLOW_BUILD)/orfs/logs/asap7/dollarbird_vct/base/1_*.log $(FLOW_BUILD)/logs/
+	cp $(FLOW_BUILD)/orfs/reports/asap7/dollarbird_vct/base/synth_stat.txt $(FLOW_BUILD)/reports/
+	cp $(ORFS_RESULTS)/1_2_yosys.v $@
+
+# ------------------------------------------------------------------
+# Floorplan and placement
+# ------------------------------------------------------------------
+
+FLOW_TIME = /usr/bin/time -f 'elapsed %e s, peak %M kB'
+
+# Runs one openroad stage with its log and time in the build folder.
+define openroad_stage
+	@mkdir -p $(FLOW_BUILD)/logs
+	set -o pipefail; $(FLOW_TIME) -o $(FLOW_BUILD)/logs/$(2).time \
+	  $(OPENROAD_RUN) $(1) 2>&1 | tee $(FLOW_BUILD)/logs/$(2).log
+endef
+
+.PHONY: floorplan global-place place
+floorplan: $(FLOW_BUILD)/2_floorplan.odb
+global-place: $(FLOW_BUILD)/3_1_place_gp.odb
+place: $(FLOW_BUILD)/3_place.odb
+
+$(FLOW_BUILD)/2_floorplan.odb: $(FLOW_BUILD)/stamps/floorplan.md5
+	$(call openroad_stage,flow/scripts/floorplan.tcl,2_floorplan)
+
+$(FLOW_BUILD)/3_1_place_gp.odb: $(FLOW_BUILD)/stamps/global_place.md5
+	$(call openroad_stage,flow/scripts/global_place.tcl,3_1_place_gp)
+
+$(FLOW_BUILD)/3_place.odb: $(FLOW_BUILD)/stamps/place.md5
+	$(call openroad_stage,flow/scripts/place.tcl,3_place)
+	$(call openroad_stage,flow/scripts/ir_estimate.tcl,3_place_ir)
+	FLOW_BUILD=$(FLOW_BUILD) xvfb-run -a openroad -exit -no_init -no_splash \
+	  -threads $(FLOW_THREADS) flow/scripts/picture.tcl > $(FLOW_BUILD)/logs/3_place_picture.log 2>&1
+
+# ------------------------------------------------------------------
+# Continuous integration
+# ------------------------------------------------------------------
+
+# Synthesis, floorplan and global placement, then the checks that fail
+# the landing: unconstrained endpoints, constraints that match nothing,
+# illegal macros and unconnected supply pins. Timing-driven placement
+# takes 9 to 14 minutes at this size, so CI places by wire length and
+# density alone, which none of these checks depends on.
+.PHONY: ci-place
+ci-place: FLOW_GPL_TIMING = 0
+ci-place: $(FLOW_BUILD)/3_1_place_gp.odb
+	$(call openroad_stage,flow/scripts/ci_checks.tcl,ci_checks)
+
+# ------------------------------------------------------------------
+# Floorplan and scan targets
+# ------------------------------------------------------------------
+
+CHECK_FLOORPLAN_DB ?= $(FLOW_BUILD)/3_1_place_gp.odb
+CHECK_RUN = FLOW_THREADS=$(FLOW_THREADS) FLOW_SDC=$(FLOW_SDC) \
+            openroad -exit -no_init -no_splash -threads $(FLOW_THREADS)
+
+# The check runs on the placed design, and it must fail on the copy that
+# tests/cases breaks, naming each of the three faults put into it.
+.PHONY: check-floorplan check-floorplan-design check-floorplan-case
+check-floorplan: check-floorplan-design check-floorplan-case
+
+# The check takes the database as it stands and builds none, so that it
+# never places again in another mode than the one that made it.
+check-floorplan-design:
+	@test -f $(CHECK_FLOORPLAN_DB) || { echo "FAIL no database $(CHECK_FLOORPLAN_DB)"; exit 1; }
+	CHECK_DB=$(CHECK_FLOORPLAN_DB) $(CHECK_RUN) scripts/check_floorplan.tcl
+
+check-floorplan-case:
+	@test -f $(CHECK_FLOORPLAN_DB) || { echo "FAIL no database $(CHECK_FLOORPLAN_DB)"; exit 1; }
+	@mkdir -p $(FLOW_BUILD)/cases
+	CHECK_DB=$(CHECK_FLOORPLAN_DB) CASE_DB=$(FLOW_BUILD)/cases/bad_floorplan.odb \
+	  $(CHECK_RUN) tests/cases/bad_floorplan.tcl
+	if CHECK_DB=$(FLOW_BUILD)/cases/bad_floorplan.odb $(CHECK_RUN) scripts/check_floorplan.tcl \
+	    > $(FLOW_BUILD)/cases/bad_floorplan.log 2>&1; then \
+	  echo "FAIL check_floorplan passed a broken floorplan"; exit 1; \
+	fi
+	grep "^FAIL" $(FLOW_BUILD)/cases/bad_floorplan.log
+	grep -q "^FAIL orientation" $(FLOW_BUILD)/cases/bad_floorplan.log
+	grep -q "^FAIL pin_sides" $(FLOW_BUILD)/cases/bad_floorplan.log
+	grep -q "^FAIL scan_coverage" $(FLOW_BUILD)/cases/bad_floorplan.log
+	@echo "check_floorplan failed the broken floorplan as expected"
