@@ -24,10 +24,10 @@ help:
 # Continuous integration
 # ------------------------------------------------------------------
 
-test: ci-function ci-place ci-early check-floorplan
+test: ci-function ci-place ci-place-case ci-early check-floorplan
 
 ci-function:
-	$(SIGNOFF) --only lock,design,bench,mutants --out build/signoff/ci_function
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
 
 ci-early: build/flow/3_1_place_gp.odb
 	$(SIGNOFF) --early build/flow/3_1_place_gp.odb --out build/signoff/ci_early

@@ -136,7 +136,9 @@ foreach group {0 1 2 3} {
 # against that edge. The path from the clock port is therefore checked on
 # one edge: setup moves back a cycle and hold stays with it. The paths
 # from the output registers keep the default relation, since each
-# register changes only while its mux input is deselected.
+# register changes only while its mux input is deselected. The link_tx
+# unit bench asserts both: lanes change only at clock edges, and no
+# output register changes while its mux input is selected.
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   # Undo the placement stage's cut when this file is read again
   unset_path_exceptions -from [get_ports core_clk] -to [get_ports {tx_data* tx_valid*}]
@@ -195,8 +197,9 @@ set_output_delay {*}$cfg_outside -min 0    $cfg_outputs
 # ------------------------------------------------------------------
 
 # The chains do not shift in functional mode, and the last flop of each
-# is timed to its port like a data-bank output.
-set_output_delay {*}$core_outside 0 [get_ports scan_out*]
+# is timed to its port with the data-bank port's budget.
+set_output_delay {*}$core_outside -max 470 [get_ports scan_out*]
+set_output_delay {*}$core_outside -min 0   [get_ports scan_out*]
 
 # ------------------------------------------------------------------
 # Receive crossings

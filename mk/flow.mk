@@ -1,6 +1,6 @@
 # ------------------------------------------------------------------
 # flow.mk
-# Physical flow targets through placement
+# Physical flow targets from synthesis to GDS
 # ------------------------------------------------------------------
 
 FLOW_THREADS   ?= $(if $(THREADS),$(THREADS),8)
@@ -27,7 +27,11 @@ OPENROAD_RUN = env FLOW_BUILD=$(FLOW_BUILD) FLOW_SDC=$(FLOW_SDC) FLOW_THREADS=$(
                    FLOW_GPL_TIMING=$(FLOW_GPL_TIMING) \
                openroad -exit -no_init -no_splash -threads $(FLOW_THREADS)
 
-FLOW_TCL = $(sort $(wildcard flow/scripts/*.tcl))
+# Placement and earlier stages depend on their own scripts only, so that
+# a later stage's script does not send the floorplan round again.
+FLOW_LATE_TCL = flow/scripts/4_cts.tcl flow/scripts/5_route.tcl flow/scripts/6_final.tcl
+FLOW_TCL      = $(filter-out $(FLOW_LATE_TCL),$(sort $(wildcard flow/scripts/*.tcl)))
+FLOW_BASE_TCL = flow/scripts/setup.tcl flow/scripts/constraints.tcl
 
 SHELL := /bin/bash
 
@@ -57,6 +61,15 @@ $(FLOW_BUILD)/stamps/global_place.md5: $(FLOW_BUILD)/2_floorplan.odb $(FLOW_TCL)
 
 $(FLOW_BUILD)/stamps/place.md5: $(FLOW_BUILD)/3_1_place_gp.odb $(FLOW_TCL) $(FLOW_SDC) flow-force
 	$(call content_stamp,$(FLOW_BUILD)/3_1_place_gp.odb $(FLOW_TCL) $(FLOW_SDC),)
+
+$(FLOW_BUILD)/stamps/cts.md5: $(FLOW_BUILD)/3_place.odb flow/scripts/4_cts.tcl $(FLOW_BASE_TCL) $(FLOW_SDC) flow-force
+	$(call content_stamp,$(FLOW_BUILD)/3_place.odb flow/scripts/4_cts.tcl $(FLOW_BASE_TCL) $(FLOW_SDC),)
+
+$(FLOW_BUILD)/stamps/route.md5: $(FLOW_BUILD)/4_cts.odb flow/scripts/5_route.tcl $(FLOW_BASE_TCL) $(FLOW_SDC) flow-force
+	$(call content_stamp,$(FLOW_BUILD)/4_cts.odb flow/scripts/5_route.tcl $(FLOW_BASE_TCL) $(FLOW_SDC),)
+
+$(FLOW_BUILD)/stamps/final.md5: $(FLOW_BUILD)/5_route.odb flow/scripts/6_final.tcl flow/scripts/6_gds.py $(FLOW_BASE_TCL) flow-force
+	$(call content_stamp,$(FLOW_BUILD)/5_route.odb flow/scripts/6_final.tcl flow/scripts/6_gds.py $(FLOW_BASE_TCL),)
 
 # ------------------------------------------------------------------
 # Synthesis
@@ -105,6 +118,30 @@ $(FLOW_BUILD)/3_place.odb: $(FLOW_BUILD)/stamps/place.md5
 	  -threads $(FLOW_THREADS) flow/scripts/picture.tcl > $(FLOW_BUILD)/logs/3_place_picture.log 2>&1
 
 # ------------------------------------------------------------------
+# Clock tree, routing and final views
+# ------------------------------------------------------------------
+
+.PHONY: cts route final
+cts: $(FLOW_BUILD)/4_cts.odb
+route: $(FLOW_BUILD)/5_route.odb
+final: $(FLOW_BUILD)/6_final.gds
+
+$(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/stamps/cts.md5
+	$(call openroad_stage,flow/scripts/4_cts.tcl,4_cts)
+
+$(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/stamps/route.md5
+	$(call openroad_stage,flow/scripts/5_route.tcl,5_route)
+
+# The final stage writes the database, DEF and netlist, and KLayout
+# streams the GDS from the DEF with the kit's cell layouts.
+$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/stamps/final.md5
+	$(call openroad_stage,flow/scripts/6_final.tcl,6_final)
+
+$(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.odb
+	set -o pipefail; $(FLOW_TIME) -o $(FLOW_BUILD)/logs/6_gds.time \
+	  env FLOW_BUILD=$(FLOW_BUILD) $(PYTHON_EXE) flow/scripts/6_gds.py 2>&1 | tee $(FLOW_BUILD)/logs/6_gds.log
+
+# ------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------
 
@@ -151,3 +188,23 @@ check-floorplan-case:
 	grep -q "^FAIL pin_sides" $(FLOW_BUILD)/cases/bad_floorplan.log
 	grep -q "^FAIL scan_coverage" $(FLOW_BUILD)/cases/bad_floorplan.log
 	@echo "check_floorplan failed the broken floorplan as expected"
+
+# ------------------------------------------------------------------
+# CI checks against a broken SDC
+# ------------------------------------------------------------------
+
+# The landing checks must fail on outputs without a budget and on a
+# constraint that names nothing.
+.PHONY: ci-place-case
+ci-place-case:
+	@test -f $(FLOW_BUILD)/3_1_place_gp.odb || { echo "FAIL no database $(FLOW_BUILD)/3_1_place_gp.odb"; exit 1; }
+	@mkdir -p $(FLOW_BUILD)/cases
+	tests/cases/bad_constraints.sh $(FLOW_SDC) $(FLOW_BUILD)/cases/bad_constraints.sdc
+	if env FLOW_BUILD=$(FLOW_BUILD) FLOW_SDC=$(FLOW_BUILD)/cases/bad_constraints.sdc FLOW_THREADS=$(FLOW_THREADS) \
+	    openroad -exit -no_init -no_splash -threads $(FLOW_THREADS) flow/scripts/ci_checks.tcl \
+	    > $(FLOW_BUILD)/cases/bad_constraints.log 2>&1; then \
+	  echo "FAIL ci_checks accepted the broken SDC"; exit 1; \
+	fi
+	grep -q "FAIL unconstrained endpoint db_" $(FLOW_BUILD)/cases/bad_constraints.log
+	grep -q "FAIL constraint:" $(FLOW_BUILD)/cases/bad_constraints.log
+	@echo "ci-place-case: the broken SDC was rejected"

@@ -61,12 +61,12 @@ input_ns  = [0.0, 2.0]
 output_ns = [0.0, 2.0]
 
 # Functional mode: the chains idle and the last flop of each is timed to
-# its scan_out port with a zero delay from the mean core_clk arrival.
+# its scan_out port with the data-bank budget from the mean core_clk arrival.
 # scan_in is held low by case analysis in this mode and needs no entry.
 [[timing.port]]
 name      = ["scan_out*"]
 modes     = ["func"]
-output_ns = [0.0, 0.0]
+output_ns = [0.0, 0.470]
 
 # ------------------------------------------------------------------
 # Registers clocked apart from the mean for pin timing

@@ -1,0 +1,56 @@
+===================
+Dollarbird-VCT runs
+===================
+
+Each run that decided something is listed below, with its record beside this table. Timing is at SS in func mode with
+the 5% derates and 3% setup uncertainty of the SDC. Before the clock tree the clocks are ideal, so hold is not judged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 22 14 10 10 10 10 8 16
+
+   * - Run
+     - What
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area
+   * - R01
+     - first synthesis of the trial netlist
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 50,574 cells, 21,911 um2
+   * - R02
+     - RTL as Yosys reads it, mutant check
+     - function
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - R03
+     - first placement, timing-driven placer keeping its buffers
+     - global placement (crashed)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - R04
+     - trial netlist placed on the designed floorplan
+     - detailed placement
+     - +7.0
+     - 0
+     - not judged
+     - 0 (global route probe)
+     - n/a
+     - core 261.6 x 163.6 um, 56% utilization
