@@ -111,3 +111,29 @@ The faults of the second review are listed in the table below. Each held for the
      - medium
      - Line commands with two beats. A read may be sent while the second beat of a write is on the port.
      - bench run workload, with dirty inserts in the receive window
+
+3 Model checking
+================
+
+The Murphi model of the link found one further fault in the restart handshake, listed below. The fix changes the link
+protocol, so it is recorded here with the reviews.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - A receive reset follows a RESTART before the compute die answers it. The start word of the first RESTART starts
+       the link, credits are returned, the compute die spends one, then takes the second RESTART, zeroes its credits and
+       sends a second start word, which a running group discards. The request sent under the old credit is discarded and
+       the link stalls with every place free.
+     - high
+     - RESTART carries a restart number, which the start word echoes. A group takes only the start word of the last
+       RESTART sent.
+     - link model (case stale_start_word); the rx_reset run of the core unit bench. The top-level bench does not yet
+       replay this case.

@@ -108,15 +108,20 @@ line and VB1 the second, at the line index, so a write command reads both beats 
 2.1 Receive framing
 -------------------
 
-After a core or receive reset each receive group drops every word that it pops until it pops a start word, and then
-runs. Once all four groups run and each holds a data word, the four words are popped together into the flit register.
+After a core or receive reset each receive group drops every word that it pops until it pops the start word that
+answers the last RESTART, and then runs. ``vct_resp`` counts the RESTARTs sent since the core reset in an 8-bit
+``restart_number`` under the core reset alone, and the aligner takes a start word only once its copy ``start_open`` of
+"RESTART sent" is set (cleared by the receive reset) and word[7:0] equals the copy ``start_number``. Every other word of
+a waiting group is dropped without being counted. The number exists because a receive reset can follow a RESTART
+before the compute die answers it, and the start word of the earlier RESTART then started the link and returned
+credits early (the link model's counterexample in the Murphi model document). Once all four groups run and each holds a data word, the four words are popped together into the flit register.
 A running group drops a start or reserved word on its own, so the other groups keep their alignment. Idle words never
 enter the elastic buffers.
 
 The flit register is decoded in the next cycle. A LOOKUP is accepted when the request queue has a free place, and an
 INSERT when a victim-buffer line is also free, which it takes at once. The INSERT enters the queue with its second
 data flit (R2), and an INSERT refused for lack of credit drops its two data flits too. LINK_ERRORS counts a reserved
-valid code in any group state, a start word on a running group, a header of a reserved kind and a request refused for
+valid code or a start word on a running group, a header of a reserved kind and a request refused for
 lack of credit, up to five in one cycle.
 
 2.2 Miss token
@@ -228,7 +233,7 @@ taken in increasing line order, so its WRITEBACKs leave in that order whatever t
 
 Every header except RESTART carries the pending request-queue and victim-buffer credits, which are then cleared. A
 queue credit is counted when a request issues, and a victim-buffer credit when a line is freed. Credits stay at zero
-while LINK_RUNNING is 0, from a core or receive reset until all four groups have popped a start word. In the first
+while LINK_RUNNING is 0, from a core or receive reset until all four groups have popped the answering start word. In the first
 cycle with it at 1 they are set to the free queue places and victim-buffer lines, so that no credit counts twice (R4).
 
 3 Clocks, resets and modes
