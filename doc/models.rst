@@ -5,27 +5,26 @@ Dollarbird-VCT protocol models
 1 Models
 ========
 
-The ordering and replay rules of the link and the data-bank port are checked on two Murphi models before the RTL
-takes them over. The link model holds the messages between the compute die, the block and the data-array neighbor,
-and its block does exactly what the interface datasheet allows and nothing more. The pipeline model holds the tag
-pipeline, the pending-miss table (PMT) and the response select cycle by cycle, with the stalls of the plan. Rumur
-turns each model into a C checker that explores every reachable state on four threads.
+The ordering and replay rules of the link and the data-bank port are checked on two Murphi models. The link model holds
+the messages between the compute die, the block and the data-array neighbor, and its block does exactly what the
+interface datasheet allows and nothing more. The pipeline model holds the tag pipeline, the pending-miss table (PMT),
+the data-bank sequencer and the response select of the RTL cycle by cycle. Rumur turns each model into a C checker that
+explores every reachable state.
 
-``make model`` runs the three checks listed below. The figures were measured on the project machine with four
-threads while other jobs shared the machine, so the times vary by about 10%. The time includes the liveness pass,
-and generation and compilation add about 10 s to each run. The two link runs take about four minutes together and
-the pipeline run about a minute and a half.
+``make model`` runs the three checks listed below on four threads. The figures were measured on the project machine
+while other jobs shared it, so the times vary by about 10%. The time includes the liveness pass of the link runs and the
+drain check of the pipeline run, and generation and compilation add about 10 s to each run.
 
-==================  ==============  ====================================  ==========  =======
-Run                 Model           Size                                  States      Time
-==================  ==============  ====================================  ==========  =======
-vct_link_sector     vct_link.m      two sectors of two lines, no reset    9,244,939   170 s
-vct_link_restart    vct_link.m      two one-line sectors, three resets    4,714,545   61 s
-vct_pipe            vct_pipe.m      two sets, three line slots            4,712,192   83 s
-==================  ==============  ====================================  ==========  =======
+==================  ==============  ====================================  ==========  ===========  =======
+Run                 Model           Size                                  States      State bits   Time
+==================  ==============  ====================================  ==========  ===========  =======
+vct_link_sector     vct_link.m      two sectors of two lines, no reset    9,005,227   322          165 s
+vct_link_restart    vct_link.m      two one-line sectors, three resets    4,714,545   287          63 s
+vct_pipe            vct_pipe.m      two sets, two PMT entries, two slots  4,100,528   253          65 s
+==================  ==============  ====================================  ==========  ===========  =======
 
-Both models pass with the fixes of section 4.1 and the decisions of section 5. Each check also has a weakened variant
-that must fail, and the eleven variants are the test cases of section 6.
+All three pass. Each check also has weakened variants, built by ``make model-faults``, that must stop on an error of
+their own. The fourteen variants are the test cases of section 6.
 
 2 Link model
 ============
@@ -34,17 +33,20 @@ that must fail, and the eleven variants are the test cases of section 6.
 -----------
 
 The compute die sends LOOKUP and INSERT under its request-queue and victim-buffer credits, takes every message of the
-block in order, and answers each RESTART with a start word. It may write a line in the cycle in which the line
-arrives, which makes the line dirty. It keeps a copy of every INSERT's line until it knows that the INSERT was
-accepted, and takes the line back when a RESTART reports the INSERT lost.
+block in order, and answers each RESTART with a start word that carries the RESTART's number. It may write a line in the
+cycle in which the line arrives, which makes the line dirty. It keeps a copy of every INSERT's line until it knows that
+the INSERT was accepted, and takes the line back when a RESTART reports the INSERT lost.
 
 The block accepts requests in arrival order and applies each one to the tag array in a single step when it leaves the
 request queue, which is the rule of section 5.2 of the interface datasheet. Each request becomes a list of data-bank
 commands and responses. These then leave in any order that the datasheet permits: commands to one data-array address
-in request order, the reads of an INSERT's evicted lines before its write, and responses for one line in request
-order. The neighbor executes a command when it accepts it and returns read data at any later time, in any order.
-rst_rx_n can be asserted at any point and held for any time. While it is asserted the receive port drops words, and
-after its release the receive groups discard words until they take a start word.
+in request order, the reads of an INSERT's evicted lines before its write, responses for one line in request order,
+and the WRITEBACKs of one INSERT in increasing line order. The neighbor executes a command when it accepts it and
+returns read data at any later time, in any order.
+
+rst_rx_n can be asserted at any point and held for any time. While it is asserted the receive port drops words. After
+its release the block sends RESTART, numbered from 1 after the core reset, and the receive groups discard every word
+until they take a start word that arrives after that RESTART and carries its number (interface datasheet, section 5.4).
 
 Data is tracked by line and by whether it is the latest value. Every copy of a line carries its line address and a
 bit that is set while the copy holds the latest value. A write by the compute die clears that bit in every other
@@ -54,7 +56,7 @@ copy, memory included.
 ----------
 
 The checks of the link model are listed below. A message or word that the receiving side does not expect stops the
-run as an error.
+run as an error, and so does a start word on a running group.
 
 ==========  =================================================================================================
 Check       Property
@@ -100,14 +102,17 @@ bit is part of both.
 The link model leaves the following out.
 
 - rst_core_n in mid-traffic. It clears the tag array, so the lines held by the block are lost by definition. Its
-  restart differs from the rst_rx_n restart only in the sweep and the rtag valid bit.
+  restart differs from the rst_rx_n restart in the sweep, the rtag valid bit and the restart number, which starts
+  again at 1. A start word from before the core reset cannot reach the receive groups after the sweep, which lasts
+  256 cycles, but the model does not show it.
 - rst_cfg_n, which has no effect on the link.
 - Flits and beats. An INSERT carries one data word, and a read returns its line in one event.
 - Replacement. With one way the victim is always way 0. A run with two ways and three one-line sectors without reset
-  (5,607,935 states, 98 s) found no error, but it is not part of ``make model`` because it would take the model past
-  five minutes.
+  (5,607,935 states, 97 s) finds no error, but it is not part of ``make model``, which would then take
+  more than five minutes.
 - A receive reset during a two-line writeback, since the sector run has no reset and the restart run has one-line
   sectors.
+- The wrap of the restart number after 255, which three resets do not reach.
 - Time. Every step may take any number of cycles, so reset lengths and latencies are not checked.
 
 3 Tag pipeline model
@@ -116,32 +121,41 @@ The link model leaves the following out.
 3.1 Content
 -----------
 
-One rule is one core_clk cycle. Requests enter the request queue and read beats return between cycles, and
-db_cmd_ready is chosen freely in each cycle. Within a cycle the steps below are taken in order, each from the values
-that its registers held at the start of the cycle.
+One rule is one core_clk cycle. Every decision is taken from the registers at the start of the cycle, and the updates
+are those of the clock edge at its end. A request enters the request-queue head between cycles, which stands for the
+push at the edge that frees the place. db_cmd_ready and the read beat in the port's read-data register are chosen
+freely in each cycle, one beat per cycle and at the earliest in the second cycle after its read command is accepted.
 
-1. T0 decides whether the queue head issues.
-2. The response select starts a LINE or WRITEBACK (header and two flits in consecutive cycles) or sends a MISS.
-3. The sequencer offers the next command of the oldest job on the data-bank port.
-4. W writes the row that T2 decided in the previous cycle.
-5. T2 decides hit or miss, allocates the PMT entry or miss token, binds the line slots, writes the payload word of
-   a hit or an INSERT and gives back what the request did not need.
-6. T1 reads the set row.
-7. The issued request enters T1, and PMT entries that have finished are freed.
+The queue head issues in a cycle when none of the conditions below holds. They are those of the RTL.
 
-The queue head issues when all of the following hold.
+=============  ===================================================================================================
+Condition      Check
+=============  ===================================================================================================
+same set       The head's set equals the set of the request in T1 or T2.
+line block     A PMT entry that was valid in the previous cycle has the head's set and the head's line in its mask.
+W compare      The entry allocated at the end of the previous cycle has the head's set and line in its mask.
+reservation    No PMT entry is free, or for a lookup no miss token, counting the requests in T1 and T2, the
+               reservations that T2 returns through a register and the entries released in the previous cycle.
+write slot     The request in T2 writes its row, which takes the tag port at the end of this cycle.
+=============  ===================================================================================================
 
-- Its set matches no request in T1 or T2, no pending row write, and no valid PMT entry (the PMT line block).
-- One PMT entry, one miss token and its line slots (1 for a LOOKUP, 4 for an INSERT at full size) can be reserved,
-  counting the worst case of the requests in T1 and T2.
-- The request in T2 does not write its row in the next cycle, which takes the tag port.
+The mask of an entry holds the line of a lookup hit, or the line of an insert and the dirty lines that it evicts. An
+issued request reads its set row at the end of its T0 cycle, and T1 registers it. T2 decides hit or miss and, for a hit
+or an insert, allocates the lowest free PMT entry, writes its single payload word and drives the row write. A miss
+pushes a miss token and returns its entry, and a hit returns its token.
 
-A PMT entry is freed once all its commands are sent, its write command is accepted and the read data of its lines is
-complete in their line slots. The sequencer issues an INSERT's writeback reads one line at a time in increasing line
-order and then its write, and it sends no write command in the cycle that carries beat 1 of the previous write.
+An allocation goes straight to the sequencer when the job FIFO is empty, no payload read is under way and the
+sequencer holds fewer than two jobs. Otherwise the entry enters the job FIFO, from which the sequencer takes it while
+it holds fewer than two jobs with the one being fetched, and its payload arrives a cycle later. The sequencer loads the
+reads of its oldest job in increasing line order, each only while a line slot is free, and the load takes the slot and
+writes its header. An insert then loads its write, but not in a cycle in which a write is accepted. The command leaves
+from its register when db_cmd_ready is high.
 
-The response select sends a complete line slot before a miss token. Complete slots leave in the order in which they
-completed, and miss tokens in the order in which T2 created them.
+The response select takes, in each cycle in which no LINE or WRITEBACK is in progress, the oldest miss token, or a token
+that T2 makes in that cycle when none is waiting. Only when there is no token does it take the oldest complete line
+slot whose PMT entry holds no older slot. A LINE or WRITEBACK then takes three cycles, and its slot is freed with the
+last flit. A PMT entry is released at the edge after its write has been accepted and the last flit of every line it
+read has been selected, and it still blocks its lines in the cycle after.
 
 3.2 Checks
 ----------
@@ -151,143 +165,173 @@ The checks of the pipeline model are listed below. F4 to F6 are the faults of th
 ==========  =================================================================================================
 Check       Property
 ==========  =================================================================================================
-F4          No PMT entry, miss token or line slot allocation fails in T2.
-F5          Every returned beat finds the line slot of its {entry, line}, and no read ID is reused while a beat
-            of it is in flight.
+F4          No PMT entry or miss-token allocation fails in T2, and the job FIFO and sequencer never overflow.
+F5          Every read command is loaded with a free line slot, every returned beat finds the slot of its
+            {entry, line}, and no read ID is given out while a slot or a beat of it remains. No PMT entry is
+            allocated while a slot holds one of its lines.
 F6          At most one PMT payload word is written in a cycle.
-Tag array   T1 never reads a row that T2 is about to write, and the tag port is read or written at most once a
-            cycle, so requests to one set are applied in acceptance order.
-Order       Every LINE, MISS and WRITEBACK is the oldest response still due for its line address.
-Deadlock    Every state has a move, and from every state the pipeline can drain.
+Tag array   The tag port is read or written at most once a cycle, and T2 decides on the row as it stands in the
+            array, so requests to one set are applied in acceptance order.
+Order       Every LINE, MISS and WRITEBACK is the oldest response still due for its line address, and the
+            WRITEBACKs of one insert leave in increasing line order.
+Data bank   No write command is accepted in the cycle that carries beat 1 of the previous write.
+Deadlock    Every state has a move, and every state drains (section 3.3).
 ==========  =================================================================================================
 
-3.3 Sizes
----------
-
-The sizes of the pipeline run are listed below.
-
-=========================  =====================================================
-Parameter                  Value
-=========================  =====================================================
-sets                       2 (set 0 with two tags of two lines, set 1 one line)
-ways                       1
-PMT entries                2
-line slots                 3 (an INSERT reserves 2)
-miss tokens                2
-request queue              1
-=========================  =====================================================
-
-A request can enter the queue in every cycle in which the head issues, so back-to-back issue is covered with one
-place. A deeper queue only holds requests behind a stalled head.
-
-3.4 Not covered
+3.3 Drain check
 ---------------
 
-The pipeline model leaves out credits, the link and the victim buffer, data values (the order check stands in for
-them), the pseudo-LRU choice, CREDIT flits in the response select, and the miss-token latency of the interface
-datasheet, section 8. It allows several read beats in one cycle, which covers every order of beats that the neighbor
-can give.
+The drain check replaces a liveness property, whose proof took Rumur's single-threaded final pass about 200 s on this
+model. Work is counted as the responses due, the line slots, the PMT entries in use and their reads still to be loaded,
+and a request not yet decided counts more than all the work that T2 can make of it. From every reachable state the
+check runs the pipeline with no new request, db_cmd_ready high and each beat returned in the first cycle it may, and
+requires the work to fall within 6 cycles. Every state then reaches the empty pipeline. Five cycles are not enough,
+since a job that has just reached the sequencer with one read spends a cycle each on the load, the accept, the cycle
+in which the neighbor cannot answer and the two beats, and its LINE or WRITEBACK is selected in the sixth.
+
+3.4 Sizes
+---------
+
+The sizes of the pipeline run are listed below, beside those of the RTL.
+
+=========================  =====================================================  ============
+Parameter                  Model                                                  RTL
+=========================  =====================================================  ============
+sets                       2 (set 0 with two tags of two lines, set 1 one line)   1,024
+ways                       1                                                      8
+lines per sector           2                                                      4
+PMT entries                2                                                      64
+sequencer jobs             2                                                      2
+line slots                 2                                                      8
+miss tokens                2                                                      8
+request queue              1                                                      16
+=========================  =====================================================  ============
+
+A request can enter the queue in every cycle in which the head issues, so back-to-back issue is covered with one
+place. A deeper queue only holds requests behind a stalled head. Two line slots are fewer than the lines of two jobs,
+so the sequencer's wait for a free slot is reached.
+
+3.5 Not covered
+---------------
+
+The pipeline model leaves out the following.
+
+- The link, the credits and the victim buffer. The victim-buffer staging delay before a write load is not modeled, as
+  a delayed load holds the sequencer exactly as a write waiting for db_cmd_ready does.
+- RESTART and CREDIT in the response select. A CREDIT is sent only when nothing else is ready and takes no following
+  cycle, and a RESTART delays the select by one cycle once after each reset, so neither changes the order of
+  responses.
+- Data values, for which the order check stands in, the pseudo-LRU choice, the sweep and ISSUE_EN.
+- The purpose of the token priority. A select that takes complete line slots before miss tokens also passes at this
+  size (4,308,400 states), because a MISS can be passed by the LINE of a later request for its line only after more
+  than a dozen cycles of back-to-back lines, which two PMT entries cannot produce. At the RTL's size it can, so the
+  priority is kept.
+- The miss-token latency of the interface datasheet, section 8.
 
 4 Findings
 ==========
 
-4.1 A start word may answer an earlier RESTART
-----------------------------------------------
+4.1 A start word must answer the last RESTART
+---------------------------------------------
 
-This is a fault in the interface datasheet, section 5.4. The receive groups start on the first start word after a
-reset, and the block returns its free places once they have. A start word does not say which RESTART it answers, so
-one that the compute die sent for an earlier RESTART starts the link after a later reset. The shortest failing
-sequence (test case stale_start_word, restart size with the datasheet's rule) is listed below.
+The first link model showed that a start word that did not say which RESTART it answers could start the link after a
+later reset. The shortest failing sequence (test case stale_start_word) is listed below.
 
 ====  ===========================================================================================================
 Step  Event
 ====  ===========================================================================================================
-1     After the core reset the block sends RESTART with the rtag valid bit clear.
+1     After the core reset the block sends RESTART 1 with the rtag valid bit clear.
 2     rst_rx_n is asserted and released before the compute die answers.
-3     The compute die sends its start word for the first RESTART.
+3     The compute die sends its start word for RESTART 1.
 4     The receive groups take it, and the block returns 2 request-queue and 2 victim-buffer credits in a CREDIT
       flit. The RESTART for rst_rx_n has not left yet.
 5     The compute die spends one credit on a LOOKUP.
-6     The block sends RESTART. The compute die zeroes its credits, counts the LOOKUP as lost and sends a second
+6     The block sends RESTART 2. The compute die zeroes its credits, counts the LOOKUP as lost and sends a second
       start word.
-7     The LOOKUP reaches the running groups, where no credit is outstanding for it, and is discarded. The second
-      start word is discarded on a running group. No credit is returned again, and the link stalls with every place
-      free.
+7     The LOOKUP reaches the running groups, where no credit is outstanding for it. The second start word is
+      discarded on a running group. No credit is returned again, and the link stalls with every place free.
 ====  ===========================================================================================================
 
-If the block accepted the LOOKUP instead, its MISS would arrive for a request that the compute die counts as lost and
-sends again.
-
 Taking a start word only after the new RESTART has been sent is not enough (test case start_word_of_earlier_restart).
-The compute die answers RESTART 0 and, after rst_rx_n, RESTART 1, so two start words are on their way. The groups take
-the first one as the answer to RESTART 1 and return credits, and the compute die sends a LOOKUP behind its second
-start word. A second rst_rx_n follows, the block sends RESTART 2, and the groups take the second start word, which
-answers RESTART 1. The LOOKUP sent under the old credits then reaches the running groups.
+The compute die answers RESTART 1 and, after rst_rx_n, RESTART 2, so two start words are on their way. The groups take
+the first one as the answer to RESTART 2 and return credits, and the compute die sends a LOOKUP behind its second start
+word. A second rst_rx_n follows, the block sends RESTART 3, and the groups take the second start word, which answers
+RESTART 2. The LOOKUP sent under the old credits then reaches the running groups.
 
-The models use numbered start words, which are proposed for section 5.4. RESTART carries a restart number that the
-block increments with each RESTART (header bits 83:76, now reserved). The compute die repeats the number of the last
-RESTART it has read in the start word's data lanes (word[7:0] in every group). The receive groups take only a start
-word that arrives after the block's last RESTART and carries its number, and they discard every other word without
-counting it. With this rule the restart run with three resets finds no error, and no start word ever reaches a
-running group, so such a word stays a link error. The number wraps after 256 restarts, which the model, with three
-resets, never reaches. The same rule is needed after rst_core_n, since a start word sent before the core reset can
-arrive during the sweep. That case was not run.
+Section 5.4 of the interface datasheet now numbers the RESTARTs and requires the start word to carry the number of the
+last RESTART, and the RTL follows it (vct_resp sends the number, vct_rx_align compares it). With that rule the restart
+run with three resets finds no error, and no start word ever reaches a running group.
 
 4.2 WRITEBACK line order
 ------------------------
 
-Section 5.2 of the interface datasheet sends the WRITEBACKs of a victim sector in increasing line order, and section
-6 lets responses for different line addresses leave in any order. The neighbor returns read data in any order, and
-the response select sends line slots in the order in which they complete, so the WRITEBACK of line 1 can leave before
-that of line 0 (test case writeback_lines_out_of_order). The design follows section 6. The reads are issued in
-increasing line order, and the sentence in section 5.2 should say so and leave the order of the WRITEBACK messages
-free. The testbench must accept either order.
+The neighbor returns read data in any order, so the WRITEBACKs of one insert leave in increasing line order only
+because the response select holds a complete slot while an older slot of the same PMT entry remains, and the sequencer
+takes the slots of one insert in increasing line order. Without that hold the WRITEBACK of line 1 leaves first when its
+data returns first (test case writeback_lines_out_of_order). Sections 5.2 and 6 of the interface datasheet state the
+order, and both models check it.
 
 4.3 Rules the compute die needs
 -------------------------------
 
-Two rules that the compute die must follow are not in the interface datasheet.
+RESTART names the last accepted request by its rtag, so the compute die can place it only if rtags follow the sending
+order and no two requests that it still tracks share an rtag. An INSERT gets no response, and the compute die must
+keep its line until it knows that the INSERT was accepted. The link model takes an INSERT as accepted when a RESTART
+says so, when a later LOOKUP is answered, or when as many later requests as there are request-queue places have been
+sent, since no more can wait for acceptance. Both rules are now in section 5.4 of the interface datasheet.
 
-- RESTART names the last accepted request by its rtag, so the compute die can place it only if rtags follow the
-  sending order and no two requests that it still tracks share an rtag. The models give rtags in sending order.
-- An INSERT gets no response, and the compute die must keep its line until it knows that the INSERT was accepted.
-  The models take an INSERT as accepted when a RESTART says so, when a later LOOKUP is answered, or when as many
-  later requests as there are request-queue places (16) have been sent, since no more can wait for acceptance.
+4.4 The miss-token reservation never holds a request
+----------------------------------------------------
+
+Tokens wait in the FIFO only while a LINE or WRITEBACK sends its two data flits, or for the one cycle of a RESTART,
+since the select takes a token in every other cycle and takes a line slot only when no token is waiting. The FIFO thus
+holds at most two tokens, three after a reset, and with the lookups in T1 and T2 and a returned reservation at most six
+of the eight tokens are ever reserved. In the model, where each lookup also reserves one of the two PMT entries,
+removing the token reservation leaves the state space unchanged at 4,100,528 states. The reservation is kept as the
+guard that section 2.4 of the design specification gives, but it never stalls issue.
 
 5 Decisions
 ===========
 
-The choices below were made while writing the models. Those of the pipeline model are the ones that the RTL must
-follow.
+The decisions below are those of the RTL, and the pipeline model follows them. Each names the test case that shows
+what happens without it.
 
-- Response select. A complete line slot goes before a miss token, slots in completion order and tokens in creation
-  order. Without the slot priority a MISS passes an older WRITEBACK of its line (test case miss_passes_writeback).
-- PMT entry life. An entry is freed only when the read data of its lines is complete in their slots. Freed at the
-  read command, the line block ends early and a later request for the line is answered first (test case
-  entry_freed_at_read), and the read ID {entry, line} could be given out again with beats in flight.
-- Reservations are made at issue for the worst case and count the requests in T1 and T2. T2 gives back the unused
-  part. Without counting T1 and T2 two back-to-back requests take the last miss token (test case last_token_race).
-- The hit vector is registered in T1, so T0 knows in T2's cycle whether T2 writes its row in the next cycle and
-  leaves that tag-port slot free.
-- Stage order. The response select sees slots and tokens as they stood at the start of the cycle, so a miss token
-  made in T2 leaves in the next cycle, and PMT entries freed in a cycle can be allocated from the next one.
-- rtags are kept in the link model as the number of requests sent after them, capped at the queue places, which is
-  an exact picture of a counter that does not wrap among the requests that can still be lost.
-- The compute die of the link model writes a line only in the cycle in which it receives it. Because the line is then
-  held by the compute die alone, a later write cannot be told apart by any check.
+- Response select. RESTART goes first, then miss tokens in FIFO order, then complete line slots oldest first, then
+  CREDIT. A token from T2 is selected in its own cycle when none is waiting. A slot waits while an older slot of its
+  PMT entry remains (writeback_lines_out_of_order).
+- PMT entry life. An entry is released once its write command has been accepted and the last flit of every line it read
+  has been selected, and it blocks its lines until then. Released when its data is complete, it can be allocated again
+  while a slot still sends its line, whose last flit then clears a line of the new request (entry_freed_at_data).
+- Line slots. Issue reserves no slot. The sequencer takes a slot when it loads a read command and waits while none is
+  free, so every returned beat has a place (read_without_slot).
+- Reservations. Issue reserves one PMT entry and, for a lookup, one miss token, counting the requests in T1 and T2.
+  T2 returns what the request did not need through a register (last_entry_race).
+- Line block. The block is checked on set and line, against the entries valid in the previous cycle, which the RTL
+  registers a cycle ahead, and against the entry allocated at the last edge in stage W (lookup_behind_line_read,
+  lookup_behind_new_entry).
+- Tag port. The same-set check covers T1 and T2 (same_set_back_to_back), and nothing issues in a cycle in which T2
+  writes its row (issue_beside_row_write).
+- Data-bank port. No write is loaded in a cycle in which a write is accepted (write_after_write), and an insert keeps its
+  evicted lines in its one payload word (insert_evicts_dirty_line).
+- Restart. RESTARTs are numbered from 1 after the core reset, and the receive groups take only a start word that
+  arrives after the last RESTART and carries its number (stale_start_word, start_word_of_earlier_restart).
+- In the link model rtags are kept as the number of requests sent after them, capped at the queue places, which is
+  an exact picture of a counter that does not wrap among the requests that can still be lost. The compute die writes a
+  line only in the cycle in which it receives it, since a later write cannot be told apart by any check.
 
 6 Test cases
 ============
 
 Each counterexample is a testbench case, listed below by the name of its variant in ``make model-faults``. The
-expected result is that of the checked design.
+sequence is that of the counterexample, and the expected result is that of the RTL.
 
 ==============================  =======================================================================================
 Case                            Sequence and expected result
 ==============================  =======================================================================================
 stale_start_word                After RESTART, hold the start word, pulse rst_rx_n for 16 cycles, then send the start
                                 word. No credit may be returned before the new RESTART, the start word carrying the
-                                old number is discarded, and the link starts on the answer to the new RESTART.
+                                old number is discarded without a link error, and the link starts on the answer to the
+                                new RESTART.
 start_word_of_earlier_restart   As above with two rst_rx_n pulses and a LOOKUP sent between them under the credits of
                                 the first restart. The LOOKUP is lost, RESTART names the last request before it, and
                                 LINK_ERRORS does not change.
@@ -295,27 +339,42 @@ writeback_before_miss           INSERT a dirty line, INSERT another tag of its s
                                 the evicted line at once. The WRITEBACK leaves before the MISS.
 lookup_after_insert             INSERT a line and LOOKUP it in the next cycle. The neighbor sees the write before the
                                 read, and the LINE returns the inserted data.
-lookup_behind_line_read         INSERT a line, LOOKUP it twice back to back with a slow neighbor. The second LOOKUP
-                                waits until the first LINE's data is in its slot, and its MISS leaves after the LINE.
-same_set_back_to_back           INSERT and LOOKUP the same set in consecutive cycles. The LOOKUP issues only after the
-                                row write, and it hits.
-last_token_race                 Hold the transmit side with two-line writebacks while lookups of two sets miss back to
-                                back until every miss token is reserved. Issue stalls, and no allocation fails.
-miss_passes_writeback           Evict a sector with two dirty lines, return the line 1 read first, keep misses of
-                                another set coming, then LOOKUP the evicted line 0. Its WRITEBACK leaves before its
-                                MISS.
-entry_freed_at_read             As lookup_behind_line_read with the neighbor's ready low after the read command. The
-                                PMT entry stays until both beats are in, and the MISS waits for the LINE.
-insert_evicts_dirty_line        INSERT a line that evicts a sector with dirty lines (four at full size), then a LOOKUP
-                                hit and another INSERT at once. Every WRITEBACK carries its own address and data.
-writeback_lines_out_of_order    Evict a sector with two dirty lines and return line 1 first. The WRITEBACKs may leave
-                                in either order, and the reads are issued in increasing line order.
+lookup_behind_line_read         INSERT a clean line, then LOOKUP it twice back to back, with db_cmd_ready low once the
+                                first LOOKUP's read is loaded. The second LOOKUP waits in the queue until the LINE's
+                                last flit is selected, and its MISS leaves after the LINE.
+lookup_behind_new_entry         INSERT a dirty line, INSERT another tag of its set so that it is evicted, and have the
+                                LOOKUP of the evicted line at the queue head in the cycle after the second INSERT
+                                leaves T2, with db_cmd_ready low. The LOOKUP waits for the WRITEBACK's last flit, and
+                                its MISS leaves after the WRITEBACK.
+same_set_back_to_back           INSERT a line and LOOKUP it in the next cycle. The LOOKUP issues only after the row
+                                write and hits.
+issue_beside_row_write          INSERT into one set and LOOKUP another set two cycles later. The LOOKUP does not issue
+                                in the cycle in which the INSERT writes its row, and issues in the next.
+last_entry_race                 INSERT a line with db_cmd_ready low, then two INSERTs to other lines back to back. The
+                                third INSERT waits until the first releases its entry, and no allocation fails.
+entry_freed_at_data             INSERT a dirty line, INSERT another tag of its set to evict it, return both beats while
+                                db_cmd_ready is low on the write, then INSERT into another set as the WRITEBACK leaves.
+                                The evicting INSERT keeps its entry until the WRITEBACK's last flit, and the third
+                                INSERT gets another one.
+read_without_slot               Make two dirty lines of a sector, INSERT another tag to evict both, then LOOKUP a line
+                                of another set that hits, with the neighbor slow. The LOOKUP's read waits until a
+                                WRITEBACK frees a slot, and every beat lands in its slot.
+writeback_lines_out_of_order    Make two dirty lines of a sector, INSERT another tag to evict both, and return line
+                                1's beats first. The WRITEBACK of line 0 leaves before that of line 1.
+write_after_write               INSERT clean lines into two sets back to back with db_cmd_ready high. The second write
+                                command is accepted two cycles after the first, never in the cycle of its beat 1.
+insert_evicts_dirty_line        INSERT a dirty line and then another tag of its set. One PMT payload word holds the
+                                insert and its evicted line, and the WRITEBACK carries the evicted line's address.
 ==============================  =======================================================================================
 
 7 Running the models
 ====================
 
-``make model`` generates, compiles and runs the three checks under build/model and fails if any of them finds an
-error, crashes or runs past 300 s. It needs the rumur package and is not part of CI. ``make model-faults`` builds
-the eleven weakened variants of section 6 and fails unless each one stops on an error of its own within the limit.
-Each run leaves its checker source, binary and log, with the counterexample trace, in build/model.
+``make model`` generates, compiles and runs the three checks under build/model on four threads and fails if any of
+them finds an error, crashes or runs past 300 s. It needs the rumur package and is not part of CI. It took 5 min 21 s
+on the project machine. ``make model-faults`` builds the fourteen weakened variants of section 6, each with one rule
+switched off, and fails unless each stops on its own error within the limit. The variants run on one thread, so the
+search, and with it the first error and its trace, is the same in every run. The slowest, read_without_slot, takes
+83 s, and the whole target took 5 min 33 s. Each run leaves its checker source, binary and log, with the
+counterexample trace, in build/model. A pipeline trace may end before the error, when the error lies on the path of
+the drain check from its last state.

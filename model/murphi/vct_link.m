@@ -39,7 +39,7 @@ type
   Rtag         : 0..RTAG_OLD;
   Age          : 0..RTAG_OLD-1;
   Slot         : 0..VICTIM_LINES-1;
-  RestartNumber : 0..RESETS;
+  RestartNumber : 1..RESETS+1;
   QueueCount   : 0..QUEUE_PLACES;
   VictimCount  : 0..VICTIM_LINES;
   QueueIndex   : 0..QUEUE_PLACES-1;
@@ -518,12 +518,13 @@ begin
   PopWord();
 end;
 
+-- RESTARTs are numbered from 1 after the core reset
 function StartTaken(number : RestartNumber) : boolean;
 begin
   switch START_CHECK
   case 0: return true;
   case 1: return restart_sent;
-  else    return restart_sent & number = restart_count - 1;
+  else    return restart_sent & number = restart_count;
   end;
 end;
 
@@ -861,6 +862,19 @@ end;
 
 function ResponseAllowed(k : OpIndex) : boolean;
 begin
+  -- the WRITEBACKs of one INSERT leave in increasing line order
+  if operations[k].kind = READ_WRITEBACK then
+    for i : OpIndex do
+      if i < k then
+        if operations[i].kind = READ_WRITEBACK
+           & TagOf(operations[i].address) = TagOf(operations[k].address)
+           & LineOf(operations[i].address) < LineOf(operations[k].address) then
+          return false;
+        end;
+      end;
+    end;
+  end;
+
   if LINE_ORDER then
     for i : OpIndex do
       if i < k then
@@ -938,8 +952,8 @@ begin
   message.kind := RESTART;
   message.rtag_valid := last_valid;
   if last_valid then message.rtag := last_rtag; end;
-  message.restart := restart_count;
   restart_count := restart_count + 1;
+  message.restart := restart_count;
   Transmit(message);
   restart_pending := false;
   restart_sent := true;

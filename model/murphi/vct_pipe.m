@@ -8,41 +8,52 @@
 -- ------------------------------------------------------------------
 
 const
-  QUEUE_PLACES      : 1;
   SETS              : 2;
   TAGS              : 2;
   SECTOR_LINES      : 2;
   PMT_ENTRIES       : 2;
-  LINE_SLOTS        : 3;
+  SEQUENCER_JOBS    : 2;
+  LINE_SLOTS        : 2;
   MISS_TOKENS       : 2;
 
   -- set 0 holds every tag and line; set 1 holds one line, tag 0 line 0
   ADDRESSES         : TAGS*SECTOR_LINES + 1;
+  DUE_PLACES        : MISS_TOKENS + PMT_ENTRIES*SECTOR_LINES + LINE_SLOTS + 1;
+  REQUEST_WORK      : DUE_PLACES + PMT_ENTRIES*(SECTOR_LINES+1) + LINE_SLOTS + 1;
+  WORK_LIMIT        : 4*REQUEST_WORK;
 
-  LINE_BLOCK        : true;
+  -- each switch is true in the RTL
   PIPE_SET_CHECK    : true;
+  LINE_BLOCK        : true;
+  W_BLOCK           : true;
   RESERVE_IN_FLIGHT : true;
-  TOKEN_PRIORITY    : true;
-  FREE_AFTER_DATA   : true;
+  WRITE_SLOT        : true;
+  RELEASE_AT_SEND   : true;
+  SLOT_CHECK        : true;
+  SLOT_ENTRY_ORDER  : true;
+  WRITE_GAP         : true;
   ONE_PAYLOAD_WORD  : true;
 
-  -- the WRITEBACK order of the Requests section read as a port rule
-  WRITEBACK_LINE_ORDER : false;
+  -- cycles within which some work completes
+  PROGRESS_CYCLES   : 6;
 
 -- ------------------------------------------------------------------
 -- Types
 -- ------------------------------------------------------------------
 
 type
-  SetIndex   : 0..SETS-1;
-  Tag        : 0..TAGS-1;
-  LineIndex  : 0..SECTOR_LINES-1;
-  Address    : 0..ADDRESSES-1;
-  Beat       : 0..1;
-  Entry      : 0..PMT_ENTRIES-1;
-  SlotIndex  : 0..LINE_SLOTS-1;
-  TokenIndex : 0..MISS_TOKENS-1;
-  Pending    : 0..LINE_SLOTS+MISS_TOKENS;
+  SetIndex    : 0..SETS-1;
+  Tag         : 0..TAGS-1;
+  LineIndex   : 0..SECTOR_LINES-1;
+  Address     : 0..ADDRESSES-1;
+  Beat        : 0..1;
+  Entry       : 0..PMT_ENTRIES-1;
+  SlotIndex   : 0..LINE_SLOTS-1;
+  DueIndex    : 0..DUE_PLACES-1;
+
+  -- a request is {address, kind}, a returned beat {entry, line, beat}
+  ArrivalChoice : 0..ADDRESSES*3;
+  BeatChoice    : 0..PMT_ENTRIES*SECTOR_LINES*2;
 
   RequestKind : enum { LOOKUP, INSERT };
   Request : record
@@ -53,82 +64,100 @@ type
     dirty : boolean;
   end;
 
+  LineMask : array [LineIndex] of boolean;
+
   Row : record
     tag   : Tag;
-    valid : array [LineIndex] of boolean;
-    dirty : array [LineIndex] of boolean;
+    valid : LineMask;
+    dirty : LineMask;
   end;
 
-  Decide : record
-    request : Request;
-    row     : Row;
-  end;
-
-  TagWrite : record
-    set : SetIndex;
-    row : Row;
-  end;
-
-  JobKind : enum { HIT_READ, INSERT_WRITE };
+  -- a released entry still blocks its lines for one cycle, as the
+  -- registered line-block check of the next head has not seen it go
+  EntryState : enum { FREE, HELD, RELEASED };
   PmtEntry : record
-    kind       : JobKind;
-    set        : SetIndex;
-    to_read    : array [LineIndex] of boolean;
-    to_arrive  : array [LineIndex] of boolean;
-    to_write   : boolean;
-    sequenced  : boolean;
+    state         : EntryState;
+    kind          : RequestKind;
+    set           : SetIndex;
+    tag           : Tag;
+    mask          : LineMask;
+    to_load       : LineMask;
+    open          : LineMask;
+    write_pending : boolean;
   end;
 
-  SlotState : enum { FREE, BOUND, COMPLETE, SENDING };
+  Command : record
+    write : boolean;
+    entry : Entry;
+    line  : LineIndex;
+  end;
+
+  ReadId : record
+    entry : Entry;
+    line  : LineIndex;
+  end;
+
+  -- the header is written at the read load, as the RTL slot holds it
   LineSlot : record
-    state     : SlotState;
     entry     : Entry;
     line      : LineIndex;
-    writeback : boolean;
     address   : Address;
-    beats     : array [Beat] of boolean;
+    writeback : boolean;
+    have      : array [Beat] of boolean;
+    selected  : boolean;
   end;
 
-  Expected : record
+  Due : record
     address : Address;
     token   : boolean;
-    index   : 0..LINE_SLOTS-1;
+    entry   : Entry;
   end;
 
-  -- a request is {address, kind}, a returned beat {entry, line, beat}
-  ArrivalChoice : 1..ADDRESSES*3;
-  ReturnChoice  : 1..PMT_ENTRIES*SECTOR_LINES*2;
+  -- T1 holds no row. The row that T1 registers is the array row, unless T2
+  -- wrote that set at the end of T1, which t2_stale records.
+  Pipeline : record
+    -- request queue head, T1, T2 and the tag array
+    head            : Request;
+    t1              : Request;
+    t2              : Request;
+    t2_stale        : boolean;
+    tags            : array [SetIndex] of Row;
+    return_entry    : boolean;
+    return_token    : boolean;
+    w_entry         : Entry;
+
+    -- pending-miss table, job FIFO and sequencer
+    pmt             : array [Entry] of PmtEntry;
+    jobs            : array [Entry] of Entry;
+    job_count       : 0..PMT_ENTRIES;
+    fetch           : Entry;
+    sequencer       : array [0..SEQUENCER_JOBS-1] of Entry;
+    sequencer_count : 0..SEQUENCER_JOBS;
+
+    -- data-bank port and neighbor
+    command         : Command;
+    write_beat      : boolean;
+    read_accepted   : ReadId;
+    in_flight       : array [Entry] of array [LineIndex] of array [Beat] of boolean;
+
+    -- line slots oldest first, miss tokens and transmit
+    slots           : array [SlotIndex] of LineSlot;
+    slot_count      : 0..LINE_SLOTS;
+    flits_left      : 0..2;
+    tokens          : array [0..MISS_TOKENS-1] of Address;
+    token_count     : 0..MISS_TOKENS;
+
+    -- responses due, by address and then in request order
+    due             : array [DueIndex] of Due;
+    due_count       : 0..DUE_PLACES;
+  end;
 
 -- ------------------------------------------------------------------
 -- State
 -- ------------------------------------------------------------------
 
 var
-  queue        : array [0..QUEUE_PLACES-1] of Request;
-  queue_count  : 0..QUEUE_PLACES;
-
-  t1           : Request;
-  t2           : Decide;
-  tag_write    : TagWrite;
-  tags         : array [SetIndex] of Row;
-
-  pmt          : array [Entry] of PmtEntry;
-  jobs         : array [Entry] of Entry;
-  job_count    : 0..PMT_ENTRIES;
-  write_beat   : boolean;
-  in_flight    : array [Entry] of array [LineIndex] of array [Beat] of boolean;
-
-  slots        : array [SlotIndex] of LineSlot;
-  complete       : array [SlotIndex] of SlotIndex;
-  complete_count : 0..LINE_SLOTS;
-  tokens       : array [TokenIndex] of Address;
-  token_count  : 0..MISS_TOKENS;
-  sending      : SlotIndex;
-  flits_left   : 0..2;
-
-  -- responses in request order, for the order check
-  expected     : array [0..LINE_SLOTS+MISS_TOKENS-1] of Expected;
-  expected_count : Pending;
+  pipe : Pipeline;
 
 -- ------------------------------------------------------------------
 -- Helpers
@@ -139,29 +168,9 @@ begin
   if set = 0 then return tag * SECTOR_LINES + line; else return ADDRESSES-1; end;
 end;
 
-function LineNeeds(request : Request) : 0..SECTOR_LINES;
+function LineOfAddress(address : Address) : LineIndex;
 begin
-  if request.kind = LOOKUP then return 1; else return SECTOR_LINES; end;
-end;
-
-function EntriesUsed() : 0..PMT_ENTRIES;
-var count : 0..PMT_ENTRIES;
-begin
-  count := 0;
-  for e : Entry do
-    if !isundefined(pmt[e].kind) then count := count + 1; end;
-  end;
-  return count;
-end;
-
-function SlotsUsed() : 0..LINE_SLOTS;
-var count : 0..LINE_SLOTS;
-begin
-  count := 0;
-  for s : SlotIndex do
-    if slots[s].state != FREE then count := count + 1; end;
-  end;
-  return count;
+  if address = ADDRESSES-1 then return 0; else return address % SECTOR_LINES; end;
 end;
 
 function LineHit(row : Row; request : Request) : boolean;
@@ -174,128 +183,154 @@ begin
   return row.tag = request.tag & exists l : LineIndex do row.valid[l] end;
 end;
 
-function WritesRow(decide : Decide) : boolean;
+function AnyLine(lines : LineMask) : boolean;
 begin
-  return decide.request.kind = INSERT | LineHit(decide.row, decide.request);
+  return exists l : LineIndex do lines[l] end;
 end;
 
-procedure Expect(address : Address; token : boolean; index : 0..LINE_SLOTS-1);
+function LowestLine(lines : LineMask) : LineIndex;
 begin
-  expected[expected_count].address := address;
-  expected[expected_count].token := token;
-  expected[expected_count].index := index;
-  expected_count := expected_count + 1;
+  for l : LineIndex do
+    if lines[l] then return l; end;
+  end;
+  error "no line in mask";
+  return 0;
+end;
+
+function T2Writes(var p : Pipeline) : boolean;
+begin
+  if isundefined(p.t2.kind) then return false; end;
+  return p.t2.kind = INSERT | LineHit(p.tags[p.t2.set], p.t2);
+end;
+
+-- ------------------------------------------------------------------
+-- Responses due
+-- ------------------------------------------------------------------
+
+procedure Expect(var p : Pipeline; address : Address; token : boolean; entry : Entry);
+var position : 0..DUE_PLACES;
+begin
+  if p.due_count = DUE_PLACES then error "due list overflow"; end;
+  position := 0;
+  for i : DueIndex do
+    if i < p.due_count then
+      if p.due[i].address <= address then position := i + 1; end;
+    end;
+  end;
+  for i := DUE_PLACES-1 to 1 by -1 do
+    if i > position & i <= p.due_count then p.due[i] := p.due[i-1]; end;
+  end;
+  undefine p.due[position];
+  p.due[position].address := address;
+  p.due[position].token := token;
+  if !token then p.due[position].entry := entry; end;
+  p.due_count := p.due_count + 1;
 end;
 
 -- a response must be the oldest one still due for its line
-procedure CheckOrder(address : Address; token : boolean; index : 0..LINE_SLOTS-1);
+procedure CheckOrder(var p : Pipeline; address : Address; token : boolean; entry : Entry);
 var found : boolean;
-    position : Pending;
+    position : DueIndex;
 begin
   found := false;
-  for i := 0 to LINE_SLOTS+MISS_TOKENS-1 do
-    if !found & i < expected_count then
-      if expected[i].address = address then
+  for i : DueIndex do
+    if !found & i < p.due_count then
+      if p.due[i].address = address then
         found := true;
         position := i;
       end;
     end;
   end;
   if !found then error "response that no request is due"; end;
-  if expected[position].token != token | expected[position].index != index then
+  if p.due[position].token != token then
     error "response overtakes an earlier response of its line";
   end;
-  for i := 0 to LINE_SLOTS+MISS_TOKENS-2 do
-    if i >= position then expected[i] := expected[i+1]; end;
+  if !token then
+    if p.due[position].entry != entry then
+      error "response overtakes an earlier response of its line";
+    end;
   end;
-  undefine expected[LINE_SLOTS+MISS_TOKENS-1];
-  expected_count := expected_count - 1;
-end;
-
-function FreeSlot() : SlotIndex;
-begin
-  for s : SlotIndex do
-    if slots[s].state = FREE then return s; end;
+  for i := 0 to DUE_PLACES-2 do
+    if i >= position & i + 1 < p.due_count then p.due[i] := p.due[i+1]; end;
   end;
-  error "line slot allocation fails after issue";
-  return 0;
-end;
-
-procedure BindSlot(entry : Entry; line : LineIndex; writeback : boolean; address : Address);
-var s : SlotIndex;
-begin
-  s := FreeSlot();
-  slots[s].state := BOUND;
-  slots[s].entry := entry;
-  slots[s].line := line;
-  slots[s].writeback := writeback;
-  slots[s].address := address;
-  slots[s].beats[0] := false;
-  slots[s].beats[1] := false;
-  Expect(address, false, s);
+  undefine p.due[p.due_count-1];
+  p.due_count := p.due_count - 1;
 end;
 
 -- ------------------------------------------------------------------
--- Issue condition at the queue head
+-- T0 issue
 -- ------------------------------------------------------------------
 
-function SetMatch(set : SetIndex) : boolean;
+function SameSet(var p : Pipeline; set : SetIndex) : boolean;
 begin
-  if PIPE_SET_CHECK then
-    if !isundefined(t1.kind) then
-      if t1.set = set then return true; end;
-    end;
-    if !isundefined(t2.request.kind) then
-      if t2.request.set = set then return true; end;
-    end;
-    if !isundefined(tag_write.set) then
-      if tag_write.set = set then return true; end;
-    end;
+  if !PIPE_SET_CHECK then return false; end;
+  if !isundefined(p.t1.kind) then
+    if p.t1.set = set then return true; end;
   end;
-  if LINE_BLOCK then
-    for e : Entry do
-      if !isundefined(pmt[e].kind) then
-        if pmt[e].set = set then return true; end;
+  if !isundefined(p.t2.kind) then
+    if p.t2.set = set then return true; end;
+  end;
+  return false;
+end;
+
+-- The registered check sees the entries held in the previous cycle, which
+-- are the held and just-released ones except the one allocated at the
+-- last edge. The stage W compare adds that one.
+function LineBlocked(var p : Pipeline; request : Request) : boolean;
+begin
+  if !LINE_BLOCK then return false; end;
+  for e : Entry do
+    if p.pmt[e].state != FREE then
+      if p.pmt[e].set = request.set & p.pmt[e].mask[request.line] then
+        if W_BLOCK | isundefined(p.w_entry) then return true; end;
+        if p.w_entry != e then return true; end;
       end;
     end;
   end;
   return false;
 end;
 
-function CanReserve(request : Request) : boolean;
-var entries : 0..PMT_ENTRIES+2;
-    lines : 0..LINE_SLOTS+2*SECTOR_LINES;
-    misses : 0..MISS_TOKENS+2;
+function EntriesUsed(var p : Pipeline) : 0..PMT_ENTRIES+3;
+var count : 0..PMT_ENTRIES+3;
 begin
-  entries := EntriesUsed();
-  lines := SlotsUsed();
-  misses := token_count;
-  if RESERVE_IN_FLIGHT then
-    if !isundefined(t1.kind) then
-      entries := entries + 1;
-      misses := misses + 1;
-      lines := lines + LineNeeds(t1);
-    end;
-    if !isundefined(t2.request.kind) then
-      entries := entries + 1;
-      misses := misses + 1;
-      lines := lines + LineNeeds(t2.request);
-    end;
+  count := 0;
+  for e : Entry do
+    if p.pmt[e].state != FREE then count := count + 1; end;
   end;
-  return entries < PMT_ENTRIES & misses < MISS_TOKENS
-         & lines + LineNeeds(request) <= LINE_SLOTS;
+  if p.return_entry then count := count + 1; end;
+  if RESERVE_IN_FLIGHT then
+    if !isundefined(p.t1.kind) then count := count + 1; end;
+    if !isundefined(p.t2.kind) then count := count + 1; end;
+  end;
+  return count;
 end;
 
-function CanIssue() : boolean;
+function TokensUsed(var p : Pipeline) : 0..MISS_TOKENS+3;
+var count : 0..MISS_TOKENS+3;
 begin
-  if queue_count = 0 then return false; end;
-  if SetMatch(queue[0].set) then return false; end;
-  if !CanReserve(queue[0]) then return false; end;
-
-  -- the row write of T2 takes the tag port in the next cycle
-  if !isundefined(t2.request.kind) then
-    if WritesRow(t2) then return false; end;
+  count := p.token_count;
+  if p.return_token then count := count + 1; end;
+  if RESERVE_IN_FLIGHT then
+    if !isundefined(p.t1.kind) then
+      if p.t1.kind = LOOKUP then count := count + 1; end;
+    end;
+    if !isundefined(p.t2.kind) then
+      if p.t2.kind = LOOKUP then count := count + 1; end;
+    end;
   end;
+  return count;
+end;
+
+function CanIssue(var p : Pipeline; writes : boolean) : boolean;
+begin
+  if isundefined(p.head.kind) then return false; end;
+  if SameSet(p, p.head.set) then return false; end;
+  if LineBlocked(p, p.head) then return false; end;
+  if EntriesUsed(p) >= PMT_ENTRIES then return false; end;
+  if p.head.kind = LOOKUP & TokensUsed(p) >= MISS_TOKENS then return false; end;
+
+  -- T2 drives the row write in this cycle's port slot
+  if WRITE_SLOT & writes then return false; end;
   return true;
 end;
 
@@ -303,75 +338,60 @@ end;
 -- T2 decide
 -- ------------------------------------------------------------------
 
-procedure AllocateEntry(var entry : Entry);
-var found : boolean;
+procedure HoldEntry(var p : Pipeline; entry : Entry; request : Request; tag : Tag);
 begin
-  found := false;
-  for e : Entry do
-    if !found & isundefined(pmt[e].kind) then
-      found := true;
-      entry := e;
+  -- the last flit of a slot names its line by {entry, line}
+  for s : SlotIndex do
+    if s < p.slot_count then
+      if p.slots[s].entry = entry then error "PMT entry allocated while a line slot holds its line"; end;
     end;
   end;
-  if !found then error "PMT allocation fails after issue"; end;
-  if job_count = PMT_ENTRIES then error "job FIFO overflow"; end;
-  jobs[job_count] := entry;
-  job_count := job_count + 1;
+  undefine p.pmt[entry];
+  p.pmt[entry].state := HELD;
+  p.pmt[entry].kind := request.kind;
+  p.pmt[entry].set := request.set;
+  p.pmt[entry].tag := tag;
+  p.pmt[entry].write_pending := request.kind = INSERT;
+  for l : LineIndex do
+    p.pmt[entry].mask[l] := l = request.line;
+    p.pmt[entry].to_load[l] := request.kind = LOOKUP & l = request.line;
+    p.pmt[entry].open[l] := request.kind = LOOKUP & l = request.line;
+  end;
 end;
 
-procedure DecideT2();
+procedure DecideT2(var p : Pipeline; entry : Entry);
 var request : Request;
     row : Row;
-    entry : Entry;
     payload_words : 0..SECTOR_LINES+1;
 begin
-  request := t2.request;
-  row := t2.row;
+  request := p.t2;
+  row := p.tags[request.set];
   payload_words := 0;
 
   if request.kind = LOOKUP then
     if LineHit(row, request) then
-      AllocateEntry(entry);
+      HoldEntry(p, entry, request, request.tag);
       payload_words := 1;
-      pmt[entry].kind := HIT_READ;
-      pmt[entry].set := request.set;
-      for l : LineIndex do
-        pmt[entry].to_read[l] := l = request.line;
-        pmt[entry].to_arrive[l] := l = request.line;
-      end;
-      pmt[entry].to_write := false;
-      pmt[entry].sequenced := false;
-      BindSlot(entry, request.line, false, AddressOf(request.set, request.tag, request.line));
+      Expect(p, AddressOf(request.set, request.tag, request.line), false, entry);
       row.valid[request.line] := false;
       row.dirty[request.line] := false;
     else
-      if token_count = MISS_TOKENS then error "miss token allocation fails after issue"; end;
-      tokens[token_count] := AddressOf(request.set, request.tag, request.line);
-      Expect(tokens[token_count], true, 0);
-      token_count := token_count + 1;
+      Expect(p, AddressOf(request.set, request.tag, request.line), true, 0);
     end;
 
   else
-    AllocateEntry(entry);
+    HoldEntry(p, entry, request, row.tag);
     payload_words := 1;
-    pmt[entry].kind := INSERT_WRITE;
-    pmt[entry].set := request.set;
-    pmt[entry].to_write := true;
-    pmt[entry].sequenced := false;
-    for l : LineIndex do
-      pmt[entry].to_read[l] := false;
-      pmt[entry].to_arrive[l] := false;
-    end;
-
     if SectorHit(row, request) then
       row.dirty[request.line] := request.dirty | (row.valid[request.line] & row.dirty[request.line]);
       row.valid[request.line] := true;
     else
       for l : LineIndex do
         if row.valid[l] & row.dirty[l] then
-          pmt[entry].to_read[l] := true;
-          pmt[entry].to_arrive[l] := true;
-          BindSlot(entry, l, true, AddressOf(request.set, row.tag, l));
+          p.pmt[entry].mask[l] := true;
+          p.pmt[entry].to_load[l] := true;
+          p.pmt[entry].open[l] := true;
+          Expect(p, AddressOf(request.set, row.tag, l), false, entry);
           if !ONE_PAYLOAD_WORD then payload_words := payload_words + 1; end;
         end;
       end;
@@ -385,60 +405,84 @@ begin
 
   if payload_words > 1 then error "more than one PMT payload write in a cycle"; end;
 
-  if WritesRow(t2) then
-    tag_write.set := request.set;
-    tag_write.row := row;
-  end;
+  -- an empty row keeps no tag, which the array cannot tell apart
+  if !AnyLine(row.valid) then row.tag := 0; end;
+  p.tags[request.set] := row;
 end;
 
 -- ------------------------------------------------------------------
--- Writeback sequencer and data-bank port
+-- Line slots and transmit
 -- ------------------------------------------------------------------
 
-procedure Sequence(accepted : boolean);
+function Eligible(var p : Pipeline; s : SlotIndex) : boolean;
+begin
+  if !(p.slots[s].have[0] & p.slots[s].have[1]) | p.slots[s].selected then return false; end;
+
+  -- the WRITEBACKs of one insert leave in the order of their slots
+  if SLOT_ENTRY_ORDER then
+    for j : SlotIndex do
+      if j < s then
+        if p.slots[j].entry = p.slots[s].entry then return false; end;
+      end;
+    end;
+  end;
+  return true;
+end;
+
+procedure RemoveSlot(var p : Pipeline; s : SlotIndex);
+begin
+  for i := 0 to LINE_SLOTS-2 do
+    if i >= s & i + 1 < p.slot_count then p.slots[i] := p.slots[i+1]; end;
+  end;
+  undefine p.slots[p.slot_count-1];
+  p.slot_count := p.slot_count - 1;
+end;
+
+procedure SelectLine(var p : Pipeline; s : SlotIndex);
 var entry : Entry;
     line : LineIndex;
-    found : boolean;
-    write_next : boolean;
 begin
-  write_next := false;
-  if job_count > 0 & accepted then
-    entry := jobs[0];
-    found := false;
-    for l : LineIndex do
-      if !found & pmt[entry].to_read[l] then
-        found := true;
-        line := l;
+  entry := p.slots[s].entry;
+  line := p.slots[s].line;
+  CheckOrder(p, p.slots[s].address, false, entry);
+  if p.slots[s].writeback then
+    for i : DueIndex do
+      if i < p.due_count then
+        if !p.due[i].token then
+          if p.due[i].entry = entry & LineOfAddress(p.due[i].address) < line then
+            error "WRITEBACK lines of one INSERT leave out of line order";
+          end;
+        end;
       end;
-    end;
-
-    if found then
-      for b : Beat do
-        if in_flight[entry][line][b] then error "read ID still in flight"; end;
-        in_flight[entry][line][b] := true;
-      end;
-      pmt[entry].to_read[line] := false;
-    elsif pmt[entry].to_write then
-      -- no write command in the cycle that carries the previous write's beat 1
-      if !write_beat then
-        pmt[entry].to_write := false;
-        write_next := true;
-      end;
-    end;
-
-    if !(exists l : LineIndex do pmt[entry].to_read[l] end) & !pmt[entry].to_write then
-      pmt[entry].sequenced := true;
-      for i := 0 to PMT_ENTRIES-2 do
-        if i + 1 < job_count then jobs[i] := jobs[i+1]; else undefine jobs[i]; end;
-      end;
-      undefine jobs[PMT_ENTRIES-1];
-      job_count := job_count - 1;
     end;
   end;
-  write_beat := write_next;
+  p.slots[s].selected := true;
+  p.slots[s].have[0] := false;
+  p.slots[s].have[1] := false;
+  p.flits_left := 2;
 end;
 
-procedure ReturnBeat(choice : ReturnChoice);
+procedure LastFlit(var p : Pipeline);
+var found : boolean;
+    s : SlotIndex;
+begin
+  found := false;
+  for i : SlotIndex do
+    if !found & i < p.slot_count then
+      if p.slots[i].selected then
+        found := true;
+        s := i;
+      end;
+    end;
+  end;
+  if !found then error "last flit without a slot"; end;
+  if RELEASE_AT_SEND then
+    p.pmt[p.slots[s].entry].open[p.slots[s].line] := false;
+  end;
+  RemoveSlot(p, s);
+end;
+
+procedure ReturnBeat(var p : Pipeline; choice : BeatChoice);
 var entry : Entry;
     line : LineIndex;
     beat : Beat;
@@ -447,22 +491,18 @@ begin
   entry := (choice - 1) / (SECTOR_LINES * 2);
   line := ((choice - 1) / 2) % SECTOR_LINES;
   beat := (choice - 1) % 2;
-  in_flight[entry][line][beat] := false;
+  p.in_flight[entry][line][beat] := false;
 
   found := false;
   for s : SlotIndex do
-    if !found & slots[s].state = BOUND then
-      if slots[s].entry = entry & slots[s].line = line then
+    if s < p.slot_count then
+      if p.slots[s].entry = entry & p.slots[s].line = line & !p.slots[s].selected then
+        if found then error "read data matches two line slots"; end;
         found := true;
-        if slots[s].beats[beat] then error "beat returned twice"; end;
-        slots[s].beats[beat] := true;
-        if slots[s].beats[0] & slots[s].beats[1] then
-          slots[s].state := COMPLETE;
-          complete[complete_count] := s;
-          complete_count := complete_count + 1;
-          if !isundefined(pmt[entry].kind) then
-            pmt[entry].to_arrive[line] := false;
-          end;
+        if p.slots[s].have[beat] then error "beat returned twice"; end;
+        p.slots[s].have[beat] := true;
+        if !RELEASE_AT_SEND & p.slots[s].have[0] & p.slots[s].have[1] then
+          p.pmt[entry].open[line] := false;
         end;
       end;
     end;
@@ -470,78 +510,100 @@ begin
   if !found then error "read data without a line slot"; end;
 end;
 
-procedure FreeEntries();
+function BeatDue(var p : Pipeline; choice : BeatChoice) : boolean;
+var entry : Entry;
+    line : LineIndex;
 begin
-  for e : Entry do
-    if !isundefined(pmt[e].kind) then
-      if pmt[e].sequenced & !pmt[e].to_write
-         & (!FREE_AFTER_DATA | !exists l : LineIndex do pmt[e].to_arrive[l] end) then
-        undefine pmt[e];
-      end;
-    end;
+  entry := (choice - 1) / (SECTOR_LINES * 2);
+  line := ((choice - 1) / 2) % SECTOR_LINES;
+  if !p.in_flight[entry][line][(choice - 1) % 2] then return false; end;
+
+  -- the neighbor answers from the cycle after the command, and the port
+  -- registers the beat, so a read accepted in the last cycle cannot return
+  if !isundefined(p.read_accepted.entry) then
+    if p.read_accepted.entry = entry & p.read_accepted.line = line then return false; end;
   end;
+  return true;
 end;
 
 -- ------------------------------------------------------------------
--- Response select and transmit
+-- Data-bank sequencer
 -- ------------------------------------------------------------------
 
-procedure SendToken();
+procedure LoadRead(var p : Pipeline; entry : Entry; line : LineIndex);
 begin
-  CheckOrder(tokens[0], true, 0);
-  for i : TokenIndex do
-    if i + 1 < token_count then tokens[i] := tokens[i+1]; else undefine tokens[i]; end;
-  end;
-  undefine tokens[MISS_TOKENS-1];
-  token_count := token_count - 1;
-end;
-
-procedure SendSlot();
-var s : SlotIndex;
-begin
-  s := complete[0];
-  for i := 0 to LINE_SLOTS-2 do
-    if i + 1 < complete_count then complete[i] := complete[i+1]; else undefine complete[i]; end;
-  end;
-  undefine complete[LINE_SLOTS-1];
-  complete_count := complete_count - 1;
-  CheckOrder(slots[s].address, false, s);
-  if WRITEBACK_LINE_ORDER & slots[s].writeback then
-    for other : SlotIndex do
-      if (slots[other].state = BOUND | slots[other].state = COMPLETE) then
-        if slots[other].writeback & slots[other].entry = slots[s].entry
-           & slots[other].line < slots[s].line then
-          error "WRITEBACK lines leave out of line order";
-        end;
+  if p.slot_count = LINE_SLOTS then error "read command loaded with no free line slot"; end;
+  for s : SlotIndex do
+    if s < p.slot_count then
+      if p.slots[s].entry = entry & p.slots[s].line = line then
+        error "read ID {entry, line} still held by a line slot";
       end;
     end;
   end;
-  slots[s].state := SENDING;
-  sending := s;
-  flits_left := 2;
+  for b : Beat do
+    if p.in_flight[entry][line][b] then error "read ID {entry, line} still in flight"; end;
+  end;
+
+  undefine p.slots[p.slot_count];
+  p.slots[p.slot_count].entry := entry;
+  p.slots[p.slot_count].line := line;
+  p.slots[p.slot_count].address := AddressOf(p.pmt[entry].set, p.pmt[entry].tag, line);
+  p.slots[p.slot_count].writeback := p.pmt[entry].kind = INSERT;
+  p.slots[p.slot_count].have[0] := false;
+  p.slots[p.slot_count].have[1] := false;
+  p.slots[p.slot_count].selected := false;
+  p.slot_count := p.slot_count + 1;
+
+  p.pmt[entry].to_load[line] := false;
+  undefine p.command;
+  p.command.write := false;
+  p.command.entry := entry;
+  p.command.line := line;
 end;
 
-procedure Transmit();
+procedure AcceptCommand(var p : Pipeline);
 begin
-  if flits_left > 0 then
-    flits_left := flits_left - 1;
-    if flits_left = 0 then
-      undefine slots[sending];
-      slots[sending].state := FREE;
-      undefine sending;
-    end;
-  elsif TOKEN_PRIORITY then
-    if complete_count > 0 then
-      SendSlot();
-    elsif token_count > 0 then
-      SendToken();
-    end;
+  if p.command.write then
+    p.pmt[p.command.entry].write_pending := false;
   else
-    if token_count > 0 then
-      SendToken();
-    elsif complete_count > 0 then
-      SendSlot();
+    for b : Beat do
+      p.in_flight[p.command.entry][p.command.line][b] := true;
     end;
+    p.read_accepted.entry := p.command.entry;
+    p.read_accepted.line := p.command.line;
+  end;
+  undefine p.command;
+end;
+
+-- ------------------------------------------------------------------
+-- Request arrival
+-- ------------------------------------------------------------------
+
+procedure Arrive(var p : Pipeline; choice : ArrivalChoice);
+var index : 0..ADDRESSES*3-1;
+    address : Address;
+begin
+  index := choice - 1;
+  address := index / 3;
+  undefine p.head;
+  if address = ADDRESSES-1 then
+    p.head.set := 1;
+    p.head.tag := 0;
+    p.head.line := 0;
+  else
+    p.head.set := 0;
+    p.head.tag := address / SECTOR_LINES;
+    p.head.line := address % SECTOR_LINES;
+  end;
+  switch index % 3
+  case 0:
+    p.head.kind := LOOKUP;
+  case 1:
+    p.head.kind := INSERT;
+    p.head.dirty := false;
+  else
+    p.head.kind := INSERT;
+    p.head.dirty := true;
   end;
 end;
 
@@ -549,110 +611,264 @@ end;
 -- One core_clk cycle
 -- ------------------------------------------------------------------
 
-procedure Arrive(choice : ArrivalChoice);
-var index : 0..ADDRESSES*3-1;
-    address : Address;
+-- Every decision is taken from the registers at the start of the cycle,
+-- and the updates below are those of the clock edge at its end. The beat
+-- is the one in the port's read data register.
+procedure Cycle(var p : Pipeline; returned : BeatChoice; ready : boolean)
+var hit : boolean;
+    writes : boolean;
+    token_push : boolean;
+    token_address : Address;
+    issue : boolean;
+    line_ready : boolean;
+    line_choice : SlotIndex;
+    select_token : boolean;
+    select_line : boolean;
+    bypass : boolean;
+    accept : boolean;
+    write_accept : boolean;
+    command_free : boolean;
+    head_entry : Entry;
+    read_line : LineIndex;
+    load_read : boolean;
+    load_write : boolean;
+    done : boolean;
+    job_pop : boolean;
+    direct : boolean;
+    arriving : Entry;
+    release : array [Entry] of boolean;
+    allocate : boolean;
+    new_entry : Entry;
+    found : boolean;
+    t2_set : SetIndex;
 begin
-  index := choice - 1;
-  address := index / 3;
-  alias request : queue[queue_count] do
-    if address = ADDRESSES-1 then
-      request.set := 1;
-      request.tag := 0;
-      request.line := 0;
-    else
-      request.set := 0;
-      request.tag := address / SECTOR_LINES;
-      request.line := address % SECTOR_LINES;
-    end;
-    switch index % 3
-    case 0:
-      request.kind := LOOKUP;
-    case 1:
-      request.kind := INSERT;
-      request.dirty := false;
-    else
-      request.kind := INSERT;
-      request.dirty := true;
+  -- T2 and T0
+  hit := false;
+  token_push := false;
+  writes := T2Writes(p);
+  if !isundefined(p.t2.kind) then
+    hit := p.t2.kind = LOOKUP & writes;
+    token_push := p.t2.kind = LOOKUP & !writes;
+    token_address := AddressOf(p.t2.set, p.t2.tag, p.t2.line);
+    t2_set := p.t2.set;
+  end;
+  issue := CanIssue(p, writes);
+  if issue & writes then error "tag port read and written in one cycle"; end;
+
+  -- response select
+  line_ready := false;
+  for s : SlotIndex do
+    if !line_ready & s < p.slot_count then
+      if Eligible(p, s) then
+        line_ready := true;
+        line_choice := s;
+      end;
     end;
   end;
-  queue_count := queue_count + 1;
+  select_token := false;
+  select_line := false;
+  if p.flits_left = 0 then
+    select_token := p.token_count > 0 | token_push;
+    select_line := !select_token & line_ready;
+  end;
+  bypass := select_token & p.token_count = 0;
+
+  -- sequencer
+  accept := !isundefined(p.command.write) & ready;
+  write_accept := accept & p.command.write;
+  command_free := isundefined(p.command.write) | accept;
+  load_read := false;
+  load_write := false;
+  done := false;
+  if p.sequencer_count > 0 then
+    head_entry := p.sequencer[0];
+    if AnyLine(p.pmt[head_entry].to_load) then
+      read_line := LowestLine(p.pmt[head_entry].to_load);
+      load_read := command_free & (!SLOT_CHECK | p.slot_count < LINE_SLOTS);
+      done := load_read & p.pmt[head_entry].kind = LOOKUP;
+    elsif p.pmt[head_entry].kind = INSERT then
+      load_write := command_free & (!WRITE_GAP | !write_accept);
+      done := load_write;
+    else
+      error "sequencer job without a command";
+    end;
+  end;
+
+  -- job FIFO, direct path and allocation
+  allocate := writes;
+  if allocate then
+    found := false;
+    for e : Entry do
+      if !found & p.pmt[e].state != HELD then
+        found := true;
+        new_entry := e;
+      end;
+    end;
+    if !found then error "PMT allocation fails after issue"; end;
+  end;
+  job_pop := p.job_count > 0 & p.sequencer_count + (isundefined(p.fetch) ? 0 : 1) < SEQUENCER_JOBS;
+  direct := allocate & p.job_count = 0 & isundefined(p.fetch) & p.sequencer_count < SEQUENCER_JOBS;
+  undefine arriving;
+  if !isundefined(p.fetch) then
+    arriving := p.fetch;
+  elsif direct then
+    arriving := new_entry;
+  end;
+
+  -- entries whose write is accepted and whose lines have all left
+  for e : Entry do
+    release[e] := p.pmt[e].state = HELD & !AnyLine(p.pmt[e].open) & !p.pmt[e].write_pending;
+  end;
+
+  -- edge: read data register into its slot
+  if returned != 0 then
+    ReturnBeat(p, returned);
+  end;
+
+  -- edge: transmit
+  if p.flits_left > 0 then
+    if p.flits_left = 1 then LastFlit(p); end;
+    p.flits_left := p.flits_left - 1;
+  elsif select_line then
+    SelectLine(p, line_choice);
+  end;
+
+  -- edge: data-bank port
+  if write_accept & p.write_beat then
+    error "write command in the cycle that carries beat 1 of a write";
+  end;
+  p.write_beat := write_accept;
+  undefine p.read_accepted;
+  if accept then
+    AcceptCommand(p);
+  end;
+  if load_read then
+    LoadRead(p, head_entry, read_line);
+  elsif load_write then
+    undefine p.command;
+    p.command.write := true;
+    p.command.entry := head_entry;
+  end;
+
+  -- edge: sequencer jobs and job FIFO
+  if done then
+    for i := 0 to SEQUENCER_JOBS-2 do
+      if i + 1 < p.sequencer_count then p.sequencer[i] := p.sequencer[i+1]; end;
+    end;
+    undefine p.sequencer[p.sequencer_count-1];
+    p.sequencer_count := p.sequencer_count - 1;
+  end;
+  if !isundefined(arriving) then
+    if p.sequencer_count = SEQUENCER_JOBS then error "sequencer job overflow"; end;
+    p.sequencer[p.sequencer_count] := arriving;
+    p.sequencer_count := p.sequencer_count + 1;
+  end;
+  undefine p.fetch;
+  if job_pop then
+    p.fetch := p.jobs[0];
+    for i := 0 to PMT_ENTRIES-2 do
+      if i + 1 < p.job_count then p.jobs[i] := p.jobs[i+1]; end;
+    end;
+    undefine p.jobs[p.job_count-1];
+    p.job_count := p.job_count - 1;
+  end;
+  if allocate & !direct then
+    if p.job_count = PMT_ENTRIES then error "job FIFO overflow"; end;
+    p.jobs[p.job_count] := new_entry;
+    p.job_count := p.job_count + 1;
+  end;
+
+  -- edge: entry release
+  for e : Entry do
+    if p.pmt[e].state = RELEASED then
+      undefine p.pmt[e];
+      p.pmt[e].state := FREE;
+    elsif release[e] then
+      p.pmt[e].state := RELEASED;
+      undefine p.pmt[e].kind;
+      undefine p.pmt[e].tag;
+      undefine p.pmt[e].to_load;
+      undefine p.pmt[e].open;
+      undefine p.pmt[e].write_pending;
+    end;
+  end;
+
+  -- edge: T2 decide and row write
+  if !isundefined(p.t2.kind) then
+    if p.t2_stale then error "T2 decides on a row that an earlier request has changed"; end;
+    if allocate then
+      DecideT2(p, new_entry);
+    else
+      DecideT2(p, 0);
+    end;
+  end;
+
+  -- edge: miss tokens
+  if select_token then
+    if bypass then
+      CheckOrder(p, token_address, true, 0);
+    else
+      CheckOrder(p, p.tokens[0], true, 0);
+      for i := 0 to MISS_TOKENS-2 do
+        if i + 1 < p.token_count then p.tokens[i] := p.tokens[i+1]; end;
+      end;
+      undefine p.tokens[p.token_count-1];
+      p.token_count := p.token_count - 1;
+    end;
+  end;
+  if token_push & !bypass then
+    if p.token_count = MISS_TOKENS then error "miss-token FIFO overflow"; end;
+    p.tokens[p.token_count] := token_address;
+    p.token_count := p.token_count + 1;
+  end;
+
+  -- edge: T1 to T2, T0 to T1, returned reservations
+  p.return_entry := token_push;
+  p.return_token := hit;
+  if !isundefined(p.t1.kind) then
+    p.t2_stale := false;
+    if writes then p.t2_stale := t2_set = p.t1.set; end;
+    p.t2 := p.t1;
+  else
+    undefine p.t2;
+    p.t2_stale := false;
+  end;
+  undefine p.t1;
+  if issue then
+    p.t1 := p.head;
+    undefine p.head;
+  end;
+  undefine p.w_entry;
+  if !W_BLOCK & allocate then
+    p.w_entry := new_entry;
+  end;
 end;
 
--- Requests and read beats come between cycles. More than one read beat
--- may come in one cycle, which covers every order the neighbor can give.
+-- ------------------------------------------------------------------
+-- Rules
+-- ------------------------------------------------------------------
+
+-- A request enters the free queue place between cycles, which is the
+-- push at the edge that frees it.
 ruleset arrival : ArrivalChoice do
   rule "request enters queue"
-    queue_count < QUEUE_PLACES
+    arrival != 0 & isundefined(pipe.head.kind)
   ==>
   begin
-    Arrive(arrival);
+    Arrive(pipe, arrival);
   end;
 end;
 
-ruleset returned : ReturnChoice do
-  rule "neighbor returns beat"
-    in_flight[(returned - 1) / (SECTOR_LINES * 2)]
-                             [((returned - 1) / 2) % SECTOR_LINES]
-                             [(returned - 1) % 2]
-  ==>
-  begin
-    ReturnBeat(returned);
-  end;
-end;
-
-ruleset command_ready : boolean do
+ruleset returned : BeatChoice do
+ruleset ready : boolean do
   rule "core_clk cycle"
-    true
+    (returned = 0 | BeatDue(pipe, returned))
+    & (ready | !isundefined(pipe.command.write))
   ==>
-  var issue : boolean;
   begin
-    issue := CanIssue();
-
-    -- response select sees the slots and tokens of the previous cycle
-    Transmit();
-
-    -- data-bank port
-    Sequence(command_ready);
-
-    -- W: the row write takes the tag port
-    if !isundefined(tag_write.set) then
-      if !isundefined(t1.kind) then error "tag port read and written in one cycle"; end;
-      tags[tag_write.set] := tag_write.row;
-      if !exists l : LineIndex do tag_write.row.valid[l] end then
-        tags[tag_write.set].tag := 0;
-      end;
-      undefine tag_write;
-    end;
-
-    -- T2 decide
-    if !isundefined(t2.request.kind) then
-      DecideT2();
-      undefine t2;
-    end;
-
-    -- T1 read
-    if !isundefined(t1.kind) then
-      if !isundefined(tag_write.set) then
-        if tag_write.set = t1.set then error "T1 reads a set row that T2 is about to write"; end;
-      end;
-      t2.request := t1;
-      t2.row := tags[t1.set];
-      undefine t1;
-    end;
-
-    -- T0 issue
-    if issue then
-      t1 := queue[0];
-      for i := 0 to QUEUE_PLACES-1 do
-        if i + 1 < queue_count then queue[i] := queue[i+1]; end;
-      end;
-      undefine queue[QUEUE_PLACES-1];
-      queue_count := queue_count - 1;
-    end;
-
-    FreeEntries();
+    Cycle(pipe, returned, ready);
   end;
+end;
 end;
 
 -- ------------------------------------------------------------------
@@ -661,51 +877,109 @@ end;
 
 startstate "after sweep"
 begin
-  undefine queue;
-  queue_count := 0;
-  undefine t1;
-  undefine t2;
-  undefine tag_write;
+  undefine pipe.head;
+  undefine pipe.t1;
+  undefine pipe.t2;
+  pipe.t2_stale := false;
   for s : SetIndex do
-    tags[s].tag := 0;
+    pipe.tags[s].tag := 0;
     for l : LineIndex do
-      tags[s].valid[l] := false;
-      tags[s].dirty[l] := false;
+      pipe.tags[s].valid[l] := false;
+      pipe.tags[s].dirty[l] := false;
     end;
   end;
+  pipe.return_entry := false;
+  pipe.return_token := false;
+  undefine pipe.w_entry;
 
-  undefine pmt;
-  undefine jobs;
-  job_count := 0;
-  write_beat := false;
+  for e : Entry do
+    undefine pipe.pmt[e];
+    pipe.pmt[e].state := FREE;
+  end;
+  undefine pipe.jobs;
+  pipe.job_count := 0;
+  undefine pipe.fetch;
+  undefine pipe.sequencer;
+  pipe.sequencer_count := 0;
+
+  undefine pipe.command;
+  pipe.write_beat := false;
+  undefine pipe.read_accepted;
   for e : Entry do
     for l : LineIndex do
       for b : Beat do
-        in_flight[e][l][b] := false;
+        pipe.in_flight[e][l][b] := false;
       end;
     end;
   end;
 
-  for s : SlotIndex do
-    undefine slots[s];
-    slots[s].state := FREE;
-  end;
-  undefine complete;
-  complete_count := 0;
-  undefine tokens;
-  token_count := 0;
-  undefine sending;
-  flits_left := 0;
-  undefine expected;
-  expected_count := 0;
+  undefine pipe.slots;
+  pipe.slot_count := 0;
+  pipe.flits_left := 0;
+  undefine pipe.tokens;
+  pipe.token_count := 0;
+  undefine pipe.due;
+  pipe.due_count := 0;
 end;
 
 -- ------------------------------------------------------------------
 -- Properties
 -- ------------------------------------------------------------------
 
-liveness "every request drains"
-  queue_count = 0 & isundefined(t1.kind) & isundefined(t2.request.kind)
-  & isundefined(tag_write.set) & job_count = 0 & token_count = 0 & flits_left = 0
-  & (forall e : Entry do isundefined(pmt[e].kind) end)
-  & (forall s : SlotIndex do slots[s].state = FREE end);
+function Idle(var p : Pipeline) : boolean;
+begin
+  return isundefined(p.head.kind) & isundefined(p.t1.kind) & isundefined(p.t2.kind)
+         & p.job_count = 0 & isundefined(p.fetch) & p.sequencer_count = 0
+         & isundefined(p.command.write) & p.slot_count = 0 & p.token_count = 0
+         & p.flits_left = 0 & p.due_count = 0
+         & (forall e : Entry do p.pmt[e].state = FREE end);
+end;
+
+-- the lowest beat that may return in this cycle, or none
+function FirstBeat(var p : Pipeline) : BeatChoice;
+begin
+  for b := 1 to PMT_ENTRIES*SECTOR_LINES*2 do
+    if BeatDue(p, b) then return b; end;
+  end;
+  return 0;
+end;
+
+-- Requests not yet decided weigh more than all the work that T2 can
+-- make of them, so the measure falls whenever anything completes.
+function Work(var p : Pipeline) : 0..WORK_LIMIT;
+var count : 0..WORK_LIMIT;
+begin
+  count := p.due_count + p.slot_count;
+  for e : Entry do
+    if p.pmt[e].state != FREE then count := count + 1; end;
+    if p.pmt[e].state = HELD then
+      for l : LineIndex do
+        if p.pmt[e].to_load[l] then count := count + 1; end;
+      end;
+    end;
+  end;
+  if !isundefined(p.head.kind) then count := count + REQUEST_WORK; end;
+  if !isundefined(p.t1.kind) then count := count + REQUEST_WORK; end;
+  if !isundefined(p.t2.kind) then count := count + REQUEST_WORK; end;
+  return count;
+end;
+
+-- With no new request, db_cmd_ready high and each beat returned in the
+-- first cycle it may, the work falls within PROGRESS_CYCLES. Since every
+-- state does this, every state drains.
+function Progresses(var p : Pipeline) : boolean;
+var trial : Pipeline;
+    start : 0..WORK_LIMIT;
+begin
+  if Idle(p) then return true; end;
+  start := Work(p);
+  trial := p;
+  for i := 1 to PROGRESS_CYCLES do
+    Cycle(trial, FirstBeat(trial), true);
+    if Work(trial) < start then return true; end;
+  end;
+  return false;
+end;
+
+invariant "every request drains"
+  Progresses(pipe);
