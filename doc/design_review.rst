@@ -135,5 +135,5 @@ protocol, so it is recorded here with the reviews.
      - high
      - RESTART carries a restart number, which the start word echoes. A group takes only the start word of the last
        RESTART sent.
-     - link model (case stale_start_word); the rx_reset run of the core unit bench. The top-level bench does not yet
-       replay this case.
+     - link model (case stale_start_word); the rx_reset run of the core unit bench; bench run reset_rx (late start
+       words of an earlier RESTART).

@@ -73,7 +73,9 @@ number of the last RESTART in word[7:0]. Requests waiting for credits then go in
 credits allow. rtags count up from zero.
 
 An INSERT may pause between its header and its first data flit and between its two data flits. The die can also send
-a reserved valid code or a start word on one group in an idle cycle, and a header of a reserved kind.
+a reserved valid code or a start word on one group in an idle cycle, and a header of a reserved kind. For the late
+start words of reset_rx it can hold its start word after a RESTART, and send the start word of an earlier RESTART on
+all four groups without changing its own state.
 
 3.2 Data-array controllers
 --------------------------
@@ -166,11 +168,12 @@ workload    dirty inserts each evicting one dirty line, lookups   the three rate
             hitting sequential lines of one sector, a mix of      writeback per insert in the receive window
             hits, misses and inserts after the queue was filled
             with issue held
-same_set    lookup right behind an insert of its line, two        WRITEBACK before MISS of one line, counters   R1, F6
-            lookups of one line, insert evicting a dirty line
-            followed at once by its lookup, insert evicting four
-            dirty lines then a hit and an insert of the set,
-            storms on four sets
+same_set    lookup right behind an insert of its line, two        WRITEBACK before MISS of one line, MISS       R1, F6
+            lookups of one line, insert evicting a dirty line     after LINE, counters
+            followed at once by its lookup, both also with the
+            neighbor stalled until the requests are in, insert
+            evicting four dirty lines then a hit and an insert
+            of the set, storms on four sets
 pmt_full    slow neighbor, the PMT held full by back-to-back      PMT_USED reaches at least 24 entries,         F4, F5, F6, F7
             hits and inserts, inserts evicting four dirty lines   counters, and the checks of the deep rounds
             with out-of-order returns, each followed at once by   (section 4.1)
@@ -179,11 +182,12 @@ pmt_full    slow neighbor, the PMT held full by back-to-back      PMT_USED reach
 insert_gap  insert headers followed by pauses of 40 to 400        lookups right after return the inserted data  R2
             cycles before their data, and between the data
             flits, with a lookup of the line right after
-reset_rx    rst_rx_n alone in mid-traffic, four times in the      lost requests, exact credits after a restart  F3, R3, R4
-            middle of an insert, twice back to back, three times  with issue held, no credit while the queue
-            against a slow neighbor, then three cut-off inserts   is full, and the checks of the cut-off
-            with 63, 62 and 8 to 40 buffer lines held by a        inserts (section 4.2)
-            stalled neighbor
+reset_rx    rst_rx_n alone in mid-traffic, four times in the      lost requests, exact credits after a restart  F3, R3, R4,
+            middle of an insert, twice back to back, late start   with issue held, no credit while the queue    M1
+            words after a second receive reset (section 4.3),     is full, the checks of the late start words
+            three times against a slow neighbor, then three       and of the cut-off inserts (section 4.2)
+            cut-off inserts with 63, 62 and 8 to 40 buffer lines
+            held by a stalled neighbor
 reset_core  rst_core_n alone with receive traffic and read data   CONTROL, ID and STATUS after the reset,       F3, R4
             in flight, requests waiting for the first credits     RESTART after the sweep, counters
 reset_cfg   rst_cfg_n alone during AXI4-Lite and link traffic,    link undisturbed, CONTROL at its reset value  F1
@@ -207,8 +211,8 @@ random      long random mix on twelve sets with reserved valid    LINK_ERRORS wi
             scan_clk toggling
 ==========  ====================================================  ============================================  ==============
 
-F2 is covered in part, since the master runs on cfg_clk_out, and F8 and F9 are timing faults outside the bench. Every
-run has a watchdog of 400 us of simulated time.
+F2 is covered in part, since the master runs on cfg_clk_out, and F8 and F9 are timing faults outside the bench. M1 is
+the fault of the restart handshake that the link model found. Every run has a watchdog of 400 us of simulated time.
 
 4.1 Deep table rounds
 ---------------------
@@ -264,20 +268,109 @@ the free queue places and exactly the free lines. The die then spends every rema
 lines hold data at once with VB_FREE at 0. The neighbor runs again while 32 more inserts take the lines as they come
 free. Every write command and a LINE of each inserted line are checked against the model.
 
+4.3 Late start words
+--------------------
+
+A receive reset can follow a RESTART before the compute die answers it. reset_rx replays this with issue held and
+eight requests queued, so that every restart must return exactly 8 places and 61 lines. rst_rx_n is pulsed, the die
+holds its start word for RESTART n, and rst_rx_n is pulsed again. The die then sends the held start word, with
+number n, in eight rounds: 0, 1, 2, 3, 4, 6 and 12 of its cycles after the second release, and once RESTART n+1 has
+arrived. RESTART n+1 reaches the die about 6 ns after the release, so the first five rounds send it before that. In
+a ninth round a LOOKUP leaves under the credits of RESTART n+1 as rst_rx_n is asserted, and after RESTART n+2 the
+die sends the start word of RESTART n+1 again.
+
+In every round the link must stay down for 300 cycles after the late start word: no credit reaches the die,
+STATUS.LINK_RUNNING stays low and LINK_ERRORS does not change. The die then answers the last RESTART, and the credits
+it receives must equal the 8 places and 61 lines exactly. In the ninth round RESTART n+2 must name the request before
+the LOOKUP, which is lost and gets no response. After the rounds the die fills the queue on the returned credits, and
+no further credit may come back. Issue is then enabled, and the queued requests, lookups of the three inserted lines
+and 60 random requests are checked against the model.
+
+4.4 Cases of the protocol models
+--------------------------------
+
+Each counterexample of the protocol models is a case of the bench. The table below gives, for each weakened variant
+and for the design review's fault M1, the run that drives it at the ports and the check that fails when the rule is
+missing. A section number refers to the interface datasheet.
+
+==============================  ============  ==========================================  ==================================
+Case                            Run           Sequence at the ports                       Check
+==============================  ============  ==========================================  ==================================
+stale_start_word and M1         reset_rx      rounds 1 to 8 of section 4.3                no credit, LINK_RUNNING low and
+                                                                                          LINK_ERRORS unchanged before the
+                                                                                          answer to the last RESTART, then
+                                                                                          exact credits (5.4)
+start_word_of_earlier_restart   reset_rx      round 9 of section 4.3                      as above, and RESTART names the
+                                                                                          request before the lost LOOKUP
+                                                                                          (5.4)
+writeback_before_miss           same_set      an insert of a new tag evicting a dirty     responses of one line address in
+                                              line, followed at once by a lookup of that  request order (6)
+                                              line, 8 times at 70 % ready and 8 times
+                                              with the neighbor stalled
+lookup_after_insert             same_set      a lookup right behind the insert of its     data of the LINE, commands of one
+                                              line, 8 times, and in insert_gap after      address in request order (6)
+                                              pauses in the data
+lookup_behind_line_read         same_set      two lookups of one clean line back to back  MISS after LINE of its line (6)
+                                              with the neighbor stalled until both are
+                                              in, 8 times, and the same with dirty lines
+                                              at 70 % ready
+lookup_behind_new_entry         same_set      the evictions with the neighbor stalled     MISS after WRITEBACK of its line
+                                              of writeback_before_miss                    (6)
+same_set_back_to_back           same_set      the sequence of lookup_after_insert         LINE, not MISS, with the inserted
+                                                                                          data (5.2, 6)
+issue_beside_row_write          workload      the tag-port window: hits, misses and       accesses not above the cycles of
+                                              inserts of distinct sets at the full        the exact tag-port count (section
+                                              tag-port rate                               5), kind and data of each
+                                                                                          response
+last_entry_race                 pmt_full      deep rounds 8 and 9 fill all 64 entries     PMT_USED equals the batch, no
+                                              with back-to-back requests against a        response or command missing,
+                                              stalled neighbor, rounds 0 to 7 stop one    STATUS idle after each round
+                                              to eight short
+entry_freed_at_data             pmt_full,     inserts evicting four dirty lines, each     data of every WRITEBACK, LINE and
+                                random        followed at once by a hit and an insert,    write command, no command missing
+                                              against a neighbor at 30 % ready, and
+                                              random mixes
+read_without_slot               pmt_full      three inserts evicting four dirty lines     data of every WRITEBACK and LINE,
+                                              each, between hits, against the slow        read IDs unique in flight (5.5)
+                                              neighbor, more lines than slots
+writeback_lines_out_of_order    basic,        inserts evicting four dirty lines, with     WRITEBACKs of one insert in
+                                same_set,     the beats of each read returned in random   increasing line order (5.2)
+                                pmt_full      order
+write_after_write               workload      setup streams of back-to-back clean and     no write command in the cycle
+                                              dirty inserts with db_cmd_ready always      after a write (5.5)
+                                              high
+insert_evicts_dirty_line        workload,     256 dirty inserts that each evict one       WRITEBACK address, dirty bit and
+                                basic,        dirty line                                  data, write command address and
+                                same_set                                                  data (5.2, 5.5)
+==============================  ============  ==========================================  ==================================
+
+Three cases are driven only in part, because the cycle on which they turn lies inside the block.
+
+- writeback_before_miss. The model evicts the line that the previous insert wrote. With eight ways the pseudo-LRU
+  never chooses the way that the last insert touched, so the dirty line is placed earlier and only the evicting
+  insert and the lookup are back to back.
+- lookup_behind_new_entry. The lookup must reach the queue head in the cycle after the insert leaves T2. The same-set
+  check holds a lookup that directly follows an insert of its set until then, but the bench cannot see that cycle.
+- entry_freed_at_data. The third insert must issue after the evicting insert's read data is complete and before its
+  WRITEBACK's last flit, while the write is held. Neither end of that window is seen at the ports, and a request
+  takes longer than the window from the receive lanes to issue, so the runs reach it only by chance.
+
 5 Figures
 =========
 
-The figures that the runs print are listed in the table below. The specification's limit for the three rates is 1.0,
-and the workload run fails when a rate printed to three decimals is below it.
+The figures that the runs print are listed in the table below. The specification's limit for the three rates is 1.0.
+The rates are printed to six decimals, and the workload run compares the counts themselves, so one cycle short fails
+the run.
 
 ===============================  ================================================================================
 Figure                           Measurement
 ===============================  ================================================================================
 tag_accesses_per_cycle           Requests leave the queue in acceptance order, and each returned queue credit marks
-                                 one. A miss costs one access, and a hit or an insert two. The window runs from the
-                                 first credit returned after ISSUE_EN is set on a full queue to the return of the
-                                 request 16 before the end of the stream. The figure is the access cost of the
-                                 requests returned in that window over its length in core cycles.
+                                 one. A miss costs one access, and a hit or an insert two. The window runs between
+                                 two direct returns (below) a whole number of twelve-request mix periods apart, the
+                                 first after the 12th request of the stream and the last before the 16th from its
+                                 end. The figure is the cost of the requests from the first up to the one before
+                                 the last, over the core cycles between the two returns.
 rx_flits_per_fclk_cycle          Flits sent by the die over rx_fclk cycles, from the first to the last cycle of a
                                  stream of 256 dirty inserts that each evict one dirty line.
 tx_flits_per_fclk_cycle          Transmit flits of every kind over tx_fclk cycles, from the header of the 17th LINE
@@ -286,6 +379,13 @@ tx_flits_per_fclk_cycle          Transmit flits of every kind over tx_fclk cycle
 miss_latency_cycles              Worst time, rounded up to core cycles, from the last receive edge of a LOOKUP to
                                  the tx_fclk edge that puts its MISS on the lanes.
 ===============================  ================================================================================
+
+A credit rides in the next transmit header, which may wait one or two cycles behind the data flits of a LINE or
+WRITEBACK. A header that returns one credit and does not follow a data flit was not held, so it leaves a fixed time
+after its request issued. A direct return dates its request exactly. Both ends of the window are at the same phase of
+the mix, so the row writes of the requests just before each end, which fall in the cycles after it, cancel. The
+count is then exact, and more accesses than cycles would mean that a request issued beside a row write, which also
+fails the run. With seeds 1 to 5 the windows hold 920, 900, 920, 920 and 940 accesses in exactly as many cycles.
 
 The mix of the tag-port window has five hits, four misses and three inserts in every twelve requests. It keeps the
 tag port busy while the receive link runs at about 0.9 flit per cycle and the transmit link at about 0.95, so that
@@ -301,7 +401,8 @@ core cycles.
 With ``+trace`` the bench prints one line for each request, response, credit return, reset and start word. The Python
 model checks such a trace on its own. It tracks the die's credits, decides from them which requests were sent without
 a credit, resolves the requests around each reset from the RESTART rtags, checks the restart numbers, and applies the
-accepted requests to its own tag array. Each response must then match in kind, rtag, dirty bit and data, in request order for its line address.
+accepted requests to its own tag array. Only a start word that carries the number of the last RESTART, with no reset
+since, starts the link in the model. Each response must then match in kind, rtag, dirty bit and data, in request order for its line address.
 The case ``tests/cases/bad_trace.txt`` is the first part of a basic run with one data bit of a LINE flipped, which the
 check must reject.
 
@@ -358,6 +459,8 @@ scan_clk in functional mode                       Toggles at 10 ns with scan_mod
 neighbor timing                                   db_cmd_ready may stay low and read data may return at any
                                                   time after its command (section 5.5), so the bench holds the
                                                   neighbor still for as long as a run needs.
+STATUS.LINK_RUNNING                               Low from a core or receive reset until the groups take the
+                                                  start word that answers the last RESTART.
 choice of a pending-miss table entry              Not checked. The deep rounds depend on it only for the entries
                                                   that they reach, which each round prints.
 ================================================  ===============================================================
@@ -373,7 +476,7 @@ time of each run on one thread.
 Run             Result      Time    Note
 ==============  ==========  ======  ===========================================================================
 basic           pass        0.2 s
-workload        pass        0.2 s   the three rates at 1.000
+workload        pass        0.2 s   the three rates at 1.000000, also with seeds 2 to 5
 same_set        pass        0.2 s
 pmt_full        pass        1.3 s   table held to 64 entries, highest command ID 63
 insert_gap      pass        0.2 s

@@ -80,7 +80,8 @@ def parse(path):
                     raise TraceError("line %d: header of %s" % (number, rest[0]))
                 events.append(("header", number, hex_field(fields(rest[1:], number), "rtag", number)))
             elif what == "START":
-                events.append(("start", number))
+                values = fields(rest, number)
+                events.append(("start", number, int(values["number"]) if "number" in values else None))
             elif what in ("ERROR", "LOST"):
                 pass
             else:
@@ -181,7 +182,9 @@ class Checker:
                 self.resolve(number, event[2], event[3])
                 self.credits.restart()
             elif what == "start":
-                self.credits.start()
+                # only the answer to the last RESTART, with no reset since, starts the link
+                if self.episode is None and event[2] in (None, self.restarts % 256):
+                    self.credits.start()
         for request in self.pending:
             request["status"] = "accepted"
         for request in self.requests:

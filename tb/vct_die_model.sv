@@ -100,8 +100,22 @@ module vct_die_model (
       return sent;
     end
 
+    // A start word held back from an earlier RESTART goes out late, and the
+    // die's own state is left as it is.
+    if (die_stale_starts.size() > 0) begin
+      bit [7:0] number;
+      number = die_stale_starts.pop_front();
+      for (int g = 0; g < 4; g++)
+        die_word[g] = {2'b10, random64()};
+      for (int g = 0; g < 4; g++)
+        die_word[g][7:0] = number;
+      if (trace_enable)
+        $display("TRACE %0.3f START number=%0d", now_ns(), number);
+      return sent;
+    end
+
     // the start word echoes the number of the RESTART that it answers
-    if (die_need_start) begin
+    if (die_need_start && !die_start_hold) begin
       for (int g = 0; g < 4; g++)
         die_word[g] = {2'b10, random64()};
       for (int g = 0; g < 4; g++)
@@ -205,6 +219,7 @@ module vct_die_model (
   bit [511:0] held_data    = '0;
   int         data_left    = 0;
   longint     last_cycle   = 0;
+  longint     data_cycle   = -2;
   real        header_time  = 0.0;
   longint     header_cycle = 0;
 
@@ -232,6 +247,7 @@ module vct_die_model (
       credit_record_t record;
       record.cycle         = cycle;
       record.queue_credits = queue_credits;
+      record.after_data    = cycle == data_cycle + 1;
       credit_records.push_back(record);
     end
   endfunction
@@ -281,6 +297,7 @@ module vct_die_model (
         held_data[511:256] = flit;
       data_left--;
       last_cycle = cycle;
+      data_cycle = cycle;
       if (data_left == 0)
         deliver(held_header, held_data, header_cycle, cycle);
       return;

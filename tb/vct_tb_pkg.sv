@@ -693,6 +693,8 @@ package vct_tb_pkg;
   bit           die_hold             = 1'b0;
   bit           die_link_running     = 1'b0;
   bit           die_need_start       = 1'b0;
+  bit           die_start_hold       = 1'b0;
+  bit [7:0]     die_stale_starts[$];
   bit           die_in_message       = 1'b0;
   bit           die_in_header_gap    = 1'b0;
   int           die_queue_credits    = 0;
@@ -713,6 +715,8 @@ package vct_tb_pkg;
   int           restart_count        = 0;
   int           restarts_since_core  = 0;
   bit [7:0]     die_restart_number   = '0;
+  bit [15:0]    restart_rtag         = '0;
+  bit           restart_valid        = 1'b0;
   int           lost_requests        = 0;
   int           accepted_order [int];
   int           accepted_count       = 0;
@@ -733,6 +737,7 @@ package vct_tb_pkg;
   typedef struct {
     longint cycle;
     int     queue_credits;
+    bit     after_data;
   } credit_record_t;
 
   typedef struct {
@@ -853,6 +858,8 @@ package vct_tb_pkg;
     if (number != 8'(restarts_since_core))
       fail($sformatf("RESTART carries number %0d, expected %0d", number, 8'(restarts_since_core)));
     die_restart_number = number;
+    restart_rtag       = rtag;
+    restart_valid      = valid;
     if (!episode_active)
       fail("RESTART without a reset of the core or the receive groups");
     if (reset_core_low || reset_rx_low)

@@ -532,10 +532,15 @@ package vct_tb_test_pkg;
       longint    first_cycle;
       longint    last_cycle;
       longint    flits;
+      longint    tx_cycles;
       real       tag_rate;
       real       rx_rate;
       real       tx_rate;
       longint    writebacks;
+      longint    return_cycle [$];
+      bit        direct_return [$];
+      int        window_start;
+      int        window_end;
 
       set_bank(100, 4, 14);
       for (int k = 0; k < 32; k++)
@@ -575,17 +580,19 @@ package vct_tb_test_pkg;
           push_lookup(line_address(24'h2000, 1 + 16 * k, l));
       wait_quiet("workload transmit window");
       record_enable = 1'b0;
-      tx_rate = 0.0;
+      tx_rate   = 0.0;
+      flits     = 0;
+      tx_cycles = 0;
       if (message_records.size() != 256) begin
         fail($sformatf("transmit window saw %0d messages instead of 256 LINEs", message_records.size()));
       end else begin
         first_cycle = message_records[16].first;
         last_cycle  = message_records[239].last;
-        flits       = 0;
         foreach (tx_flit_cycles[i])
           if (tx_flit_cycles[i] >= first_cycle && tx_flit_cycles[i] <= last_cycle)
             flits++;
-        tx_rate = real'(flits) / real'(last_cycle - first_cycle + 1);
+        tx_cycles = last_cycle - first_cycle + 1;
+        tx_rate   = real'(flits) / real'(tx_cycles);
       end
 
       // lines for the hits of the tag-port window
@@ -629,34 +636,69 @@ package vct_tb_test_pkg;
       wait_quiet("workload tag window");
       record_enable = 1'b0;
 
-      accesses    = 0;
-      first_cycle = -1;
-      last_cycle  = -1;
-      foreach (credit_records[i]) begin
+      // Each departure is dated by the header that returns its credit. A
+      // header with one credit that does not follow a data flit was not held
+      // behind a LINE or WRITEBACK, so it leaves a fixed time after the issue.
+      // The window runs between two such returns a whole number of mix
+      // periods apart, where the tag-port schedule is in the same phase, so
+      // neither end gains or loses the row write of a request at its edge.
+      foreach (credit_records[i])
         for (int j = 0; j < credit_records[i].queue_credits; j++) begin
-          if (i > 0)
-            accesses += model.cost[accepted_order[departure]];
-          departure++;
+          return_cycle.push_back(credit_records[i].cycle);
+          direct_return.push_back(credit_records[i].queue_credits == 1 && !credit_records[i].after_data);
         end
-        if (i == 0)
-          first_cycle = credit_records[i].cycle;
-        last_cycle = credit_records[i].cycle;
-        if (departure >= first_accept + stream - QUEUE_PLACES)
+      window_start = -1;
+      window_end   = -1;
+      for (int k = $size(pattern); k < stream - QUEUE_PLACES && k < return_cycle.size(); k++)
+        if (direct_return[k]) begin
+          window_start = k;
           break;
-      end
-      tag_rate = last_cycle > first_cycle ? real'(accesses) / real'(last_cycle - first_cycle) : 0.0;
+        end
+      if (window_start >= 0)
+        for (int k = window_start + $size(pattern); k < stream - QUEUE_PLACES && k < return_cycle.size();
+             k += $size(pattern))
+          if (direct_return[k])
+            window_end = k;
 
-      $display("tag window: %0d accesses in %0d core cycles", accesses, last_cycle - first_cycle);
+      accesses    = 0;
+      first_cycle = 0;
+      last_cycle  = 0;
+      tag_rate    = 0.0;
+      if (window_end < 0) begin
+        fail($sformatf("tag window: no two direct credit returns a whole number of mix periods apart among %0d departures",
+                       return_cycle.size()));
+      end else begin
+        for (int k = window_start; k < window_end; k++)
+          accesses += model.cost[accepted_order[departure + k]];
+        first_cycle = return_cycle[window_start];
+        last_cycle  = return_cycle[window_end];
+        tag_rate    = real'(accesses) / real'(last_cycle - first_cycle);
+      end
+
+      $display("tag window: departures %0d to %0d, %0d accesses in %0d core cycles", window_start, window_end,
+               accesses, last_cycle - first_cycle);
       $display("receive window: %0d flits, %0d idle cycles", window_flits, window_idle);
-      $display("FIGURE tag_accesses_per_cycle %0.3f", tag_rate);
-      $display("FIGURE rx_flits_per_fclk_cycle %0.3f", rx_rate);
-      $display("FIGURE tx_flits_per_fclk_cycle %0.3f", tx_rate);
-      if ($rtoi(tag_rate * 1000.0 + 0.5) < 1000)
-        fail($sformatf("tag port sustains %0.3f accesses per cycle, below 1.0", tag_rate));
-      if ($rtoi(rx_rate * 1000.0 + 0.5) < 1000)
-        fail($sformatf("receive link sustains %0.3f flits per cycle, below 1.0", rx_rate));
-      if ($rtoi(tx_rate * 1000.0 + 0.5) < 1000)
-        fail($sformatf("transmit link sustains %0.3f flits per cycle, below 1.0", tx_rate));
+      $display("transmit window: %0d flits in %0d cycles", flits, tx_cycles);
+
+      // Six decimals keep a shortfall of one cycle in these windows visible,
+      // and the checks compare the counts themselves.
+      $display("FIGURE tag_accesses_per_cycle %0.6f", tag_rate);
+      $display("FIGURE rx_flits_per_fclk_cycle %0.6f", rx_rate);
+      $display("FIGURE tx_flits_per_fclk_cycle %0.6f", tx_rate);
+
+      // more accesses than cycles would mean a request issued beside a row write
+      if (window_end >= 0 && accesses < last_cycle - first_cycle)
+        fail($sformatf("tag port sustains %0d accesses in %0d cycles (%0.6f per cycle), below 1.0", accesses,
+                       last_cycle - first_cycle, tag_rate));
+      if (window_end >= 0 && accesses > last_cycle - first_cycle)
+        fail($sformatf("tag window holds %0d accesses in %0d cycles, more than one tag port serves", accesses,
+                       last_cycle - first_cycle));
+      if (window_idle > 0)
+        fail($sformatf("receive link sends %0d flits in %0d cycles (%0.6f per cycle), below 1.0", window_flits,
+                       window_flits + window_idle, rx_rate));
+      if (tx_cycles > 0 && flits < tx_cycles)
+        fail($sformatf("transmit link sends %0d flits in %0d cycles (%0.6f per cycle), below 1.0", flits, tx_cycles,
+                       tx_rate));
     endtask
 
     // ------------------------------------------------------------------
@@ -690,8 +732,23 @@ package vct_tb_test_pkg;
       end
       wait_quiet("same_set two lookups");
 
+      // the same with clean lines and the neighbor stalled, so that the
+      // second lookup meets the first one's read while it is held
+      for (int i = 0; i < 8; i++)
+        push_insert(line_address(24'h530 + 24'(i), 530 + i, i % 4), 1'b0);
+      wait_quiet("same_set held read setup");
+      set_bank(0, 2, 24);
+      for (int i = 0; i < 8; i++) begin
+        push_lookup(line_address(24'h530 + 24'(i), 530 + i, i % 4));
+        push_lookup(line_address(24'h530 + 24'(i), 530 + i, i % 4));
+      end
+      wait_sent();
+      wait_ns(CONFIRM_NS + 50.0);
+      set_bank(70, 2, 24);
+      wait_quiet("same_set held read");
+
       // insert evicting a dirty line, then at once a lookup of that line
-      for (int s = 0; s < 8; s++)
+      for (int s = 0; s < 16; s++)
         fill_set(540 + s, 24'h540, 4'(1 + s % 15), 1'b1);
       wait_quiet("same_set eviction setup");
       for (int s = 0; s < 8; s++) begin
@@ -701,6 +758,19 @@ package vct_tb_test_pkg;
         push_lookup(lines[s % 4]);
       end
       wait_quiet("same_set eviction then lookup");
+
+      // the same with the neighbor stalled, so that each lookup waits
+      // behind the evicting insert's held read
+      set_bank(0, 2, 24);
+      for (int s = 8; s < 16; s++) begin
+        way = victim_lines(540 + s, lines);
+        push_insert(line_address(24'h5F0, 540 + s, s % 4), 1'b1);
+        push_lookup(lines[s % 4]);
+      end
+      wait_sent();
+      wait_ns(CONFIRM_NS + 50.0);
+      set_bank(70, 2, 24);
+      wait_quiet("same_set held eviction then lookup");
 
       // insert evicting four dirty lines, a hit, and another insert, back to back
       for (int s = 0; s < 4; s++)
@@ -1070,6 +1140,35 @@ package vct_tb_test_pkg;
       set_control(1'b1, 1'b1);
       wait_quiet("reset_rx held queue");
 
+      // Start words that answer an earlier RESTART, with issue held so that
+      // the credits of every restart are known. The late start word leaves
+      // at a swept time after the second release, and once after the next
+      // RESTART has arrived.
+      set_control(1'b0, 1'b1);
+      for (int i = 0; i < 5; i++)
+        push_lookup(line_address(24'hB50, 240 + i, i % 4));
+      for (int i = 0; i < 3; i++)
+        push_insert(line_address(24'hB58, 250 + i, i % 4), 1'b1);
+      wait_sent();
+      wait_ns(CONFIRM_NS + 50.0);
+      foreach (stale_delays[i])
+        stale_start(stale_delays[i], QUEUE_PLACES - 8, BUFFER_LINES - 3);
+      earlier_start(QUEUE_PLACES - 8, BUFFER_LINES - 3);
+
+      // traffic resumes on the credits of the last restart alone
+      for (int i = 0; i < QUEUE_PLACES - 8; i++)
+        push_lookup(line_address(24'hB50, 240 + i % 5, i % 4));
+      wait_sent();
+      wait_ns(300.0);
+      if (die_queue_credits != 0 || die_buffer_credits != BUFFER_LINES - 3)
+        fail($sformatf("after the late start words the die holds %0d queue and %0d buffer credits with the queue full, expected 0 and %0d",
+                       die_queue_credits, die_buffer_credits, BUFFER_LINES - 3));
+      set_control(1'b1, 1'b1);
+      for (int i = 0; i < 3; i++)
+        push_lookup(line_address(24'hB58, 250 + i, i % 4));
+      random_traffic(60, 1'b0);
+      wait_quiet("reset_rx late start words");
+
       // many resets against a busy queue and a slow neighbor
       set_bank(50, 10, 60);
       for (int round = 0; round < 3; round++) begin
@@ -1084,6 +1183,132 @@ package vct_tb_test_pkg;
       buffer_cut_off(BUFFER_LINES - 1, 1'b0, 24'hB60);
       buffer_cut_off(BUFFER_LINES - 2, 1'b1, 24'hB64);
       buffer_cut_off(random_range(8, 40), 1'b0, 24'hB68);
+    endtask
+
+    // ------------------------------------------------------------------
+    // Late start words
+    // ------------------------------------------------------------------
+
+    int stale_delays [8] = '{0, 1, 2, 3, 4, 6, 12, -1};
+
+    task wait_restarts(int count, string where);
+      int cycles_waited;
+      cycles_waited = 0;
+      while (restart_count < count) begin
+        @(core_tick);
+        cycles_waited++;
+        if (cycles_waited > 4000) begin
+          fail($sformatf("%s: no RESTART within 4000 cycles", where));
+          return;
+        end
+      end
+    endtask
+
+    task read_link_errors(output bit [31:0] value);
+      bit [1:0] response;
+      bit       aborted;
+      register_read(REG_LINK_ERRORS, value, response, aborted);
+      if (aborted || response != 0)
+        fail("LINK_ERRORS read failed");
+    endtask
+
+    // With the start word held, the link must stay down: no credit, no link
+    // error, and LINK_RUNNING low. Then the die answers the last RESTART, and
+    // the restart must return exactly the free places and lines.
+    task held_start_checks(string where, bit [31:0] errors_before, int free_places, int free_lines);
+      bit [31:0] status;
+      bit [31:0] errors;
+      cycles(300);
+      read_status(status);
+      read_link_errors(errors);
+      if (status[1])
+        fail($sformatf("%s: LINK_RUNNING is set before the start word of RESTART %0d", where, die_restart_number));
+      if (errors != errors_before)
+        fail($sformatf("%s: LINK_ERRORS moved from %0d to %0d on a start word of an earlier RESTART", where,
+                       errors_before, errors));
+      if (die_queue_credits != 0 || die_buffer_credits != 0)
+        fail($sformatf("%s: %0d queue and %0d buffer credits before the start word", where, die_queue_credits,
+                       die_buffer_credits));
+      die_start_hold = 1'b0;
+      wait_restart(where);
+      wait_ns(300.0);
+      if (die_queue_credits != free_places || die_buffer_credits != free_lines)
+        fail($sformatf("%s: the restart returns %0d queue and %0d buffer credits, expected %0d and %0d", where,
+                       die_queue_credits, die_buffer_credits, free_places, free_lines));
+      read_status(status);
+      if (!status[1])
+        fail($sformatf("%s: LINK_RUNNING is low after the start word", where));
+    endtask
+
+    // The die holds its start word for RESTART n over a second receive
+    // reset, and sends it delay die cycles after that release, or once
+    // RESTART n+1 has arrived when delay is below 0.
+    task stale_start(int delay, int free_places, int free_lines);
+      bit [31:0] errors_before;
+      int        restarts;
+      bit [7:0]  number;
+      real       release_time;
+      string     where;
+      string     order;
+
+      where = $sformatf("late start word, delay %0d", delay);
+      read_link_errors(errors_before);
+      restarts       = restart_count;
+      die_start_hold = 1'b1;
+      reset_pulse(1'b0, 1'b0, 1'b1, RESET_CYCLES);
+      wait_restarts(restarts + 1, where);
+      number = die_restart_number;
+      cycles(random_range(0, 8));
+      reset_pulse(1'b0, 1'b0, 1'b1, RESET_CYCLES);
+      release_time = now_ns();
+      if (delay >= 0) begin
+        wait_ns(delay * 1.25);
+        die_stale_starts.push_back(number);
+        order = restart_count > restarts + 1 ? "after" : "before";
+        note($sformatf("%s: start word of RESTART %0d sent %0.1f ns after the release, %s RESTART %0d arrived",
+                       where, number, now_ns() - release_time, order, 8'(number + 1)));
+        wait_restarts(restarts + 2, where);
+      end else begin
+        wait_restarts(restarts + 2, where);
+        die_stale_starts.push_back(number);
+        note($sformatf("%s: start word of RESTART %0d sent %0.1f ns after the release, after RESTART %0d arrived",
+                       where, number, now_ns() - release_time, 8'(number + 1)));
+      end
+      held_start_checks(where, errors_before, free_places, free_lines);
+    endtask
+
+    // A LOOKUP leaves under the credits of RESTART n as rst_rx_n is
+    // asserted, and the die then sends the start word of RESTART n again
+    // after RESTART n+1. The LOOKUP is lost, RESTART n+1 names the request
+    // before it, and the old start word starts nothing.
+    task earlier_start(int free_places, int free_lines);
+      bit [31:0] errors_before;
+      bit [15:0] rtag_before;
+      int        restarts;
+      int        sent;
+      int        lost_before;
+      bit [7:0]  number;
+
+      read_link_errors(errors_before);
+      rtag_before = last_confirmed_rtag;
+      lost_before = lost_requests;
+      restarts    = restart_count;
+      number      = die_restart_number;
+      sent        = request_count;
+      push_lookup(line_address(24'hB5F, 260, 1));
+      wait (request_count == sent + 1);
+      die_start_hold = 1'b1;
+      assert_resets(1'b0, 1'b0, 1'b1);
+      #(RESET_CYCLES * core_period_ns);
+      release_resets(1'b0, 1'b0, 1'b1);
+      wait_restarts(restarts + 1, "earlier start word");
+      if (!restart_valid || restart_rtag != rtag_before)
+        fail($sformatf("earlier start word: RESTART names rtag %04h (valid %0d), expected %04h before the cut-off LOOKUP",
+                       restart_rtag, restart_valid, rtag_before));
+      if (lost_requests != lost_before + 1)
+        fail($sformatf("earlier start word: %0d requests lost, expected the one LOOKUP", lost_requests - lost_before));
+      die_stale_starts.push_back(number);
+      held_start_checks("earlier start word", errors_before, free_places, free_lines);
     endtask
 
     // The held lines wait for a stalled neighbor, then an insert is cut off by
