@@ -1,0 +1,206 @@
+# ------------------------------------------------------------------
+# check_tx_window.tcl
+# Lane offsets against each forwarded transmit clock
+# ------------------------------------------------------------------
+
+# Each lane changes within 45 ps of its group clock's edge at the ports.
+# Less 35.3 ps of setup and 8 ps of hold uncertainty, data minus clock
+# must lie in [-37, +9.7] ps. 5% OCV narrows that to [-24, -3] ps for the
+# nominal offset, which is reported as the aim.
+set port_window       45.0
+set setup_uncertainty 35.3
+set hold_uncertainty  8.0
+set window_low        [expr {-$port_window + $hold_uncertainty}]
+set window_high       [expr {$port_window - $setup_uncertainty}]
+set aim_low           -24.0
+set aim_high          -3.0
+
+proc refuse {message} {
+  puts "FAIL check_tx_window: $message"
+  exit 1
+}
+
+# ------------------------------------------------------------------
+# Session
+# ------------------------------------------------------------------
+
+foreach variable {CHECK_DB CHECK_CORNER CHECK_BUILD} {
+  if {![info exists ::env($variable)] || $::env($variable) eq ""} {
+    refuse "$variable is not set"
+  }
+}
+set database $::env(CHECK_DB)
+set corner   $::env(CHECK_CORNER)
+if {![file isfile $database]} {
+  refuse "no database $database"
+}
+if {$corner ni {slow fast}} {
+  refuse "corner $corner is neither slow nor fast"
+}
+
+# The flow's library set, one corner per session. Its run-time copies of
+# the macro libraries go to the check's own build folder.
+set ::env(FLOW_BUILD) $::env(CHECK_BUILD)
+set stage_corners [list $corner]
+source [file dirname [info script]]/../flow/scripts/setup.tcl
+read_db $database
+
+# Every clock is propagated here, so the constraints are read as after the
+# tree. The figures are nominal, without the OCV derates, which the
+# sign-off timing applies on its own.
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+set_propagated_clock [all_clocks]
+unset_timing_derate
+
+load_parasitics
+if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
+  if {![file isfile $::env(CHECK_SPEF)]} {
+    refuse "no parasitics $::env(CHECK_SPEF)"
+  }
+  read_spef $::env(CHECK_SPEF)
+  set parasitics "extracted, [file tail $::env(CHECK_SPEF)]"
+} else {
+  estimate_parasitics -placement
+  set parasitics "estimated from placement"
+}
+report_worst_slack -max -digits 1
+
+# ------------------------------------------------------------------
+# Arrivals
+# ------------------------------------------------------------------
+
+# Latest arrival in ps at a pin for each {clock edge transition}, counted
+# from that clock edge, over clock network paths (network 1) or data
+# paths (network 0).
+proc late_arrivals {pin network} {
+  set found {}
+  set vertex [lindex [$pin vertices] 0]
+  foreach transition {rise fall} {
+    set paths [$vertex path_iterator $transition max]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {![regexp {^(?:\d+ )?\S+ [\^v]max (\S+) ([\^v])( \(clock (?:prop|ideal)\))?} [$path tag] \
+              -> clock mark kind]} {
+        continue
+      }
+      if {[string match "*ideal*" $kind]} {
+        refuse "$clock is ideal at [get_full_name $pin]"
+      }
+      if {($kind ne "") != $network || [sta::find_clock $clock] eq "NULL"} {
+        continue
+      }
+      set edge [expr {$mark eq "^" ? "rise" : "fall"}]
+      set key [list $clock $edge $transition]
+      set time [expr {([$path arrival] - [[sta::find_clock $clock] time $edge]) * 1e12}]
+      if {![dict exists $found $key] || $time > [dict get $found $key]} {
+        dict set found $key $time
+      }
+    }
+    $paths finish
+  }
+  return $found
+}
+
+# ------------------------------------------------------------------
+# Groups
+# ------------------------------------------------------------------
+
+# A lane changes when core_clk switches its DDR mux, so its arrival is
+# the core_clk edge through the clock tree and the mux to the port. The
+# forwarded clock takes the same edge through its own mux and delay. The
+# offset is their difference for each edge and each lane transition.
+set rows {}
+set failures {}
+set notes {}
+for {set group 0} {$group < 4} {incr group} {
+  set clock tx_fclk$group
+  set lanes [get_ports [list tx_data$group* tx_valid$group]]
+  if {[llength $lanes] != 33} {
+    refuse "group $group has [llength $lanes] lanes"
+  }
+  set clock_port [get_ports $clock]
+  if {[llength $clock_port] != 1} {
+    refuse "no port $clock"
+  }
+  set clock_arrivals [late_arrivals [sta::get_port_pin $clock_port] 1]
+
+  set offsets {rise {} fall {}}
+  foreach lane $lanes {
+    set name [get_full_name $lane]
+    set lane_arrivals [late_arrivals [sta::get_port_pin $lane] 1]
+    foreach edge {rise fall} {
+      if {![dict exists $clock_arrivals [list $clock $edge $edge]]} {
+        refuse "$clock has no $edge arrival at its port"
+      }
+      set reference [dict get $clock_arrivals [list $clock $edge $edge]]
+      foreach transition {rise fall} {
+        if {![dict exists $lane_arrivals [list core_clk $edge $transition]]} {
+          refuse "$name has no $transition from the core_clk $edge edge"
+        }
+        set offset [expr {[dict get $lane_arrivals [list core_clk $edge $transition]] - $reference}]
+        set change [dict get {rise rising fall falling} $transition]
+        dict lappend offsets $edge [list $offset "$name $change after the core_clk $edge"]
+      }
+    }
+  }
+
+  set row [list $group [llength $lanes]]
+  set all {}
+  foreach edge {rise fall} {
+    set sorted [lsort -real -index 0 [dict get $offsets $edge]]
+    lappend row [lindex $sorted 0 0] [lindex $sorted end 0]
+    lappend all {*}$sorted
+  }
+  set all [lsort -real -index 0 $all]
+  set low  [lindex $all 0]
+  set high [lindex $all end]
+  set passed [expr {[lindex $low 0] >= $window_low && [lindex $high 0] <= $window_high}]
+  lappend row $passed
+  lappend rows $row
+  if {[lindex $low 0] < $window_low} {
+    lappend failures [format "FAIL window group %d: %s at %.1f ps, below %.1f ps" \
+      $group [lindex $low 1] [lindex $low 0] $window_low]
+  }
+  if {[lindex $high 0] > $window_high} {
+    lappend failures [format "FAIL window group %d: %s at %.1f ps, above %.1f ps" \
+      $group [lindex $high 1] [lindex $high 0] $window_high]
+  }
+  if {[lindex $low 0] < $aim_low || [lindex $high 0] > $aim_high} {
+    lappend notes [format "NOTE aim group %d: offsets %.1f to %.1f ps, outside the nominal aim of %.0f to %.0f ps" \
+      $group [lindex $low 0] [lindex $high 0] $aim_low $aim_high]
+  }
+}
+
+# ------------------------------------------------------------------
+# Report
+# ------------------------------------------------------------------
+
+set process [dict get {slow SS fast FF} $corner]
+puts ""
+puts "Transmit window of [file tail $database] at $process, parasitics $parasitics."
+if {[regexp {^[0-3]_} [file tail $database]]} {
+  puts "NOTE [file tail $database] precedes the clock tree. core_clk reaches the lane muxes over one"
+  puts "     unbuffered net, so these offsets describe no built tree."
+}
+puts "The offset is a lane's arrival at its port minus tx_fclkN's arrival at its port, both from the same"
+puts "core_clk edge, late and without OCV derates, over both lane transitions. The columns give the"
+puts [format "offsets after the rising and the falling edge of core_clk, against limits of %.1f to %.1f ps." \
+  $window_low $window_high]
+puts "Times are in ps."
+puts ""
+puts [format "%-5s %-6s %5s %9s %9s %9s %9s  %s" group corner lanes "rise min" "rise max" "fall min" "fall max" result]
+foreach row $rows {
+  lassign $row group count rise_low rise_high fall_low fall_high passed
+  puts [format "%-5d %-6s %5d %9.1f %9.1f %9.1f %9.1f  %s" $group $process $count \
+    $rise_low $rise_high $fall_low $fall_high [expr {$passed ? "PASS" : "FAIL"}]]
+}
+puts ""
+foreach line [concat $notes $failures] {
+  puts $line
+}
+if {[llength $failures] > 0} {
+  puts "check_tx_window: FAIL at $corner, [llength $failures] limits missed"
+  exit 1
+}
+puts "check_tx_window: PASS at $corner"
