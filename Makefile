@@ -36,5 +36,9 @@ ci-early: build/flow/3_1_place_gp.odb
 # Sign-off
 # ------------------------------------------------------------------
 
+# The command and the project's own checks both run, and either fails it.
 signoff:
-	$(SIGNOFF)
+	status=0; \
+	$(SIGNOFF) || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
