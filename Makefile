@@ -37,7 +37,7 @@ ci-early: build/flow/3_1_place_gp.odb
 # ------------------------------------------------------------------
 
 # The command and the project's own checks both run, and either fails it.
-signoff:
+signoff: final
 	status=0; \
 	$(SIGNOFF) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \

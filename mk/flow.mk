@@ -29,9 +29,9 @@ OPENROAD_RUN = env FLOW_BUILD=$(FLOW_BUILD) FLOW_SDC=$(FLOW_SDC) FLOW_THREADS=$(
 
 # Placement and earlier stages depend on their own scripts only, so that
 # a later stage's script does not send the floorplan round again.
-FLOW_LATE_TCL = flow/scripts/4_cts.tcl flow/scripts/5_route.tcl flow/scripts/6_final.tcl
+FLOW_LATE_TCL = $(addprefix flow/scripts/,4_cts.tcl 5_1_grt.tcl 5_route.tcl 6_final.tcl reports.tcl)
 FLOW_TCL      = $(filter-out $(FLOW_LATE_TCL),$(sort $(wildcard flow/scripts/*.tcl)))
-FLOW_BASE_TCL = flow/scripts/setup.tcl flow/scripts/constraints.tcl
+FLOW_BASE_TCL = flow/scripts/setup.tcl flow/scripts/constraints.tcl flow/scripts/reports.tcl
 
 SHELL := /bin/bash
 
@@ -65,8 +65,11 @@ $(FLOW_BUILD)/stamps/place.md5: $(FLOW_BUILD)/3_1_place_gp.odb $(FLOW_TCL) $(FLO
 $(FLOW_BUILD)/stamps/cts.md5: $(FLOW_BUILD)/3_place.odb flow/scripts/4_cts.tcl $(FLOW_BASE_TCL) $(FLOW_SDC) flow-force
 	$(call content_stamp,$(FLOW_BUILD)/3_place.odb flow/scripts/4_cts.tcl $(FLOW_BASE_TCL) $(FLOW_SDC),)
 
-$(FLOW_BUILD)/stamps/route.md5: $(FLOW_BUILD)/4_cts.odb flow/scripts/5_route.tcl $(FLOW_BASE_TCL) $(FLOW_SDC) flow-force
-	$(call content_stamp,$(FLOW_BUILD)/4_cts.odb flow/scripts/5_route.tcl $(FLOW_BASE_TCL) $(FLOW_SDC),)
+$(FLOW_BUILD)/stamps/grt.md5: $(FLOW_BUILD)/4_cts.odb flow/scripts/5_1_grt.tcl $(FLOW_BASE_TCL) $(FLOW_SDC) flow-force
+	$(call content_stamp,$(FLOW_BUILD)/4_cts.odb flow/scripts/5_1_grt.tcl $(FLOW_BASE_TCL) $(FLOW_SDC),)
+
+$(FLOW_BUILD)/stamps/route.md5: $(FLOW_BUILD)/5_1_grt.odb flow/scripts/5_route.tcl $(FLOW_BASE_TCL) $(FLOW_SDC) flow-force
+	$(call content_stamp,$(FLOW_BUILD)/5_1_grt.odb flow/scripts/5_route.tcl $(FLOW_BASE_TCL) $(FLOW_SDC),)
 
 $(FLOW_BUILD)/stamps/final.md5: $(FLOW_BUILD)/5_route.odb flow/scripts/6_final.tcl flow/scripts/6_gds.py $(FLOW_BASE_TCL) flow-force
 	$(call content_stamp,$(FLOW_BUILD)/5_route.odb flow/scripts/6_final.tcl flow/scripts/6_gds.py $(FLOW_BASE_TCL),)
@@ -121,13 +124,19 @@ $(FLOW_BUILD)/3_place.odb: $(FLOW_BUILD)/stamps/place.md5
 # Clock tree, routing and final views
 # ------------------------------------------------------------------
 
-.PHONY: cts route final
+.PHONY: cts global-route route final
 cts: $(FLOW_BUILD)/4_cts.odb
+global-route: $(FLOW_BUILD)/5_1_grt.odb
 route: $(FLOW_BUILD)/5_route.odb
 final: $(FLOW_BUILD)/6_final.gds
 
 $(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/stamps/cts.md5
 	$(call openroad_stage,flow/scripts/4_cts.tcl,4_cts)
+
+# Detailed routing waits for the global route's overflow and timing to
+# be read, so global-route stops after its own repair.
+$(FLOW_BUILD)/5_1_grt.odb: $(FLOW_BUILD)/stamps/grt.md5
+	$(call openroad_stage,flow/scripts/5_1_grt.tcl,5_1_grt)
 
 $(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/stamps/route.md5
 	$(call openroad_stage,flow/scripts/5_route.tcl,5_route)

@@ -1,0 +1,43 @@
+# ------------------------------------------------------------------
+# 6_final.tcl
+# Final database, DEF, netlist and parasitics
+# ------------------------------------------------------------------
+
+set stage_corners {slow fast}
+source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/reports.tcl
+
+read_db $build_dir/5_route.odb
+set ::clock_tree_built 1
+source [file dirname [info script]]/constraints.tcl
+load_parasitics
+set_propagated_clock [all_clocks]
+
+# ------------------------------------------------------------------
+# Views
+# ------------------------------------------------------------------
+
+# The database and DEF are written before extraction, which drops the
+# router's patches.
+global_connect
+write_db $build_dir/6_final.odb
+write_def $build_dir/6_final.def
+write_verilog -remove_cells {TAPCELL_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L} \
+  $build_dir/6_final.v
+write_sdc -no_timestamp $build_dir/6_final.sdc
+
+# ------------------------------------------------------------------
+# Parasitics and reports
+# ------------------------------------------------------------------
+
+# The kit has one set of extraction rules, so one SPEF serves both
+# corners.
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/6_final.spef
+
+# Both corners loaded together mix the forwarded clocks' latencies, so
+# the lane paths from core_clk are cut for this report and judged one
+# corner at a time at sign-off.
+set_false_path -from [get_ports core_clk] -to [get_ports {tx_data* tx_valid*}]
+report_tree $build_dir/reports/6_final_tree.txt
+report_stage_timing $build_dir/reports/6_final_timing.txt
