@@ -54,3 +54,21 @@ the 5% derates and 3% setup uncertainty of the SDC. Before the clock tree the cl
      - 0 (global route probe)
      - n/a
      - core 261.6 x 163.6 um, 56% utilization
+   * - R05
+     - first clock tree, leaves chosen by the first rule
+     - global route
+     - -41.1 (GRT, both corners)
+     - -1,900
+     - -178 (FF alone)
+     - 0
+     - n/a
+     - 25,967 um2 of cells, 61% utilization
+   * - R06
+     - first clock tree, per-group leaves, rerouted after repair
+     - global route
+     - -263 (GRT, SS alone)
+     - -191,000
+     - -178 (FF alone)
+     - 0
+     - n/a
+     - 25,967 um2 of cells, 61% utilization

@@ -14,11 +14,13 @@ victim-buffer macros and the register files on the north edge, the link groups o
 on the east edge.
 
 **Status: not signed off.** The trial netlist is placed on the designed floorplan and meets setup at SS before the
-clock tree. Clock trees, routing, the GDS and a full sign-off run are the next stage.
+clock tree. The first clock tree misses its insertion, skew and transmit-window targets, and global route has no
+overflow but -263 ps of setup at SS, so detailed routing, the GDS and a full sign-off run have not been made. The open
+items stand in `signoff/pending`. The figures below are from commit 3e4af92 and the runs in `runs/`.
 
 ## Targets and results
 
-The figures below come from commit-tagged runs recorded in `runs/`. A dash means the stage that measures the target
+Each figure names the run that gave it (records in `runs/`). A dash means that the stage that measures the target
 has not run yet.
 
 | Target | Specification | Result | Run |
@@ -29,11 +31,11 @@ has not run yet.
 | Miss-token latency, receive crossing to transmit flops | at most 8 core cycles | 9 link to link, against 13 for 8 inside (7 inside by design) | bench latency |
 | Instances | about 50,000 | 50,574 at first synthesis | R01 |
 | Setup at SS, func, after placement | within 5% of the period (-59 ps) | +7.0 ps, TNS 0 | R04 |
-| Setup and hold at SS and FF, both modes, after routing | no negative slack | - | - |
-| Insertion delay, core_clk and cfg_clk | 350 ps and 420 ps | - | - |
-| Clock skew | 80 ps | - | - |
-| Receive spread per group | 40 ps | - | - |
-| Transmit window | +/-45 ps | - | - |
+| Setup and hold at SS and FF, both modes, after routing | no negative slack | - (after global route: setup -263 ps at SS, hold -178 ps at FF) | R06 |
+| Insertion delay, core_clk and cfg_clk | 350 ps and 420 ps | 716 ps and 487 ps at SS (first tree, estimated parasitics) | R06 |
+| Clock skew | 80 ps | core_clk 362 ps at SS, cfg_clk 37 ps | R06 |
+| Receive spread per group | 40 ps | 16 to 29 ps at SS, 8 to 16 ps at FF | R05 |
+| Transmit window | +/-45 ps (-37 to +9.7 ps after uncertainty) | up to +19.1 ps at SS | R06 |
 | SLVT share of cells | at most 28% | 3.7% after placement | R04 |
 | Starting utilization and aspect | 54%, about 1.6:1 | 54% (1.599:1); 56% after placement | R04 |
 | Static IR drop per rail | 3% | 1.27% VDD, 0.87% VSS (estimate at placement) | R04 |
@@ -53,7 +55,7 @@ includes a macro is an estimate.
 | `model/` | Python reference model and trace checker; `model/murphi/` Murphi models of the link and the tag pipeline |
 | `constraints/` | SDC of the `func` and `shift` modes |
 | `flow/` | synthesis settings and the project's Tcl stages |
-| `scripts/` | the project's own checks (floorplan and scan targets) |
+| `scripts/` | the project's own checks: floorplan and scan targets, clock tree, receive spread, transmit window, cells, scan shift and four-state simulations |
 | `signoff/` | sign-off configuration, including the specification's locked limits |
 | `doc/` | specification, interface datasheet, design review, verification and model documents |
 | `runs/` | table of runs and a record of each run that decided something |
@@ -72,6 +74,6 @@ The project needs the machine's `signoff` command (the project's sign-off), Open
 | `make bench` | every testbench run on the RTL |
 | `make model` | both Murphi models (outside CI); `make model-faults` shows that weakened models fail |
 | `make place` | synthesis, floorplan and timing-driven placement into `build/flow/` |
-| `make signoff` | the full sign-off run |
+| `make signoff` | the flow to GDS, the full sign-off run and the project's own checks (`make own-checks`) |
 
 `make test` is the test command of continuous integration (`.ci/run`). `build/` may be a link to a folder elsewhere.
