@@ -20,7 +20,7 @@ CHECKS_PLACED_DB   := $(lastword $(wildcard $(CHECKS_FLOW)/3_place.odb) $(CHECKS
 CHECK_TIMING_DB    ?= $(if $(CHECKS_TREE_DB),$(CHECKS_TREE_DB),$(CHECKS_FLOW)/3_place.odb)
 CHECK_CELLS_DB     ?= $(if $(CHECKS_PLACED_DB),$(CHECKS_PLACED_DB),$(CHECKS_FLOW)/3_place.odb)
 CHECK_SCAN_DB      ?= $(CHECK_CELLS_DB)
-CHECK_FLOORPLAN_DB ?= $(CHECKS_FLOW)/2_floorplan.odb
+CHECKS_FLOORPLAN_DB ?= $(CHECKS_FLOW)/2_floorplan.odb
 CHECK_SPEF         ?= $(wildcard $(CHECK_TIMING_DB:.odb=.spef))
 
 CHECKS_OPENROAD = CHECK_BUILD=$(CHECKS_BUILD) FLOW_THREADS=$(CHECKS_THREADS) \
@@ -79,7 +79,7 @@ check-tx-window:
 
 check-cells:
 	@mkdir -p $(CHECKS_BUILD)
-	@set -o pipefail; CHECK_DB=$(CHECK_CELLS_DB) CHECK_FLOORPLAN_DB=$(CHECK_FLOORPLAN_DB) \
+	@set -o pipefail; CHECK_DB=$(CHECK_CELLS_DB) CHECK_FLOORPLAN_DB=$(CHECKS_FLOORPLAN_DB) \
 	  $(CHECKS_OPENROAD) scripts/check_cells.tcl 2>&1 | tee $(CHECKS_BUILD)/cells.log | $(CHECKS_SHOW)
 
 check-scan:
@@ -143,7 +143,7 @@ check-tx-window-fault:
 
 check-cells-fault:
 	@mkdir -p $(CHECKS_CASES)
-	CHECK_DB=$(CHECK_CELLS_DB) CHECK_FLOORPLAN_DB=$(CHECK_FLOORPLAN_DB) \
+	CHECK_DB=$(CHECK_CELLS_DB) CHECK_FLOORPLAN_DB=$(CHECKS_FLOORPLAN_DB) \
 	CASE_DB=$(CHECKS_CASES)/bad_cells.odb CASE_FLOORPLAN_DB=$(CHECKS_CASES)/bad_floorplan_area.odb \
 	  $(CHECKS_OPENROAD) tests/cases/bad_cells.tcl > $(CHECKS_CASES)/bad_cells_case.log 2>&1
 	$(call expect_failure,$(CHECKS_CASES)/bad_cells.log,'^FAIL slvt_share' '^FAIL utilization', \
