@@ -395,12 +395,18 @@ foreach cell [get_cells -filter "ref_name =~ SDF*" *] {
 set chained [dict create]
 set chain_count 0
 set chain_faults {}
+
+# In shift, a falling-edge flop behind a rising-edge one takes the bit
+# that its predecessor took half a cycle earlier, so each chain holds
+# its falling-edge flops first.
+set edge_faults {}
 for {set index 0} {[$block findBTerm "scan_in\[$index\]"] ne "NULL"} {incr index} {
   set net [[$block findBTerm "scan_in\[$index\]"] getNet]
   set domains {}
   set length 0
   set last ""
   set ended ""
+  set rising_seen ""
   while {$net ne "NULL" && $length <= [dict size $scan_flops]} {
     set next ""
     foreach pin [reached_pins $net] {
@@ -421,6 +427,12 @@ for {set index 0} {[$block findBTerm "scan_in\[$index\]"] ne "NULL"} {incr index
     dict set chained $name $index
     if {[dict exists $scan_flops $name]} {
       dict set domains [dict get $scan_flops $name] 1
+    }
+    set master [[$next getMaster] getName]
+    if {[string match SDFL* $master] && $rising_seen ne ""} {
+      lappend edge_faults "chain $index: $name after $rising_seen"
+    } elseif {![string match SDFL* $master] && $rising_seen eq ""} {
+      set rising_seen $name
     }
     set last $next
     incr length
@@ -443,6 +455,8 @@ result [expr {[dict size $chained] == [dict size $scan_flops]}] scan_coverage \
   "[dict size $chained] of [dict size $scan_flops] scan flops on chains"
 result [expr {[llength $chain_faults] == 0}] scan_domains \
   "[llength $chain_faults] faults [lrange $chain_faults 0 3]"
+result [expr {[llength $edge_faults] == 0}] scan_edge_order \
+  "[llength $edge_faults] falling-edge flops after a rising-edge one [lrange $edge_faults 0 1]"
 
 # A first stage samples another clock family or a reset port and feeds
 # one flop of its own domain, apart from the scan input of the next

@@ -200,19 +200,29 @@ foreach domain $domains {
   for {set strip 0} {$strip < $chains($domain)} {incr strip} {
     set first [expr {$strip * $size / $chains($domain)}]
     set last  [expr {($strip + 1) * $size / $chains($domain) - 1}]
-    set keyed {}
+    # Falling-edge flops go first, each part in its own serpentine, so
+    # that in shift every stage takes its predecessor's bit once per
+    # cycle: a falling-edge flop after a rising-edge one would take the
+    # bit that its predecessor took half a cycle earlier.
+    set keyed(falling) {}
+    set keyed(rising) {}
     foreach unit [lrange $sorted $first $last] {
-      lassign $unit x y
+      lassign $unit x y names
       set row [expr {$y / $band}]
-      lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $unit]
+      set master [[[$block findInst [lindex $names 0]] getMaster] getName]
+      set edge [expr {[string match SDFL* $master] ? "falling" : "rising"}]
+      lappend keyed($edge) [list $row [expr {$row % 2 ? -$x : $x}] $unit]
     }
     set order {}
     set centre 0
-    foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
-      lappend order {*}[lindex $item 2 2]
-      incr centre [lindex $item 2 0]
+    foreach edge {falling rising} {
+      foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed($edge)]] {
+        lappend order {*}[lindex $item 2 2]
+        incr centre [lindex $item 2 0]
+      }
     }
-    lappend chain_list [list [expr {double($centre) / [llength $keyed]}] $domain $order]
+    set count [expr {[llength $keyed(falling)] + [llength $keyed(rising)]}]
+    lappend chain_list [list [expr {double($centre) / $count}] $domain $order]
   }
 }
 

@@ -32,4 +32,29 @@ foreach inst [$block getInsts] {
   }
 }
 
+# The last flop reached on chain 5 turned into a falling-edge flop,
+# behind the chain's rising-edge flops
+proc next_scan_flop {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getName] eq "SI"} {
+      return $inst
+    }
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      return [next_scan_flop [[$inst findITerm Y] getNet]]
+    }
+  }
+  return ""
+}
+set last ""
+set flop [next_scan_flop [[$block findBTerm "scan_in\[5\]"] getNet]]
+while {$flop ne ""} {
+  set last $flop
+  set flop [next_scan_flop [[$flop findITerm QN] getNet]]
+}
+$last swapMaster [[ord::get_db] findMaster SDFLx1_ASAP7_75t_L]
+
 write_db $::env(CASE_DB)
