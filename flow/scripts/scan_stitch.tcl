@@ -222,6 +222,15 @@ foreach domain $domains {
       }
     }
     set count [expr {[llength $keyed(falling)] + [llength $keyed(rising)]}]
+
+    # The clock divider is clocked at the root of the tree, about 300 ps
+    # ahead of the other registers, so it ends its chain: as the scan
+    # source of another flop it missed hold by 167 ps at FF.
+    set divider [lsearch -glob $order u_clk_rst.cfg_divider*]
+    if {$divider >= 0} {
+      set name [lindex $order $divider]
+      set order [linsert [lreplace $order $divider $divider] end $name]
+    }
     lappend chain_list [list [expr {double($centre) / $count}] $domain $order]
   }
 }
