@@ -18,7 +18,8 @@ help:
 	@echo "make bench     all testbench runs on the RTL"
 	@echo "make model     Murphi models of the link and the tag pipeline"
 	@echo "make place     synthesis, floorplan and placement"
-	@echo "make signoff   the full sign-off run"
+	@echo "make signoff   the flow to GDS, the full sign-off run and the own checks"
+	@echo "make views     the hand-off views: GDS, LEF, Liberty per mode and corner, netlist, SPEF, SDC"
 
 # ------------------------------------------------------------------
 # Continuous integration
@@ -37,8 +38,11 @@ ci-early: build/flow/3_1_place_gp.odb
 # ------------------------------------------------------------------
 
 # The command and the project's own checks both run, and either fails it.
+# SIGNOFF_ARGS passes options such as --record, which renews
+# runs/signoff.csv after a change that moves the main figures.
+SIGNOFF_ARGS ?=
 signoff: final
 	status=0; \
-	$(SIGNOFF) || status=1; \
+	$(SIGNOFF) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status

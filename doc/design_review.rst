@@ -59,7 +59,7 @@ The faults of the first review are listed in the table below.
    * - F8
      - Data and forwarded clock built alike miss the transmit window at SS by about 4 ps.
      - high
-     - Data and forwarded clock leave through identical output muxes on one leaf, and the clock path carries a small delay.
+     - Data and forwarded clock leave through identical output muxes on one leaf. The small delay on the clock path was dropped after layout (L1).
      - signoff output timing of tx_* at SS and FF; transmit window script on the routed layout
    * - F9
      - One clock tree per receive group misses receive hold by about 70 ps.
@@ -137,3 +137,32 @@ protocol, so it is recorded here with the reviews.
        RESTART sent.
      - link model (case stale_start_word); the rx_reset run of the core unit bench; bench run reset_rx (late start
        words of an earlier RESTART).
+
+4 Layout
+========
+
+The first clock tree and global route of the full pass showed one fault of the clocking plan, listed below. Its fix
+changes the transmit clock structure, so it is recorded here with the reviews.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - The lane muxes take core_clk as data. A path that starts at a clock earns no credit for the buffers that it
+       shares with the forwarded clock, so 5% OCV on each side of the shared tree is lost from the transmit window.
+       With the muxes on a leaf of the register tree, about 400 ps from the core_clk pin at SS, that is about 40 ps of
+       the 47 ps window, and the lanes missed setup by 42 ps and hold by 30 ps at FF after global route. The lanes
+       that switch through the mux's inverter also leave up to 25 ps before or after those that switch with the
+       clock's own input, so F8's delay on the clock lane cannot center them.
+     - high
+     - Each group's muxes take core_clk from the root mux over a chain of their own, one buffer every 80 um; the
+       muxes, their inverters, the lane port buffers and the root mux are SLVT; the output registers stay on the
+       register tree, and the clock lane carries no delay of its own. The shared delay cannot fall below the pin, the
+       root mux and the chain, so the window stays open at SS (signoff/pending).
+     - signoff output timing of tx_* at SS and FF; transmit window script on the routed layout

@@ -268,6 +268,16 @@ A scan clock mux (``vct_clock_mux``, an AO22x2 cell named ``u_cell`` and an inve
 domain (core, cfg and each receive group). It selects scan_clk when scan_mode is 1. scan_mode is static in every
 mode, so the mux needs no glitch guard and no generated clock of its own.
 
+The core tree is built by the tree builder from the root mux, with SLVT BUFx12 buffers on clock wires estimated on
+M5, leaf clusters of up to 30 registers within 60 um and clock-gate clusters of up to 16 within 60 um. Synthesis maps
+every clock gate to ICGx1 (LVT); before the tree, gates with more than 32 registers behind them become ICGx4 and the
+others ICGx2, both SLVT, since a gate's delay adds to the insertion of nine in ten registers. Some sinks are held off
+the builder and hung by script afterwards: the divider flop on the root net, each receive group's capture flops on a
+branch after its scan mux (F9), the transmit muxes on a chain of their own (below), and the SRAM clock pins, which the
+builder would put on a tree of their own well ahead of their registers. Each SRAM pin taps the ungated tree where its
+arrival is about 50 ps ahead of the registers' mean at SS, counting 1 ps for each micron of wire, so that write data
+meets the macros' hold and the tag read gains time for its compare.
+
 cfg_clk is divided from the muxed core clock by one flop. The flop drives a named buffer (``u_divider_buf``), whose
 output carries the generated clock, then the cfg scan mux. cfg_clk_out is buffered from the muxed cfg clock
 (``u_cfg_out_buf``) and drives the AXI4-Lite master, so the AXI4-Lite budgets count from that pin whatever phase the
@@ -277,8 +287,13 @@ thereby takes its reset, and drops every AXI4-Lite ready, before its clock stand
 Each transmit lane, the valid lane and the forwarded clock are driven by the same DDR output mux (``vct_ddr_out``, an
 AO22x2 and an inverter). It selects word[31:0] while clk_core is high and word[63:32] while it is low, from registers
 loaded on the falling and the rising edge, so each register is stable while selected. The clock lane has constant
-inputs 1 and 0. The 34 muxes of a group hang on one leaf buffer, so data and clock are built alike (F8). The clock
-lane alone carries a delay of about 14 ps, which places the data mid-window (section 4.5).
+inputs 1 and 0. The 34 muxes of a group hang on one leaf buffer, so data and clock are built alike (F8). Their clock
+is the data of the lanes, and a path that starts at a clock earns no credit for the buffers that it shares with the
+forwarded clock, so 5% OCV on every buffer between the core_clk pin and the muxes is lost from the window (L1). Each
+group's muxes therefore take core_clk from the root mux over a chain of their own, one buffer every 80 um, and not
+over the register tree, and the muxes, their inverters, the lane port buffers and the root mux are SLVT. The output
+registers stay on the register tree, about 150 ps after their muxes at SS, so each changes well inside the half cycle
+in which its mux input is deselected; the signoff output timing of the register paths checks that margin.
 
 The 66 capture flops of a receive group hang on a short branch right after the group's scan mux, and its elastic
 buffer on a branch of its own (F9).

@@ -29,7 +29,7 @@ OPENROAD_RUN = env FLOW_BUILD=$(FLOW_BUILD) FLOW_SDC=$(FLOW_SDC) FLOW_THREADS=$(
 
 # Placement and earlier stages depend on their own scripts only, so that
 # a later stage's script does not send the floorplan round again.
-FLOW_LATE_TCL = $(addprefix flow/scripts/,4_cts.tcl 5_1_grt.tcl 5_route.tcl 6_final.tcl reports.tcl)
+FLOW_LATE_TCL = $(addprefix flow/scripts/,4_cts.tcl 4_cts_hold.tcl 4_cts_report.tcl 5_1_grt.tcl 5_route.tcl 6_final.tcl 6_picture.tcl reports.tcl views.tcl)
 FLOW_TCL      = $(filter-out $(FLOW_LATE_TCL),$(sort $(wildcard flow/scripts/*.tcl)))
 FLOW_BASE_TCL = flow/scripts/setup.tcl flow/scripts/constraints.tcl flow/scripts/reports.tcl
 
@@ -62,8 +62,8 @@ $(FLOW_BUILD)/stamps/global_place.md5: $(FLOW_BUILD)/2_floorplan.odb $(FLOW_TCL)
 $(FLOW_BUILD)/stamps/place.md5: $(FLOW_BUILD)/3_1_place_gp.odb $(FLOW_TCL) $(FLOW_SDC) flow-force
 	$(call content_stamp,$(FLOW_BUILD)/3_1_place_gp.odb $(FLOW_TCL) $(FLOW_SDC),)
 
-$(FLOW_BUILD)/stamps/cts.md5: $(FLOW_BUILD)/3_place.odb flow/scripts/4_cts.tcl $(FLOW_BASE_TCL) $(FLOW_SDC) flow-force
-	$(call content_stamp,$(FLOW_BUILD)/3_place.odb flow/scripts/4_cts.tcl $(FLOW_BASE_TCL) $(FLOW_SDC),)
+$(FLOW_BUILD)/stamps/cts.md5: $(FLOW_BUILD)/3_place.odb flow/scripts/4_cts.tcl flow/scripts/4_cts_hold.tcl flow/scripts/4_cts_report.tcl $(FLOW_BASE_TCL) $(FLOW_SDC) flow-force
+	$(call content_stamp,$(FLOW_BUILD)/3_place.odb flow/scripts/4_cts.tcl flow/scripts/4_cts_hold.tcl flow/scripts/4_cts_report.tcl $(FLOW_BASE_TCL) $(FLOW_SDC),)
 
 $(FLOW_BUILD)/stamps/grt.md5: $(FLOW_BUILD)/4_cts.odb flow/scripts/5_1_grt.tcl $(FLOW_BASE_TCL) $(FLOW_SDC) flow-force
 	$(call content_stamp,$(FLOW_BUILD)/4_cts.odb flow/scripts/5_1_grt.tcl $(FLOW_BASE_TCL) $(FLOW_SDC),)
@@ -132,6 +132,8 @@ final: $(FLOW_BUILD)/6_final.gds
 
 $(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/stamps/cts.md5
 	$(call openroad_stage,flow/scripts/4_cts.tcl,4_cts)
+	$(call openroad_stage,flow/scripts/4_cts_hold.tcl,4_cts_hold)
+	$(call openroad_stage,flow/scripts/4_cts_report.tcl,4_cts_report)
 
 # Detailed routing waits for the global route's overflow and timing to
 # be read, so global-route stops after its own repair.
@@ -149,6 +151,36 @@ $(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/stamps/final.md5
 $(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.odb
 	set -o pipefail; $(FLOW_TIME) -o $(FLOW_BUILD)/logs/6_gds.time \
 	  env FLOW_BUILD=$(FLOW_BUILD) $(PYTHON_EXE) flow/scripts/6_gds.py 2>&1 | tee $(FLOW_BUILD)/logs/6_gds.log
+	FLOW_BUILD=$(FLOW_BUILD) xvfb-run -a openroad -exit -no_init -no_splash \
+	  -threads $(FLOW_THREADS) flow/scripts/6_picture.tcl > $(FLOW_BUILD)/logs/6_picture.log 2>&1
+
+# ------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------
+
+# GDS, netlist, SDC and SPEF come from the final stage. The LEF abstract
+# and a timing model for each mode and corner are written here, each in
+# a session of its own.
+VIEW_LIBS = $(foreach mode,func shift,$(foreach corner,slow fast,\
+              $(FLOW_BUILD)/views/dollarbird_vct_$(mode)_$(corner).lib))
+
+.PHONY: views
+views: $(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/views/dollarbird_vct.lef $(VIEW_LIBS)
+	cp $(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/views/dollarbird_vct.gds
+	cp $(FLOW_BUILD)/6_final.v $(FLOW_BUILD)/views/dollarbird_vct.v
+	cp $(FLOW_BUILD)/6_final.spef $(FLOW_BUILD)/views/dollarbird_vct.spef
+	cp constraints/func.sdc constraints/shift.sdc $(FLOW_BUILD)/views/
+	ls -l $(FLOW_BUILD)/views
+
+$(FLOW_BUILD)/views/dollarbird_vct.lef: $(FLOW_BUILD)/6_final.odb flow/scripts/views.tcl
+	@mkdir -p $(FLOW_BUILD)/logs
+	set -o pipefail; env VIEW_MODE=func VIEW_CORNER=abstract \
+	  $(OPENROAD_RUN) flow/scripts/views.tcl 2>&1 | tee $(FLOW_BUILD)/logs/views_abstract.log
+
+$(FLOW_BUILD)/views/dollarbird_vct_%.lib: $(FLOW_BUILD)/6_final.odb flow/scripts/views.tcl constraints/func.sdc constraints/shift.sdc
+	@mkdir -p $(FLOW_BUILD)/logs
+	set -o pipefail; env VIEW_MODE=$(word 1,$(subst _, ,$*)) VIEW_CORNER=$(word 2,$(subst _, ,$*)) \
+	  $(OPENROAD_RUN) flow/scripts/views.tcl 2>&1 | tee $(FLOW_BUILD)/logs/views_$*.log
 
 # ------------------------------------------------------------------
 # Continuous integration
@@ -173,7 +205,7 @@ CHECK_RUN = FLOW_THREADS=$(FLOW_THREADS) FLOW_SDC=$(FLOW_SDC) \
             openroad -exit -no_init -no_splash -threads $(FLOW_THREADS)
 
 # The check runs on the placed design, and it must fail on the copy that
-# tests/cases breaks, naming each of the three faults put into it.
+# tests/cases breaks, naming each of the four faults put into it.
 .PHONY: check-floorplan check-floorplan-design check-floorplan-case
 check-floorplan: check-floorplan-design check-floorplan-case
 
@@ -196,6 +228,7 @@ check-floorplan-case:
 	grep -q "^FAIL orientation" $(FLOW_BUILD)/cases/bad_floorplan.log
 	grep -q "^FAIL pin_sides" $(FLOW_BUILD)/cases/bad_floorplan.log
 	grep -q "^FAIL scan_coverage" $(FLOW_BUILD)/cases/bad_floorplan.log
+	grep -q "^FAIL scan_edge_order" $(FLOW_BUILD)/cases/bad_floorplan.log
 	@echo "check_floorplan failed the broken floorplan as expected"
 
 # ------------------------------------------------------------------

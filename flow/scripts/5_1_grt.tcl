@@ -44,6 +44,11 @@ report_stage_timing $build_dir/reports/5_1_grt_timing_before.txt
 # minutes on one thread without finishing its first pass, so only the
 # timing repair runs, which buffers and sizes the failing paths' nets.
 repair_timing -setup -setup_margin 0
+
+# Hold is not repaired here: on global-route parasitics the repair ran
+# over 15 minutes without finishing its first pass. The tree stage
+# repairs hold at FF with a 10 ps margin, and what the routed layout
+# still misses is repaired by ECO on the extracted parasitics.
 detailed_placement
 global_connect
 
