@@ -43,21 +43,26 @@ report_stage_timing $build_dir/reports/5_1_grt_timing_before.txt
 # again here. A full repair_design on these parasitics ran over five
 # minutes on one thread without finishing its first pass, so only the
 # timing repair runs, which buffers and sizes the failing paths' nets.
-repair_timing -setup -setup_margin 0
+# Two rounds of repair, each followed by an incremental route of the
+# nets that the repair and the legalizer changed, as the stock flow
+# does. Routed again from the start, the design lost its repair: the
+# high-fanout payload nets of the tag pipeline took other trees and the
+# worst path went from +0.1 back to -152 ps.
+foreach round {1 2} {
+  repair_timing -setup -setup_margin 0
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental \
+    -congestion_report_file $build_dir/reports/5_1_grt_congestion_$round.rpt
+  estimate_parasitics -global_routing
+  utl::info FLW 720 "Global route repair round $round: setup WNS [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps."
+}
+global_connect
 
 # Hold is not repaired here: on global-route parasitics the repair ran
 # over 15 minutes without finishing its first pass. The tree stage
 # repairs hold at FF with a 10 ps margin, and what the routed layout
 # still misses is repaired by ECO on the extracted parasitics.
-detailed_placement
-global_connect
-
-# The incremental route after the repair stopped with an edge usage of
-# 65535 (GRT-0228), so the design is routed again from the start.
-global_route \
-  -congestion_iterations 30 \
-  -congestion_report_file $build_dir/reports/5_1_grt_congestion.rpt \
-  -verbose
 
 # ------------------------------------------------------------------
 # Reports
