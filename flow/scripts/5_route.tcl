@@ -40,13 +40,18 @@ detailed_route \
   -drc_report_iter_step 5 \
   -verbose 1
 
+# The routed database is kept before fill, so that a failing fill does
+# not cost the detailed route.
+write_db $build_dir/5_route_unfilled.odb
+
 # ------------------------------------------------------------------
 # Fill
 # ------------------------------------------------------------------
 
 # Plain fillers only, since decap cells beside routed wires can break
-# spacing.
-filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}
+# spacing. Rows hold LVT and SLVT cells, and the filler must match its
+# neighbors' implant, so both flavors are offered.
+filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
 global_connect
 check_placement
 check_antennas -report_file $build_dir/reports/5_route_antennas.txt

@@ -17,12 +17,24 @@ set_propagated_clock [all_clocks]
 # Views
 # ------------------------------------------------------------------
 
+# The tree stage names each buffer of a transmit clock chain like the
+# net that it drives, which a Verilog netlist cannot hold, so the
+# buffers take a suffix here. Only names change.
+set renamed 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[regexp {^tx_mux_chain[0-3]_[0-9]+$} [$inst getName]]} {
+    $inst rename [$inst getName]_buffer
+    incr renamed
+  }
+}
+utl::info FLW 731 "Transmit chain buffers renamed: $renamed."
+
 # The database and DEF are written before extraction, which drops the
 # router's patches.
 global_connect
 write_db $build_dir/6_final.odb
 write_def $build_dir/6_final.def
-write_verilog -remove_cells {TAPCELL_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L} \
+write_verilog -remove_cells {TAPCELL_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL} \
   $build_dir/6_final.v
 write_sdc -no_timestamp $build_dir/6_final.sdc
 
