@@ -79,12 +79,48 @@ name   = ["u_link_rx*.rise_*", "u_link_rx*.fall_*"]
 reason = "receive capture flops hang on a short branch after the scan mux and are timed against rx_fclkN at its pin (F9)"
 
 [[timing.offset]]
+name   = ["u_clk_rst.cfg_divider*"]
+reason = "the cfg_clk divider is clocked at the root of the core tree, so that cfg_clk's insertion keeps within its budget; it reaches a port only as the last flop of its scan chain"
+
+[[timing.offset]]
 name   = ["u_link_tx*.high_*", "u_link_tx*.low_*"]
 reason = "transmit output flops share one leaf with their forwarded clock's mux and are timed against tx_fclkN at its pin (F8)"
 
 # ------------------------------------------------------------------
+# Allowed structure
+# ------------------------------------------------------------------
+
+# The AXI4-Lite port takes whole words: byte address bits 1:0 are
+# ignored, CONTROL's only writable bits are 1:0 in byte 0, and the other
+# byte strobes select bytes with no writable bit (interface datasheet,
+# register map).
+[[allow]]
+what   = "unread_input"
+names  = ["cfg_araddr[0]", "cfg_araddr[1]", "cfg_awaddr[0]", "cfg_awaddr[1]", "cfg_wdata[2]", "cfg_wdata[3]",
+          "cfg_wdata[4]", "cfg_wdata[5]", "cfg_wdata[6]", "cfg_wdata[7]", "cfg_wdata[8]", "cfg_wdata[9]",
+          "cfg_wdata[10]", "cfg_wdata[11]", "cfg_wdata[12]", "cfg_wdata[13]", "cfg_wdata[14]",
+          "cfg_wdata[15]", "cfg_wdata[16]", "cfg_wdata[17]", "cfg_wdata[18]", "cfg_wdata[19]",
+          "cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]",
+          "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]",
+          "cfg_wdata[30]", "cfg_wdata[31]", "cfg_wstrb[1]", "cfg_wstrb[2]", "cfg_wstrb[3]"]
+reason = "byte address bits, data bits and strobes of the AXI4-Lite write and read ports that no register reads"
+
+# ------------------------------------------------------------------
 # Crossings
 # ------------------------------------------------------------------
+
+# Each receive group's scan chain ends on a flop of that group, whose
+# output reaches only its scan_out port. That port carries data in shift
+# mode alone, where every domain runs on scan_clk; in func mode it is
+# timed against core_clk only to bound it. This entry comes first, so
+# that the elastic-buffer words at a chain's end meet it before the
+# qualified entry below.
+[[crossing]]
+scheme = "other"
+from   = ["u_link_rx*"]
+to     = ["scan_out"]
+modes  = ["func"]
+reason = "last flop of a receive group's scan chain to its scan_out port, which carries data in shift mode only"
 
 # write_gray[3] or read_gray[3] can be merged by synthesis with the top
 # bit of the binary pointer, so the source names cover both registers and
