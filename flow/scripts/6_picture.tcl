@@ -9,7 +9,7 @@ gui::show "" false
 
 # The grid and the fill hide the cells and wires, so supply nets are
 # left out.
-save_image -resolution 0.2 \
+save_image -resolution 0.5 \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   $build_dir/6_final.png

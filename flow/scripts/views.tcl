@@ -46,6 +46,7 @@ set_propagated_clock [all_clocks]
 # here.
 set_drive 0 [all_inputs]
 
-write_timing_model -corner $view_corner \
+# The session holds this corner alone, so the model is of it.
+write_timing_model \
   -library_name ${design_name}_${view_mode}_${view_corner} \
   $build_dir/views/${design_name}_${view_mode}_${view_corner}.lib
