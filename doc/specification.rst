@@ -442,16 +442,27 @@ cfg_clk insertion (limit 420)                                315
 The cfg_clk limit is 70 ps higher than core_clk's because its path contains the divider flop. The cfg tree is built to
 end within 80 ps of the core sinks, since paths between the two domains are timed as single-cycle paths.
 
+The table is the plan's estimate. The tree as built in the first full pass (run R07, ``runs/``) is deeper: the
+builder balances the ungated registers against the clock-gate branches with a chain of delay buffers at the root, and
+the registers then arrive between about 300 and 530 ps at SS, so both limits and the skew limit are missed and stand
+in ``signoff/pending``.
+
 4.5 Transmit window
 -------------------
 
 The transmit lanes must change within 45 ps of the forwarded clock edge at the ports. With 35.3 ps of setup and 8 ps
 of hold uncertainty, data minus clock at the ports must lie between -37 ps (hold, -45 + 8) and +9.7 ps (setup, 45 -
-35.3). The unshared paths after the common leaf (mux, output wire and port buffer) are about 130 ps on each side, and
-5% OCV moves each check by about 13 ps (6.5 ps on data and 6.5 ps on clock). The nominal offset must therefore lie
-between -24 ps and -3 ps. Data and clock built alike sit at about 0 ps and miss setup at SS (F8). The delay of about
-14 ps on the clock lane aims the offset at -14 ps, the middle of the window, leaving about 10 ps on each side for
-lane-to-lane mismatch. At FF the delay and the OCV share both shrink, and the offset stays inside.
+35.3). The plan counted 5% OCV only on the unshared paths after the common leaf (mux, output wire and port buffer),
+about 130 ps on each side, and aimed the nominal offset at -14 ps with a delay of about 14 ps on the clock lane (F8).
+
+Sign-off gives a path that starts at a clock no credit for the buffers that it shares with the forwarded clock, so
+5% OCV applies on each side of the whole path from the core_clk pin (L1). The lanes' own arcs differ as well: a lane
+that switches with its high half passes the AO22's A2 input, as the clock lane does, while one that switches with its
+low half passes the inverter and the B2 input, which at SS leaves about 15 ps after the clock on a falling edge and
+about 15 ps before it on a rising edge. The lanes thus spread over about 30 ps before any OCV, in a window of 46.7 ps,
+and the OCV on the shared path (the pin, the root mux and each group's chain, about 200 ps at SS) takes about 20 ps
+more. The shared path is kept as short as the floorplan allows (section 3.2), no delay is added to the clock lane,
+and the remaining miss stands in ``signoff/pending`` with the figures of run R07.
 
 4.6 Receive window
 ------------------

@@ -72,3 +72,12 @@ the 5% derates and 3% setup uncertainty of the SDC. Before the clock tree the cl
      - 0
      - n/a
      - 25,967 um2 of cells, 61% utilization
+   * - R07
+     - first full pass: rebuilt tree, incremental repair at global route, route, GDS, full sign-off
+     - GDS and sign-off
+     - -49.2 (SS, func registers); -53.7 (transmit outputs)
+     - -1,023 (registers)
+     - -91.5 (SS), -75.8 (FF), -193.6 (shift, SS)
+     - 0
+     - 0 (router and deck)
+     - 25,439 um2 with macros (10,475 um2 of cells), 59.4% utilization

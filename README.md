@@ -7,40 +7,49 @@ controllers, and answers with the line, a miss token or a dirty writeback. Confi
 a 32-bit AXI4-Lite port. The block is one flat design, `dollarbird_vct`, on ASAP7 at 850 MHz (SS, 0.63 V, 100 C), with
 about 50,000 instances and eight SRAM macros, in the modes `func` and `shift`.
 
-![Placed design](runs/place.png)
+![Routed design](runs/final.png)
 
-The picture shows the placed trial netlist (run R04): the four tag banks on the south edge as two facing pairs, the
+The picture shows the routed design of run R07: the four tag banks on the south edge as two facing pairs, the
 victim-buffer macros and the register files on the north edge, the link groups on the west edge and the data-bank port
 on the east edge.
 
-**Status: not signed off.** The trial netlist is placed on the designed floorplan and meets setup at SS before the
-clock tree. The first clock tree misses its insertion, skew and transmit-window targets, and global route has no
-overflow but -263 ps of setup at SS, so detailed routing, the GDS and a full sign-off run have not been made. The open
-items stand in `signoff/pending`. The figures below are from commit 3e4af92 and the runs in `runs/`.
+**Status: not signed off.** The first full pass (run R07) takes the trial netlist through the clock tree, global and
+detailed routing to GDS, and the full sign-off run of both modes at SS, TT and FF ends in SIGNOFF FAIL. Routing,
+DRC, LVS, IR drop, power, equivalence of the final to the synthesized netlist, the bench on both netlists, coverage and
+mutants pass. Setup misses by 49 ps at SS, hold by up to 92 ps in func and 194 ps in shift, the transmit window by up
+to 54 ps, and clock-pin and signal slew, the clock tree's insertion and skew and the comparison of the netlist with the
+RTL are open. Each miss stands in `signoff/pending` with its figure. The figures below are from the runs in `runs/`.
+
+**RTL freeze.** The RTL is frozen as of the commit that declares it, with the outline that 54% starting utilization
+gives: die 266.976 x 169.020 um, core 261.576 x 163.620 um (2.7 um core margin on each side, aspect 1.599:1). The full
+pass called for no RTL change. A later RTL change needs a reason from a report, a review or a failing test.
 
 ## Targets and results
 
-Each figure names the run that gave it (records in `runs/`). A dash means that the stage that measures the target
-has not run yet.
+Each figure names the run that gave it (records in `runs/`).
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Sustained tag-bank accesses per core cycle | 1.0 | 1.000 | bench workload, signoff function group |
-| Receive flits per forwarded-clock cycle | 1.0 | 1.000 | bench workload |
-| Transmit flits per forwarded-clock cycle | 1.0 | 1.000 | bench workload |
+| Sustained tag-bank accesses per core cycle | 1.0 | 1.000 | bench workload, signoff goals (R07) |
+| Receive flits per forwarded-clock cycle | 1.0 | 1.000 | bench workload (R07) |
+| Transmit flits per forwarded-clock cycle | 1.0 | 1.000 | bench workload (R07) |
 | Miss-token latency, receive crossing to transmit flops | at most 8 core cycles | 9 link to link, against 13 for 8 inside (7 inside by design) | bench latency |
-| Instances | about 50,000 | 50,574 at first synthesis | R01 |
-| Setup at SS, func, after placement | within 5% of the period (-59 ps) | +7.0 ps, TNS 0 | R04 |
-| Setup and hold at SS and FF, both modes, after routing | no negative slack | - (after global route: setup -263 ps at SS, hold -178 ps at FF) | R06 |
-| Insertion delay, core_clk and cfg_clk | 350 ps and 420 ps | 716 ps and 487 ps at SS (first tree, estimated parasitics) | R06 |
-| Clock skew | 80 ps | core_clk 362 ps at SS, cfg_clk 37 ps | R06 |
-| Receive spread per group | 40 ps | 16 to 29 ps at SS, 8 to 16 ps at FF | R05 |
-| Transmit window | +/-45 ps (-37 to +9.7 ps after uncertainty) | up to +19.1 ps at SS | R06 |
-| SLVT share of cells | at most 28% | 3.7% after placement | R04 |
-| Starting utilization and aspect | 54%, about 1.6:1 | 54% (1.599:1); 56% after placement | R04 |
-| Static IR drop per rail | 3% | 1.27% VDD, 0.87% VSS (estimate at placement) | R04 |
-| Mutants caught | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 | signoff function group |
-| Coverage, lines and branches | 90% | 100% and 100% | signoff function group |
+| Instances | about 50,000 | 51,782 synthesized cells; 48,031 logic cells in the final netlist, buffers and ties aside | R07 |
+| Setup, func, SS / TT / FF | no negative slack | -49.2 ps at SS (65 endpoints), +144 ps at TT, +214 ps at FF (register paths) | R07 |
+| Hold, func, SS / TT / FF | no negative slack | -91.5 / -81.4 / -75.8 ps | R07 |
+| Hold, shift, SS / TT / FF | no negative slack | -193.6 / -164.5 / -151.6 ps | R07 |
+| Transmit window at the ports | +/-45 ps | sign-off output timing -53.7 ps setup and -30.8 ps hold at SS; nominal offsets -17.5 to +8.8 ps (own script, passes) | R07 |
+| Receive spread per group | 40 ps | 13.6 to 45.8 ps at SS (group 2 misses), 6.4 to 21.0 ps at FF | R07 |
+| Insertion delay, core_clk and cfg_clk | 350 ps and 420 ps | 527 and 548 ps at SS, 348 and 326 ps at FF | R07 |
+| Clock skew | 80 ps | core_clk 199 ps at SS, 144 ps at FF; cfg_clk 41 ps | R07 |
+| Clock-pin slew at TT | 60 ps | 97.0 ps (199 of 13,692 pins over) | R07 |
+| Routing on M1 to M7, DRC, LVS | clean | 0 router violations, DRC and LVS pass | R07 |
+| Static IR drop per rail | 3% | 2.98% VDD, 1.94% VSS | R07 |
+| Power on the workload at TT | (recorded) | 58.4 mW, of which 41.7 mW macros by the stated estimates | R07 |
+| SLVT share of cells | at most 28% | 7.24% | R07 |
+| Starting utilization and aspect | 54%, about 1.6:1 | 54.53% (1.599:1); 59.4% after routing | R07 |
+| Mutants caught | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 | R07 |
+| Coverage, lines and branches | 90% | 100% and 100% | R07 |
 
 The SRAM views are the kit's abstract fakeram models with typical timing only, so every timing and power figure that
 includes a macro is an estimate.
@@ -64,7 +73,7 @@ includes a macro is an estimate.
 
 The project needs the machine's `signoff` command (the project's sign-off), OpenROAD and OpenROAD-flow-scripts
 (`$FLOW_HOME`), Yosys with read_slang, Verilator, Icarus Verilog, KLayout, the ASAP7 platform, GNU make and Python 3.
-`make model` also needs the Rumur model checker (`apt-get install rumur`), and the placement picture needs Xvfb.
+`make model` also needs the Rumur model checker (`apt-get install rumur`), and the placement and routed pictures need Xvfb.
 
 ## Use
 
@@ -74,6 +83,8 @@ The project needs the machine's `signoff` command (the project's sign-off), Open
 | `make bench` | every testbench run on the RTL |
 | `make model` | both Murphi models (outside CI); `make model-faults` shows that weakened models fail |
 | `make place` | synthesis, floorplan and timing-driven placement into `build/flow/` |
-| `make signoff` | the flow to GDS, the full sign-off run and the project's own checks (`make own-checks`) |
+| `make final` | the flow to the final database, GDS and routed picture in `build/flow/` |
+| `make signoff` | the flow to GDS, the full sign-off run and the project's own checks (`make own-checks`); `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
+| `make views` | the hand-off views in `build/flow/views/`: GDS, LEF abstract, a Liberty timing model for each mode and corner, netlist, SPEF and SDC |
 
 `make test` is the test command of continuous integration (`.ci/run`). `build/` may be a link to a folder elsewhere.
