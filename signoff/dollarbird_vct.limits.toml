@@ -106,6 +106,7 @@ load_ff = 5.0
 macro_mw.fakeram7_256x256   = 3.0
 macro_mw.fakeram7_64x256    = 2.0
 macro_mw.fakeregfile_128x64 = 0.8
+macro_mw.fakeregfile_64x64  = 0.8
 
 # ------------------------------------------------------------------
 # Sustained rates
@@ -122,3 +123,23 @@ min    = 1.0
 [[goal]]
 figure = "bench_tx_flits_per_fclk_cycle"
 min    = 1.0
+
+# ------------------------------------------------------------------
+# Miss-token latency
+# ------------------------------------------------------------------
+
+# Core cycles from the receive crossing's output to the transmit port
+# flops, without contention
+[[goal]]
+figure = "bench_miss_token_cycles"
+max    = 8
+
+# ------------------------------------------------------------------
+# Outline at RTL freeze
+# ------------------------------------------------------------------
+
+# Die 266.976 x 169.020 um, from 54% starting utilization at 1.6:1
+[[goal]]
+figure = "die_area_um2"
+min    = 45124.0
+max    = 45125.0

@@ -160,12 +160,3 @@ hold   = { scan_en = 0, scan_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and stitched after synthesis"
-
-# ------------------------------------------------------------------
-# Power
-# ------------------------------------------------------------------
-
-# The requirements give 0.8 mW for every small macro, and the locked
-# limits list only the 128x64 register file.
-[power]
-macro_mw.fakeregfile_64x64 = 0.8
