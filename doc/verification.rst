@@ -201,7 +201,7 @@ axi         every register, byte offsets, DECERR reads and        responses, str
             writes, strobes, three write orders, a read with a    order, ISSUE_EN and COUNT_EN, QUEUE_USED,
             write, ISSUE_EN and COUNT_EN, link errors, scan_clk   VB_FREE, PMT_USED, STALL_CYCLES, COUNT_CLEAR
             toggling
-latency     one LOOKUP miss at a time on an idle block, twelve    the miss latency figure of section 5
+latency     one LOOKUP miss at a time on an idle block, twelve    the two latency figures of section 5
             times at different phases
 random      long random mix on twelve sets with reserved valid    LINK_ERRORS with requests sent without a      F7
             codes, reserved kinds, start words on running         credit, counters
@@ -378,6 +378,10 @@ tx_flits_per_fclk_cycle          Transmit flits of every kind over tx_fclk cycle
                                  of 64 sectors.
 miss_latency_cycles              Worst time, rounded up to core cycles, from the last receive edge of a LOOKUP to
                                  the tx_fclk edge that puts its MISS on the lanes.
+miss_token_cycles                Worst number of core cycles, both ends included, from the cycle in which a LOOKUP
+                                 can first leave the receive crossing (the second core_clk edge after the last
+                                 group's elastic-buffer write) to the cycle that begins with its MISS header in the
+                                 transmit output registers, both found from the ports.
 ===============================  ================================================================================
 
 A credit rides in the next transmit header, which may wait one or two cycles behind the data flits of a LINE or
@@ -485,7 +489,7 @@ reset_core      pass        0.2 s
 reset_cfg       pass        0.2 s
 reset_all       pass        0.8 s
 axi             pass        0.1 s
-latency         pass        0.1 s   miss_latency_cycles 9 against a bound of 13
+latency         pass        0.1 s   miss_latency_cycles 9 against a bound of 13, miss_token_cycles 7
 random          pass        1.1 s
 ==============  ==========  ======  ===========================================================================
 

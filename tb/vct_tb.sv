@@ -193,6 +193,8 @@ module vct_tb;
 
   always @(posedge core_clk) begin
     core_cycle++;
+    if (edge_record_enable)
+      core_edge_times.push_back(now_ns());
     confirm_requests();
     -> core_tick;
   end

@@ -756,6 +756,16 @@ package vct_tb_pkg;
   credit_record_t  credit_records[$];
   message_record_t message_records[$];
 
+  // elastic-buffer writes and core edges of the latency run
+  typedef struct {
+    bit [65:0] word;
+    real       write_time;
+  } rx_write_t;
+
+  bit              edge_record_enable  = 1'b0;
+  rx_write_t       rx_writes [4][$];
+  real             core_edge_times[$];
+
   // data-bank neighbor
   int           bank_ready_percent   = 100;
   int           bank_latency_min     = 2;

@@ -1724,6 +1724,53 @@ package vct_tb_test_pkg;
     // Run latency
     // ------------------------------------------------------------------
 
+    // The words of a flit are taken to leave the crossing in the cycle that
+    // starts at the second core_clk edge after the last group's
+    // elastic-buffer write, the earliest that the two-flop pointer
+    // synchronizer allows, and an edge that coincides with the write counts
+    // as the first. A slower crossing therefore makes the figure too high,
+    // never too low.
+    function int miss_token_cycles(message_record_t miss);
+      int crossing_cycle;
+      int transmit_cycle;
+      int first_edge;
+
+      foreach (rx_writes[g])
+        if (rx_writes[g].size() != 1) begin
+          fail($sformatf("latency: receive group %0d wrote %0d words for one LOOKUP", g, rx_writes[g].size()));
+          return -1;
+        end
+      if (rx_writes[0][0].word[3:0] != KIND_LOOKUP || rx_writes[0][0].word[19:4] != miss.rtag) begin
+        fail($sformatf("latency: MISS rtag %04h does not answer the written word %016h", miss.rtag,
+                       rx_writes[0][0].word[63:0]));
+        return -1;
+      end
+
+      crossing_cycle = -1;
+      foreach (rx_writes[g]) begin
+        first_edge = -1;
+        foreach (core_edge_times[i])
+          if (first_edge < 0 && core_edge_times[i] > rx_writes[g][0].write_time - 0.0005)
+            first_edge = i;
+        if (first_edge < 0) begin
+          fail($sformatf("latency: no core_clk edge recorded after the write of receive group %0d", g));
+          return -1;
+        end
+        if (first_edge + 1 > crossing_cycle)
+          crossing_cycle = first_edge + 1;
+      end
+
+      transmit_cycle = -1;
+      foreach (core_edge_times[i])
+        if (core_edge_times[i] > miss.header_time - 0.0005 && core_edge_times[i] < miss.header_time + 0.0005)
+          transmit_cycle = i;
+      if (transmit_cycle < 0) begin
+        fail($sformatf("latency: the MISS header edge at %0.3f ns is not a recorded core_clk edge", miss.header_time));
+        return -1;
+      end
+      return transmit_cycle - crossing_cycle + 1;
+    endfunction
+
     task run_latency();
       real capture_time;
       real latency;
@@ -1731,22 +1778,34 @@ package vct_tb_test_pkg;
       real best;
       int  bound;
       int  worst_offset;
+      int  token_cycles;
+      int  token_worst;
+      int  token_best;
+      int  token_count;
 
       set_bank(100, 4, 8);
       worst_offset = 0;
       foreach (rx_offset_ps[g])
         if (rx_offset_ps[g] > worst_offset)
           worst_offset = rx_offset_ps[g];
-      worst = 0.0;
-      best  = 1.0e9;
+      worst       = 0.0;
+      best        = 1.0e9;
+      token_worst = 0;
+      token_best  = 1000;
+      token_count = 0;
       for (int trial = 0; trial < 12; trial++) begin
         wait_quiet("latency idle");
         cycles(20 + trial);
         record_enable = 1'b1;
         message_records.delete();
+        foreach (rx_writes[g])
+          rx_writes[g].delete();
+        core_edge_times.delete();
+        edge_record_enable = 1'b1;
         push_lookup(line_address(24'hE00 + 24'(trial), 10 * trial, trial % 4));
         wait_quiet("latency");
-        record_enable = 1'b0;
+        record_enable      = 1'b0;
+        edge_record_enable = 1'b0;
         if (message_records.size() != 1 || message_records[0].kind != KIND_MISS) begin
           fail("latency: the lookup did not return a single MISS");
           continue;
@@ -1759,6 +1818,15 @@ package vct_tb_test_pkg;
           worst = latency;
         if (latency < best)
           best = latency;
+
+        token_cycles = miss_token_cycles(message_records[0]);
+        if (token_cycles < 0)
+          continue;
+        token_count++;
+        if (token_cycles > token_worst)
+          token_worst = token_cycles;
+        if (token_cycles < token_best)
+          token_best = token_cycles;
       end
 
       // The crossing adds at most one rx_fclk cycle to write the elastic buffer
@@ -1769,6 +1837,12 @@ package vct_tb_test_pkg;
       $display("FIGURE miss_latency_cycles %0d", $rtoi($ceil(worst)));
       if (worst > bound)
         fail($sformatf("miss latency of %0.2f cycles exceeds the bound of %0d", worst, bound));
+
+      if (token_count == 12) begin
+        $display("miss token from the receive crossing to the transmit flops: %0d to %0d core cycles", token_best,
+                 token_worst);
+        $display("FIGURE miss_token_cycles %0d", token_worst);
+      end
     endtask
 
     // ------------------------------------------------------------------
