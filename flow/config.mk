@@ -34,5 +34,4 @@ export ASAP7_USE_VT           = LVT SLVT
 export CORNER                 = WC
 export ABC_CLOCK_PERIOD_IN_PS = 1176
 export ADDER_MAP_FILE         =
-export SYNTH_ARGS             = -noabc
 export SYNTH_SCRIPT           = $(FLOW_ROOT)/flow/synth.tcl

@@ -13,12 +13,38 @@ hierarchy -check -top $::env(DESIGN_NAME)
 setattr -set keep 1 vct_link_tx*/t:\$dff
 
 # Generic synthesis
-synth -flatten -run :fine {*}$::env(SYNTH_ARGS)
-synth -top $::env(DESIGN_NAME) -run fine: {*}$::env(SYNTH_ARGS)
+# The stock synth steps are spelled out so that three of them can change,
+# because the RTL comparison pairs each flop with one register of the RTL.
+# Register arrays keep one flop row per word (-nowiden), a register that
+# addresses an array stays a flop of its own (-nordff), and no flop is
+# merged or tied off on an unknown power-up value (-keepdc).
+yosys proc
+flatten
+opt_expr -keepdc
+opt_clean
+check
+opt -nodffe -nosdff -keepdc
+fsm
+opt -keepdc
+wreduce -keepdc
+peepopt
+opt_clean
+alumacc
+share
+opt -keepdc
+memory -nomap -nowiden -nordff
+opt_clean
+opt -fast -full -keepdc
+memory_map
+opt -full -keepdc
+techmap
+opt -fast -keepdc
+check
+
 chformal -remove
 delete t:\$print
 yosys rename -wire
-opt -purge
+opt -purge -keepdc
 
 # Latches
 techmap -map $::env(LATCH_MAP_FILE)
