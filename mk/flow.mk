@@ -27,10 +27,13 @@ OPENROAD_RUN = env FLOW_BUILD=$(FLOW_BUILD) FLOW_SDC=$(FLOW_SDC) FLOW_THREADS=$(
                    FLOW_GPL_TIMING=$(FLOW_GPL_TIMING) \
                openroad -exit -no_init -no_splash -threads $(FLOW_THREADS)
 
-# Placement and earlier stages depend on their own scripts only, so that
-# a later stage's script does not send the floorplan round again.
-FLOW_LATE_TCL = $(addprefix flow/scripts/,4_cts.tcl 4_cts_hold.tcl 4_cts_report.tcl 5_1_grt.tcl 5_route.tcl 6_final.tcl 6_picture.tcl reports.tcl views.tcl)
-FLOW_TCL      = $(filter-out $(FLOW_LATE_TCL),$(sort $(wildcard flow/scripts/*.tcl)))
+# Placement and earlier stages depend on their own scripts only, listed
+# here, so that a later stage's script does not send the floorplan round
+# again.
+FLOW_LATE_TCL = $(addprefix flow/scripts/,4_cts.tcl 4_cts_hold.tcl 4_cts_hold_shift.tcl 4_cts_report.tcl clock_tree.tcl rx_match.tcl 5_1_grt.tcl 5_2_eco.tcl 5_route.tcl 6_final.tcl 6_picture.tcl reports.tcl views.tcl)
+FLOW_EARLY_TCL = channel_mouths.tcl ci_checks.tcl constraints.tcl floorplan.tcl global_place.tcl ir_estimate.tcl \
+                 macros.tcl pdn.tcl picture.tcl pins.tcl place.tcl regions.tcl scan_stitch.tcl scan_swap.tcl setup.tcl
+FLOW_TCL      = $(sort $(addprefix flow/scripts/,$(FLOW_EARLY_TCL)))
 FLOW_BASE_TCL = flow/scripts/setup.tcl flow/scripts/constraints.tcl flow/scripts/reports.tcl
 
 SHELL := /bin/bash
@@ -62,8 +65,10 @@ $(FLOW_BUILD)/stamps/global_place.md5: $(FLOW_BUILD)/2_floorplan.odb $(FLOW_TCL)
 $(FLOW_BUILD)/stamps/place.md5: $(FLOW_BUILD)/3_1_place_gp.odb $(FLOW_TCL) $(FLOW_SDC) flow-force
 	$(call content_stamp,$(FLOW_BUILD)/3_1_place_gp.odb $(FLOW_TCL) $(FLOW_SDC),)
 
-$(FLOW_BUILD)/stamps/cts.md5: $(FLOW_BUILD)/3_place.odb flow/scripts/4_cts.tcl flow/scripts/4_cts_hold.tcl flow/scripts/4_cts_report.tcl $(FLOW_BASE_TCL) $(FLOW_SDC) flow-force
-	$(call content_stamp,$(FLOW_BUILD)/3_place.odb flow/scripts/4_cts.tcl flow/scripts/4_cts_hold.tcl flow/scripts/4_cts_report.tcl $(FLOW_BASE_TCL) $(FLOW_SDC),)
+FLOW_CTS_TCL = $(addprefix flow/scripts/,4_cts.tcl clock_tree.tcl 4_cts_hold.tcl 4_cts_hold_shift.tcl 4_cts_report.tcl)
+
+$(FLOW_BUILD)/stamps/cts.md5: $(FLOW_BUILD)/3_place.odb $(FLOW_CTS_TCL) $(FLOW_BASE_TCL) $(FLOW_SDC) constraints/shift.sdc flow-force
+	$(call content_stamp,$(FLOW_BUILD)/3_place.odb $(FLOW_CTS_TCL) $(FLOW_BASE_TCL) $(FLOW_SDC) constraints/shift.sdc,)
 
 $(FLOW_BUILD)/stamps/grt.md5: $(FLOW_BUILD)/4_cts.odb flow/scripts/5_1_grt.tcl $(FLOW_BASE_TCL) $(FLOW_SDC) flow-force
 	$(call content_stamp,$(FLOW_BUILD)/4_cts.odb flow/scripts/5_1_grt.tcl $(FLOW_BASE_TCL) $(FLOW_SDC),)
@@ -133,6 +138,7 @@ final: $(FLOW_BUILD)/6_final.gds
 $(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/stamps/cts.md5
 	$(call openroad_stage,flow/scripts/4_cts.tcl,4_cts)
 	$(call openroad_stage,flow/scripts/4_cts_hold.tcl,4_cts_hold)
+	$(call openroad_stage,flow/scripts/4_cts_hold_shift.tcl,4_cts_hold_shift)
 	$(call openroad_stage,flow/scripts/4_cts_report.tcl,4_cts_report)
 
 # Detailed routing waits for the global route's overflow and timing to

@@ -7,6 +7,8 @@ set stage_corners {slow fast}
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/reports.tcl
 
+source [file dirname [info script]]/clock_tree.tcl
+
 read_db $build_dir/3_place.odb
 source [file dirname [info script]]/constraints.tcl
 load_parasitics
@@ -75,12 +77,10 @@ set core_root [[[$block findInst u_clk_rst.u_core_mux.u_cell] findITerm Y] getNe
 set core_root [$core_root getName]
 
 # ------------------------------------------------------------------
-# Sinks held off the tree builder
+# Sinks held off the distribution
 # ------------------------------------------------------------------
 
-# The builder puts the SRAMs on a macro tree of their own, clocked well
-# ahead of their registers, so their clock pins are hung on the
-# register tree afterwards.
+# SRAM clock pins join the distribution after it is built.
 set sram_pins {}
 foreach iterm [[$block findNet $core_root] getITerms] {
   if {[[[$iterm getInst] getMaster] isBlock]} {
@@ -89,7 +89,7 @@ foreach iterm [[$block findNet $core_root] getITerms] {
 }
 detach_pins $sram_pins
 
-# The divider flop sits on its own branch at the root, so that cfg_clk
+# The divider flop takes the clock from the trunk buffer beside the root mux, so that cfg_clk
 # starts early enough to keep its insertion within budget.
 # Synthesis leaves an inverter between the flop's QN and the buffer.
 set divider [$block findInst u_clk_rst.u_divider_buf.u_cell]
@@ -98,23 +98,18 @@ while {[$divider findITerm CLK] eq "NULL"} {
 }
 set divider_pins [detach_pins [list [$divider findITerm CLK]]]
 
-# The lane muxes and the forwarded-clock mux of each transmit group take
-# core_clk as data, and a path that starts at a clock earns no credit
-# for the buffers that it shares with the forwarded clock: 5% OCV on
-# each side of a 900 ps tree cost up to 45 ps of the 47 ps window. So
-# the muxes' clock pins (each AO22 and its inverter) are held off the
-# tree and get a short branch of their own from the root. The output
-# flops stay on the register tree.
+# Lane muxes that take core_clk as data (an AO22 and its inverter for
+# each lane) are held off the register tree and fed by a chain of their
+# own (design review L1). Register-launched lanes have none.
+set tx_muxes 0
 foreach group {0 1 2 3} {
   set mux_pins($group) {}
   foreach iterm [group_loads $core_root u_link_tx$group.] {
-    if {![string match SDF* [[[$iterm getInst] getMaster] getName]]} {
+    if {![regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
       lappend mux_pins($group) $iterm
     }
   }
-  if {[llength $mux_pins($group)] != 68} {
-    utl::error FLW 704 "Transmit group $group has [llength $mux_pins($group)] mux clock pins."
-  }
+  incr tx_muxes [llength $mux_pins($group)]
   detach_pins $mux_pins($group)
 }
 
@@ -140,92 +135,60 @@ foreach group {0 1 2 3} {
 }
 
 # ------------------------------------------------------------------
-# Clock gates
+# Distribution
 # ------------------------------------------------------------------
 
-# Synthesis maps every clock gate to the weakest LVT gate. Each gate
-# drives a sub-tree of its own, so its delay adds to the insertion of
-# nine in ten registers: the gates become SLVT, and those with more than
-# 32 registers behind them get four times the drive.
-proc gate_sinks {inst} {
-  set count 0
-  set nets [list [[$inst findITerm GCLK] getNet]]
-  while {[llength $nets] > 0} {
-    set net [lindex $nets 0]
-    set nets [lrange $nets 1 end]
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set load [$iterm getInst]
-      set master [[$load getMaster] getName]
-      if {[string match BUF* $master] || [string match INV* $master]} {
-        lappend nets [[$load findITerm Y] getNet]
-      } else {
-        incr count
-      }
-    }
-  }
-  return $count
+# The scan muxes at the clock roots are SLVT, since their delay adds to
+# every register's insertion.
+foreach mux {core cfg rx0 rx1 rx2 rx3} {
+  set inst [$block findInst u_clk_rst.u_${mux}_mux.u_cell]
+  $inst swapMaster [[ord::get_db] findMaster [regsub {_ASAP7_75t_[A-Z]+$} [[$inst getMaster] getName] _ASAP7_75t_SL]]
 }
 
-set gate_counts {}
-foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]]} {
-    continue
-  }
-  set sinks [gate_sinks $inst]
-  set size [expr {$sinks > 32 ? "ICGx4_ASAP7_75t_SL" : "ICGx2_ASAP7_75t_SL"}]
-  $inst swapMaster [[ord::get_db] findMaster $size]
-  dict incr gate_counts $size
+# Every register of a domain passes the same stages: the root mux, a
+# buffer at the center of the domain, levels of four-way branching to
+# taps, and a leaf driver, which is a clock gate or a buffer beside at
+# most 20 registers. Gates whose registers lie apart are split into one
+# copy for each cluster. The stage count and its delay budget are
+# derived in the specification.
+set leaf_size 20
+set tap_load  24
+set micron    [$block getDbUnitsPerMicron]
+set leaf_span [expr {30 * $micron}]
+set tap_span  [expr {50 * $micron}]
+set core_taps [build_clock_tree $core_root core $leaf_size $tap_load]
+set cfg_root [[[[$block findInst u_clk_rst.u_cfg_mux.u_cell] findITerm Y] getNet] getName]
+build_clock_tree $cfg_root cfg $leaf_size $tap_load
+foreach group {0 1 2 3} {
+  build_clock_tree $rx_root($group) rx$group $leaf_size $tap_load
 }
-utl::info FLW 703 "Clock gates resized: $gate_counts."
-detailed_placement
-
-# ------------------------------------------------------------------
-# Clock trees
-# ------------------------------------------------------------------
-
-# Clock buffers are SLVT to keep insertion within budget. The builder's
-# default rule on the root nets stops timing repair later (ODB-0445), so
-# no rule is applied.
-set clock_buffer BUFx12_ASAP7_75t_SL
-# Leaf clusters of up to 30 registers within 60 um, and clock gates in
-# clusters of up to 16 within 60 um: the defaults gave gate clusters
-# 176 um across, whose long leaf wires added to the gated registers'
-# spread.
-clock_tree_synthesis \
-  -root_buf $clock_buffer \
-  -buf_list $clock_buffer \
-  -sink_clustering_enable \
-  -sink_clustering_size 30 \
-  -sink_clustering_max_diameter 60 \
-  -macro_clustering_size 16 \
-  -macro_clustering_max_diameter 60 \
-  -apply_ndr none \
-  -repair_clock_nets
-
-# ------------------------------------------------------------------
-# Branches and leaves
-# ------------------------------------------------------------------
 
 set branch_buffer BUFx16f_ASAP7_75t_SL
-
-# The arrival at a buffer's output at the slow corner, for the log
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-proc slow_arrival {inst} {
-  # The path iterators read arrivals as they stand, so the timing is
-  # brought up to date first.
-  sta::worst_slack_cmd max
-  set pin [sta::find_pin "[$inst getName]/Y"]
-  set times [::clock_arrival::edges [lindex [$pin vertices] 0] rise max]
-  if {![dict exists $times {core_clk slow rise}]} {
-    return ""
-  }
-  return [format %.1f [expr {[dict get $times {core_clk slow rise}] * 1e12}]]
+foreach group {0 1 2 3} {
+  add_branch $rx_root($group) $rx_pins($group) $branch_buffer rx_capture$group
 }
-utl::info FLW 705 "Register mean arrival at SS: [format %.1f [mean_clock_arrival core_clk slow]] ps."
+
+attach_pins core_trunk $divider_pins
+
+# Each SRAM clock pin gets a buffer of its own beside it, fed from the
+# level above the taps: a tap that also drove a macro's clock pin was
+# slowed for all its gates. The macros then run one leaf stage ahead of
+# their registers, which gives their inputs hold margin and the tag read
+# its compare time.
+set index 0
+foreach pin $sram_pins {
+  set point [iterm_point $pin]
+  set tap [nearest_tap $core_taps [lrange $point 0 1]]
+  set net [new_clock_net sram_clock_$index]
+  new_buffer BUFx12_ASAP7_75t_SL sram_clock_${index}_buffer [[$tap findITerm A] getNet] $net [lrange $point 0 1]
+  $pin connect $net
+  utl::info FLW 707 "[[$pin getInst] getName]/[[$pin getMTerm] getName] on sram_clock_$index, beside [$tap getName]."
+  incr index
+}
+
+# ------------------------------------------------------------------
+# Transmit lane muxes
+# ------------------------------------------------------------------
 
 # The transmit muxes' branch: for each group a chain of buffers from
 # the root mux, about 80 um apart on the way to the group, ends in a leaf
@@ -241,7 +204,7 @@ proc add_chain {input_name from to step master_name name} {
   set net_name $input_name
   for {set index 0} {$index < $count} {incr index} {
     set fraction [expr {double($index) / $count}]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] ${name}_$index]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] ${name}_${index}_buffer]
     set net [odb::dbNet_create $block ${name}_$index]
     $net setSigType CLOCK
     [$buffer findITerm A] connect [$block findNet $net_name]
@@ -254,120 +217,64 @@ proc add_chain {input_name from to step master_name name} {
   return $net_name
 }
 
-set root_box [[$block findInst u_clk_rst.u_core_mux.u_cell] getBBox]
-set root_point [list [$root_box xMin] [$root_box yMin]]
-foreach group {0 1 2 3} {
-  set chain_end [add_chain $core_root $root_point [pins_center $mux_pins($group)] 80 \
-    $branch_buffer tx_mux_chain$group]
-  add_branch $chain_end $mux_pins($group) $branch_buffer tx_mux_leaf$group
-}
+if {$tx_muxes > 0} {
+  set root_box [[$block findInst u_clk_rst.u_core_mux.u_cell] getBBox]
+  set root_point [list [$root_box xMin] [$root_box yMin]]
+  foreach group {0 1 2 3} {
+    set chain_end [add_chain core_trunk $root_point [pins_center $mux_pins($group)] 80 \
+      $branch_buffer tx_mux_chain$group]
+    add_branch $chain_end $mux_pins($group) $branch_buffer tx_mux_leaf$group
+  }
 
-# The lane and clock muxes, their inverters and the port buffers of the
-# transmit groups become SLVT, and so does the root mux, whose delay the
-# lanes and their clock share without credit: the lanes that switch
-# through the inverter leave up to 25 ps before or after the clock, and
-# faster cells shrink that spread along with their delays.
-set root_mux [$block findInst u_clk_rst.u_core_mux.u_cell]
-$root_mux swapMaster [[ord::get_db] findMaster [regsub {_ASAP7_75t_[A-Z]+$} [[$root_mux getMaster] getName] _ASAP7_75t_SL]]
-set swapped 0
-foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  set is_mux_cell [regexp {^u_link_tx[0-3]\.(g_lane\\?\[[0-9]+\\?\]\.)?u_(data|valid|fclk)_out\.} [$inst getName]]
-  set is_port_buffer 0
-  if {[string match BUF* $master]} {
-    set output [[$inst findITerm Y] getNet]
-    if {$output ne "NULL"} {
-      foreach bterm [$output getBTerms] {
-        if {[regexp {^tx_(data|valid|fclk)} [$bterm getName]]} {
-          set is_port_buffer 1
+  # The lane and clock muxes, their inverters and the port buffers of the
+  # transmit groups become SLVT: the lanes that switch through the
+  # inverter leave up to 25 ps before or after the clock, and faster
+  # cells shrink that spread along with their delays.
+  set swapped 0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    set is_mux_cell [regexp {^u_link_tx[0-3]\.(g_lane\\?\[[0-9]+\\?\]\.)?u_(data|valid|fclk)_out\.} [$inst getName]]
+    set is_port_buffer 0
+    if {[string match BUF* $master]} {
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL"} {
+        foreach bterm [$output getBTerms] {
+          if {[regexp {^tx_(data|valid|fclk)} [$bterm getName]]} {
+            set is_port_buffer 1
+          }
         }
       }
     }
-  }
-  if {!$is_mux_cell && !$is_port_buffer} {
-    continue
-  }
-  set fast_name [regsub {_ASAP7_75t_[A-Z]+$} $master _ASAP7_75t_SL]
-  if {$is_port_buffer} {
-    set fast_name BUFx6f_ASAP7_75t_SL
-  }
-  set fast [[ord::get_db] findMaster $fast_name]
-  if {$fast eq "NULL"} {
-    utl::error FLW 709 "No master $fast_name for [$inst getName]."
-  }
-  $inst swapMaster $fast
-  incr swapped
-}
-utl::info FLW 710 "Transmit mux cells and port buffers made SLVT: $swapped."
-
-foreach group {0 1 2 3} {
-  add_branch $rx_root($group) $rx_pins($group) $branch_buffer rx_capture$group
-}
-
-# Each SRAM's clock pin taps the ungated tree about 50 ps ahead of the
-# registers' mean, counting 1 ps for each micron of wire to the macro:
-# data launched at the mean then meets the macros' hold, and the tag
-# read gains that time for its compare. On the nearest register leaves,
-# 40 to 90 ps after the mean, the write data missed hold by up to 184 ps
-# at FF. The tree builder's delay chains are left alone, since a load
-# on them moves every register behind them.
-proc tree_buffers {root_name} {
-  set block [ord::get_db_block]
-  set found {}
-  set nets [list [$block findNet $root_name]]
-  while {[llength $nets] > 0} {
-    set net [lindex $nets 0]
-    set nets [lrange $nets 1 end]
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
-        continue
-      }
-      set output [[$inst findITerm Y] getNet]
-      if {$output ne "NULL"} {
-        lappend found $inst
-        lappend nets $output
-      }
-    }
-  }
-  return $found
-}
-
-proc tap_for {buffers point target} {
-  lassign $point x y
-  set micron [[ord::get_db_block] getDbUnitsPerMicron]
-  set best ""
-  foreach inst $buffers {
-    if {[string match delaybuf* [$inst getName]] || [string match tx_mux_* [$inst getName]]} {
+    if {!$is_mux_cell && !$is_port_buffer} {
       continue
     }
-    set arrival [slow_arrival $inst]
-    if {$arrival eq ""} {
-      continue
+    set fast_name [regsub {_ASAP7_75t_[A-Z]+$} $master _ASAP7_75t_SL]
+    if {$is_port_buffer} {
+      set fast_name BUFx6f_ASAP7_75t_SL
     }
-    lassign [$inst getLocation] inst_x inst_y
-    set distance [expr {double(abs($inst_x - $x) + abs($inst_y - $y)) / $micron}]
-    set cost [expr {abs($arrival - $target) + 1.0 * $distance}]
-    if {$best eq "" || $cost < $best_cost} {
-      set best $inst
-      set best_cost $cost
+    set fast [[ord::get_db] findMaster $fast_name]
+    if {$fast eq "NULL"} {
+      utl::error FLW 709 "No master $fast_name for [$inst getName]."
     }
+    $inst swapMaster $fast
+    incr swapped
   }
-  return $best
+  utl::info FLW 710 "Transmit mux cells and port buffers made SLVT: $swapped."
 }
 
-estimate_parasitics -placement
-set register_mean [mean_clock_arrival core_clk slow]
-set tree [tree_buffers $core_root]
-foreach pin $sram_pins {
-  set tap [tap_for $tree [pins_center [list $pin]] [expr {$register_mean - 50.0}]]
-  attach_pins [[[$tap findITerm Y] getNet] getName] [list $pin]
-  utl::info FLW 707 "[[$pin getInst] getName] taps [$tap getName], which arrives at [slow_arrival $tap] ps."
-}
+# ------------------------------------------------------------------
+# Trim
+# ------------------------------------------------------------------
 
-attach_pins $core_root $divider_pins
-set mux_box [[$block findInst u_clk_rst.u_core_mux.u_cell] getBBox]
-$divider setLocation [$mux_box xMin] [$mux_box yMin]
+# The leaf drivers are sized by measured arrival, with the constraints
+# of the built tree read and the clocks propagated.
+global_connect
+detailed_placement
+set ::clock_tree_built 1
+source [file dirname [info script]]/constraints.tcl
+set_propagated_clock [all_clocks]
+trim_leaf_drivers core_clk tap  10.0 2
+trim_leaf_drivers core_clk leaf 10.0 3
 
 global_connect
 detailed_placement
@@ -395,6 +302,9 @@ write_db $build_dir/4_1_cts_tree.odb
 # the tree, and judged one corner at a time at sign-off.
 set_false_path -from [get_ports core_clk] -to [get_ports {tx_data* tx_valid*}]
 
+# Slew and capacitance first: the placement's repair saw no tree, and
+# sign-off found 248 slew misses where only placement had repaired.
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0
 global_connect
 detailed_placement

@@ -1,33 +1,53 @@
 # ------------------------------------------------------------------
 # 4_cts_hold.tcl
-# Hold repair after the tree, with the fast corner alone
+# Hold repair after the tree, one mode a session
 # ------------------------------------------------------------------
 
-# With both corners loaded, a generated clock takes the slow corner's
-# latency up to its source at FF too, so hold is repaired here with FF
-# alone, as sign-off times it, one corner at a time. The repair keeps a
-# margin of 10 ps for the change from estimated to extracted parasitics.
-set stage_corners {fast}
+# Both corners are loaded, so that a hold buffer never breaks setup at
+# SS: repaired with FF alone, the trunk of db_cmd_ready took buffers
+# that missed setup by 263 ps. The divider now takes its clock beside
+# the root mux, so the corners' latencies that a generated clock mixes
+# differ by about 25 ps up to it. The margin of 10 ps covers the change
+# from estimated to extracted parasitics.
+if {![info exists hold_mode]} {
+  set hold_mode func
+}
+set stage_corners {slow fast}
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/reports.tcl
 
-read_db $build_dir/4_2_cts_setup.odb
+set hold_input  [dict get {func 4_2_cts_setup shift 4_3_cts_hold} $hold_mode]
+set hold_output [dict get {func 4_3_cts_hold shift 4_cts} $hold_mode]
+read_db $build_dir/$hold_input.odb
 set ::clock_tree_built 1
-source [file dirname [info script]]/constraints.tcl
+if {$hold_mode eq "func"} {
+  source [file dirname [info script]]/constraints.tcl
+} else {
+  read_sdc constraints/shift.sdc
+}
 load_parasitics
 set_wire_rc -clock -layer M5
 set_propagated_clock [all_clocks]
 set_dont_use $flow_dont_use
 estimate_parasitics -placement
 
-# The lane paths from core_clk are the transmit window, judged at
-# sign-off, and not repaired by buffering the clock as data.
-set_false_path -from [get_ports core_clk] -to [get_ports {tx_data* tx_valid*}]
+# The lane paths from core_clk (and from scan_clk in shift) are the
+# transmit window, judged at sign-off, and not repaired by buffering a
+# clock as data.
+if {$hold_mode eq "func"} {
+  set_false_path -from [get_ports core_clk] -to [get_ports {tx_data* tx_valid*}]
+} else {
+  set_false_path -hold -to [get_ports {tx_data* tx_valid*}]
+}
 
-repair_timing -hold -hold_margin 10
+# In shift every domain runs on scan_clk, so the receive groups'
+# pointer synchronizers become ordinary paths whose hold is checked at
+# the kit's scan flop's D pin whatever scan_en holds. They get delay
+# here, within the crossings' bound of the functional mode.
+repair_timing -hold -hold_margin 10 -setup_margin 0
 global_connect
 detailed_placement
-optimize_mirroring
-check_placement -verbose
-
-write_db $build_dir/4_cts.odb
+check_placement
+report_worst_slack -min -digits 1
+report_worst_slack -max -digits 1
+write_db $build_dir/$hold_output.odb

@@ -53,6 +53,40 @@ source [file dirname [info script]]/channel_mouths.tcl
 # ------------------------------------------------------------------
 
 source [file dirname [info script]]/scan_stitch.tcl
+
+# The ports were buffered before the chains existed, so each scan port
+# gets its buffer here, beside its pin.
+foreach bterm [$block getBTerms] {
+  if {![regexp {^scan_(in|out)\[} [$bterm getName]]} {
+    continue
+  }
+  set net [$bterm getNet]
+  set iterms [$net getITerms]
+  if {[llength $iterms] == 1 && [string match BUF* [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
+    continue
+  }
+  set name [regsub -all {[][]} [$bterm getName] _]buffer
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] $name]
+  set inner [odb::dbNet_create $block ${name}_net]
+  if {[$bterm getIoType] eq "INPUT"} {
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $inner
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner
+  } else {
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $inner
+    }
+    [$buffer findITerm A] connect $inner
+    [$buffer findITerm Y] connect $net
+  }
+  lassign [$bterm getFirstPinLocation] found x y
+  $buffer setLocation $x [expr {$y - 2000}]
+  $buffer setPlacementStatus PLACED
+}
 global_connect
 
 write_db $build_dir/3_1_place_gp.odb
