@@ -442,10 +442,33 @@ cfg_clk insertion (limit 420)                                315
 The cfg_clk limit is 70 ps higher than core_clk's because its path contains the divider flop. The cfg tree is built to
 end within 80 ps of the core sinks, since paths between the two domains are timed as single-cycle paths.
 
-The table is the plan's estimate. The tree as built in the first full pass (run R07, ``runs/``) is deeper: the
-builder balances the ungated registers against the clock-gate branches with a chain of delay buffers at the root, and
-the registers then arrive between about 300 and 530 ps at SS, so both limits and the skew limit are missed and stand
-in ``signoff/pending``.
+The table is the plan's estimate. In the first full pass (run R07) the tree builder balanced the free registers against
+the clock-gate branches with a chain of delay buffers at the root, and the registers arrived between about 300 and
+530 ps at SS. The tree is therefore built by the flow's own script with the same stages for every register of a
+domain, and the budget of the 350 ps insertion at SS is counted by stage in the table below. The stage delays were
+read from the latest registers' clock paths in the tree sessions on the placed design, with clock wires estimated on
+M5, and the insertion row is the tree report of run R08.
+
+===========================================================  ===========  =============================
+Stage                                                        ps at SS     Cell
+===========================================================  ===========  =============================
+core_clk pin and root scan mux, which drives one buffer      38           AO22x2, SLVT
+trunk buffer beside the mux                                  26           BUFx16f, SLVT
+wire to the center and the center buffer                     53           BUFx16f, SLVT
+first branch level (quarters of the core)                    60 to 80     BUFx12, SLVT
+second branch level                                          35 to 55     BUFx12 to BUFx24, SLVT
+tap, at most 24 leaf drivers within 50 um                    35 to 50     BUFx6f to BUFx24, SLVT
+leaf driver, at most 20 registers within 30 um               40 to 50     ICGx1 to ICGx5 or BUFx2 to x24
+register insertion (limit 350)                               260 to 327
+===========================================================  ===========  =============================
+
+Each branch level cuts the box of its leaf drivers at the middle, so that the branches of one level span equal areas,
+and most of the spread is in the wires of the first two levels. A clock gate whose registers lie apart is split into
+one copy for each cluster of registers, sharing its enables, so that a gated register passes exactly as many stages as
+a free one. Taps and leaf drivers are then sized by the measured arrival of their registers. The SRAM clock pins take
+buffers of their own from the level above the taps, one leaf stage ahead of the registers. The divider flop takes the
+clock from the trunk buffer, and cfg_clk arrives between 318 and 355 ps at SS. The routed, extracted figures decide
+the targets, and until they are measured the limits stand in ``signoff/pending``.
 
 4.5 Transmit window
 -------------------

@@ -81,3 +81,12 @@ the 5% derates and 3% setup uncertainty of the SDC. Before the clock tree the cl
      - 0
      - 0 (router and deck)
      - 25,439 um2 with macros (10,475 um2 of cells), 59.4% utilization
+   * - R08
+     - designed clock tree (split gates, equal stages, trimmed leaves), synthesis by register word, hold in both modes
+     - clock tree (global route started)
+     - -10.1 (tree stage, both corners, estimated)
+     - -30.0
+     - -52.1 (func, transmit lanes only), -75.8 (shift)
+     - n/a
+     - n/a
+     - 61,245 instances after the tree and hold repair

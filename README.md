@@ -20,6 +20,12 @@ mutants pass. Setup misses by 49 ps at SS, hold by up to 92 ps in func and 194 p
 to 54 ps, and clock-pin and signal slew, the clock tree's insertion and skew and the comparison of the netlist with the
 RTL are open. Each miss stands in `signoff/pending` with its figure. The figures below are from the runs in `runs/`.
 
+Run R08 rebuilds the design from synthesis with a designed clock tree (every register of a domain passes the same
+stages, clock gates split by cluster, leaf drivers sized by measured arrival), a synthesis that keeps one flop row per
+register word (the netlist is then proved equal to the RTL), hold repair in both modes, and buffers on the scan ports.
+At the tree stage, with clock wires estimated, core_clk arrives between 260 and 327 ps at SS and cfg_clk between 318
+and 355 ps. R08 has not been routed or signed off yet, so the table still gives R07's figures where it names R07.
+
 **RTL freeze.** The RTL is frozen as of the commit that declares it, with the outline that 54% starting utilization
 gives: die 266.976 x 169.020 um, core 261.576 x 163.620 um (2.7 um core margin on each side, aspect 1.599:1). The full
 pass called for no RTL change. A later RTL change needs a reason from a report, a review or a failing test.
@@ -33,7 +39,7 @@ Each figure names the run that gave it (records in `runs/`).
 | Sustained tag-bank accesses per core cycle | 1.0 | 1.000 | bench workload, signoff goals (R07) |
 | Receive flits per forwarded-clock cycle | 1.0 | 1.000 | bench workload (R07) |
 | Transmit flits per forwarded-clock cycle | 1.0 | 1.000 | bench workload (R07) |
-| Miss-token latency, receive crossing to transmit flops | at most 8 core cycles | 9 link to link, against 13 for 8 inside (7 inside by design) | bench latency |
+| Miss-token latency, receive crossing to transmit flops | at most 8 core cycles | 7 (`miss_token_cycles`, measured at the ports; 9 link to link) | bench latency run |
 | Instances | about 50,000 | 51,782 synthesized cells; 48,031 logic cells in the final netlist, buffers and ties aside | R07 |
 | Setup, func, SS / TT / FF | no negative slack | -49.2 ps at SS (65 endpoints), +144 ps at TT, +214 ps at FF (register paths) | R07 |
 | Hold, func, SS / TT / FF | no negative slack | -91.5 / -81.4 / -75.8 ps | R07 |
