@@ -64,9 +64,17 @@ buffers (R07: 11,333). What remains is -52.1 ps on the transmit output registers
 transmit window, with the corners' latencies mixed on the forwarded clock). Setup after the stage: -10.1 ps on the
 input db_cmd_ready. In shift, 35 endpoints took 93 buffers and the stage ended at -75.8 ps; that path was not read.
 
+Global route
+============
+
+Global route had no overflow (21.4% of the resources, 745,659 um of wire). The first of the two setup repair rounds
+found 379 endpoints and left +0.1 ps, the second found none (``build/flow/reports/5_1_grt_timing.txt``, both corners,
+global-route parasitics). Hold at global route is -65.4 ps, and only the transmit output registers to the lanes miss
+(groups 3 and 2), as at the tree stage.
+
 Not done
 ========
 
-Global and detailed route, extraction, sign-off and the own checks on the routed layout. The receive groups keep
+Detailed route, extraction, sign-off and the own checks on the routed layout. The receive groups keep
 their branch per group without the matched lane delays of design review F9. The transmit lanes keep the AO22 muxes on
 their chains (runs/r08_transmit_probe.rst).

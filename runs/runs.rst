@@ -83,10 +83,10 @@ the 5% derates and 3% setup uncertainty of the SDC. Before the clock tree the cl
      - 25,439 um2 with macros (10,475 um2 of cells), 59.4% utilization
    * - R08
      - designed clock tree (split gates, equal stages, trimmed leaves), synthesis by register word, hold in both modes
-     - clock tree (global route started)
-     - -10.1 (tree stage, both corners, estimated)
-     - -30.0
-     - -52.1 (func, transmit lanes only), -75.8 (shift)
-     - n/a
+     - global route (detailed route started)
+     - +0.1 (global route, both corners); -10.1 at the tree stage
+     - 0.0
+     - -65.4 at global route (func, transmit lane registers only), -75.8 (shift, tree stage)
+     - 0 (21.4% of resources, M7 0.4%)
      - n/a
      - 61,245 instances after the tree and hold repair
