@@ -19,7 +19,8 @@ help:
 	@echo "make model     Murphi models of the link and the tag pipeline"
 	@echo "make place     synthesis, floorplan and placement"
 	@echo "make signoff   the flow to GDS, the full sign-off run and the own checks"
-	@echo "make views     the hand-off views: GDS, LEF, Liberty per mode and corner, netlist, SPEF, SDC"
+	@echo "make views     the hand-off views: GDS, LEF, Liberty per mode and corner, netlist, SPEF, SDC, skew"
+	@echo "make views-commit  the committed views, rebuilt and copied into views/"
 
 # ------------------------------------------------------------------
 # Continuous integration

@@ -30,7 +30,8 @@ OPENROAD_RUN = env FLOW_BUILD=$(FLOW_BUILD) FLOW_SDC=$(FLOW_SDC) FLOW_THREADS=$(
 # Placement and earlier stages depend on their own scripts only, listed
 # here, so that a later stage's script does not send the floorplan round
 # again.
-FLOW_LATE_TCL = $(addprefix flow/scripts/,4_cts.tcl 4_cts_hold.tcl 4_cts_hold_shift.tcl 4_cts_report.tcl clock_tree.tcl rx_match.tcl 5_1_grt.tcl 5_2_eco.tcl 5_route.tcl 6_final.tcl 6_picture.tcl reports.tcl views.tcl)
+FLOW_LATE_TCL = $(addprefix flow/scripts/,4_cts.tcl 4_cts_hold.tcl 4_cts_hold_shift.tcl 4_cts_report.tcl clock_tree.tcl rx_match.tcl 5_1_grt.tcl 5_2_eco.tcl 5_route.tcl 6_final.tcl 6_picture.tcl reports.tcl views.tcl \
+                                          handoff_sdc.tcl handoff_sdc_check.tcl skew_report.tcl)
 FLOW_EARLY_TCL = channel_mouths.tcl ci_checks.tcl constraints.tcl floorplan.tcl global_place.tcl ir_estimate.tcl \
                  macros.tcl pdn.tcl picture.tcl pins.tcl place.tcl regions.tcl scan_stitch.tcl scan_swap.tcl setup.tcl
 FLOW_TCL      = $(sort $(addprefix flow/scripts/,$(FLOW_EARLY_TCL)))
@@ -159,34 +160,6 @@ $(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.odb
 	  env FLOW_BUILD=$(FLOW_BUILD) $(PYTHON_EXE) flow/scripts/6_gds.py 2>&1 | tee $(FLOW_BUILD)/logs/6_gds.log
 	FLOW_BUILD=$(FLOW_BUILD) xvfb-run -a openroad -exit -no_init -no_splash \
 	  -threads $(FLOW_THREADS) flow/scripts/6_picture.tcl > $(FLOW_BUILD)/logs/6_picture.log 2>&1
-
-# ------------------------------------------------------------------
-# Hand-off views
-# ------------------------------------------------------------------
-
-# GDS, netlist, SDC and SPEF come from the final stage. The LEF abstract
-# and a timing model for each mode and corner are written here, each in
-# a session of its own.
-VIEW_LIBS = $(foreach mode,func shift,$(foreach corner,slow fast,\
-              $(FLOW_BUILD)/views/dollarbird_vct_$(mode)_$(corner).lib))
-
-.PHONY: views
-views: $(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/views/dollarbird_vct.lef $(VIEW_LIBS)
-	cp $(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/views/dollarbird_vct.gds
-	cp $(FLOW_BUILD)/6_final.v $(FLOW_BUILD)/views/dollarbird_vct.v
-	cp $(FLOW_BUILD)/6_final.spef $(FLOW_BUILD)/views/dollarbird_vct.spef
-	cp constraints/func.sdc constraints/shift.sdc $(FLOW_BUILD)/views/
-	ls -l $(FLOW_BUILD)/views
-
-$(FLOW_BUILD)/views/dollarbird_vct.lef: $(FLOW_BUILD)/6_final.odb flow/scripts/views.tcl
-	@mkdir -p $(FLOW_BUILD)/logs
-	set -o pipefail; env VIEW_MODE=func VIEW_CORNER=abstract \
-	  $(OPENROAD_RUN) flow/scripts/views.tcl 2>&1 | tee $(FLOW_BUILD)/logs/views_abstract.log
-
-$(FLOW_BUILD)/views/dollarbird_vct_%.lib: $(FLOW_BUILD)/6_final.odb flow/scripts/views.tcl constraints/func.sdc constraints/shift.sdc
-	@mkdir -p $(FLOW_BUILD)/logs
-	set -o pipefail; env VIEW_MODE=$(word 1,$(subst _, ,$*)) VIEW_CORNER=$(word 2,$(subst _, ,$*)) \
-	  $(OPENROAD_RUN) flow/scripts/views.tcl 2>&1 | tee $(FLOW_BUILD)/logs/views_$*.log
 
 # ------------------------------------------------------------------
 # Continuous integration

@@ -160,3 +160,23 @@ hold   = { scan_en = 0, scan_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and stitched after synthesis"
+
+# ------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------
+
+[[rebuilt]]
+committed = "views/dollarbird_vct.lef"
+built     = "build/flow/views/dollarbird_vct.lef"
+
+[[rebuilt]]
+committed = "views/dollarbird_vct_*.lib"
+built     = "build/flow/views/dollarbird_vct_*.lib"
+
+[[rebuilt]]
+committed = "views/dollarbird_vct_*.sdc"
+built     = "build/flow/views/dollarbird_vct_*.sdc"
+
+[[rebuilt]]
+committed = "views/dollarbird_vct_skew_*.txt"
+built     = "build/flow/views/dollarbird_vct_skew_*.txt"
