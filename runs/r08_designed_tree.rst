@@ -1,11 +1,11 @@
-=====================================
-R08 Designed clock tree, tree stage
-=====================================
+=========================================
+R08 Designed clock tree, second full pass
+=========================================
 
-R08 rebuilds the frozen design from synthesis with three changes (commits e70b120 and 7d8ed9a) and stops after the
-tree stage: the synthesis that keeps one flop row per register word, the designed clock distribution in place of the
+R08 rebuilds the frozen design from synthesis with three changes (commits e70b120 and 7d8ed9a), routes it and runs the
+full sign-off: the synthesis that keeps one flop row per register word, the designed clock distribution in place of the
 tree builder, and hold repair in both modes with both corners loaded. ``make cts`` at 8 threads, parasitics estimated
-from placement. Global route, detailed route and sign-off have not been run on it yet.
+from placement for the tree stage.
 
 Cause
 =====
@@ -72,9 +72,59 @@ found 379 endpoints and left +0.1 ps, the second found none (``build/flow/report
 global-route parasitics). Hold at global route is -65.4 ps, and only the transmit output registers to the lanes miss
 (groups 3 and 2), as at the tree stage.
 
+Detailed route and sign-off
+===========================
+
+Detailed routing ended with 0 violations in about 12 minutes at 8 threads, and the final stage wrote the GDS.
+``signoff run signoff/dollarbird_vct.toml -j 8 --record`` on ``6_final.odb`` (both modes, SS, TT and FF, extracted)
+ended in SIGNOFF FAIL with 22 checks passed. rtl now passes (the final netlist is proved equal to the RTL), and so do
+crossings, structure, equiv, gatesim, coverage, mutants, bench, power, ir, drc, lvs, sdc, constrained and exceptions.
+rebuilt failed in that run because the views were committed after it started; ``--only rebuilt`` then passed 9 of 9
+(``build/signoff/r08_rebuilt``). The failures and open items are these.
+
+====================================  ==========================================  ====================================
+Item                                  R07                                         R08
+====================================  ==========================================  ====================================
+setup, func, SS                       -49.2 ps, 65 endpoints                      -14.8 ps, 9 endpoints
+hold, func, SS / TT / FF              -91.5 / -81.4 / -75.8 ps                    -1.7 ps / pass / -9.4 ps
+hold, shift, SS / TT / FF             -193.6 / -164.5 / -151.6 ps                 -1.7 / -5.0 / -12.2 ps
+output setup, func, SS (window)       -53.7 ps                                    -49.5 ps
+output hold, func, SS / FF            -30.8 / -52.0 ps (divider at scan_out[6])  -37.0 / -26.3 ps (lanes only)
+output hold, shift, SS                -124.5 ps (transmit lanes)                  -78.4 ps (cfg_clk_out and lanes)
+clock-pin slew at TT                  97.0 ps, 199 pins                           107.0 ps, 908 pins
+signal slew at SS                     248 pins, 0.499 ns                          261 pins, 0.433 ns (clock-gate SE)
+capacitance                           2 to 4 pins                                 pass
+ports without a buffer                17                                          pass
+rtl                                   fail                                        pass
+routing                               pass                                        1 corner-spacing marker on M3
+die_area_um2 goal                     (not a goal then)                           45,025 um2, outline not frozen
+====================================  ==========================================  ====================================
+
+The project's own checks (``make own-checks`` on the same database, extracted):
+
+==============================  ===========  ================  ================  ================
+Target                          Limit        R07 SS            R08 SS            R08 FF
+==============================  ===========  ================  ================  ================
+core_clk insertion              350 ps       527 ps            319.8 ps          221.0 ps
+core_clk skew                   80 ps        199 ps            88.7 ps           67.8 ps
+cfg_clk insertion               420 ps       548 ps            360.8 ps          202.9 ps
+cfg_clk to core_clk skew        80 ps        (not listed)      129.7 ps          67.8 ps
+receive spread per group        40 ps        13.6 to 45.8 ps   10.3 to 17.6 ps   8.7 to 11.5 ps
+transmit window (nominal)       -37 to +9.7  -17.5 to +8.8 ps  -31.1 to +9.1 ps  -35.3 to +8.5 ps
+SLVT share                      28%          7.24%             10.17%
+scan shift, four-state          pass         pass              pass (13,717 flops)
+==============================  ===========  ================  ================  ================
+
+Three findings decide the next run. The core_clk skew at SS is set by the victim-buffer macro's clock pin, which
+its own buffer feeds one leaf stage ahead of the registers, so the macros should be fed at the leaf level. The trim
+makes early leaf drivers weaker without a slew bound, which leaves 908 clock pins over 60 ps at TT. The split clock
+gates share the scan_en net, which now reaches about 1,400 SE pins unbuffered (0.433 ns). The outline came out
+266.814 x 168.750 um because the floorplan script still sized the core from the cell area; it now takes the frozen
+outline.
+
 Not done
 ========
 
-Detailed route, extraction, sign-off and the own checks on the routed layout. The receive groups keep
-their branch per group without the matched lane delays of design review F9. The transmit lanes keep the AO22 muxes on
+A routed-database ECO, which the remaining hold and setup misses and the M3 marker need. The receive groups keep
+their branch per group without matched lane delays (design review F9); their spread passes at both corners. The transmit lanes keep the AO22 muxes on
 their chains (runs/r08_transmit_probe.rst).

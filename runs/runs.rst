@@ -82,11 +82,12 @@ the 5% derates and 3% setup uncertainty of the SDC. Before the clock tree the cl
      - 0 (router and deck)
      - 25,439 um2 with macros (10,475 um2 of cells), 59.4% utilization
    * - R08
-     - designed clock tree (split gates, equal stages, trimmed leaves), synthesis by register word, hold in both modes
-     - global route (detailed route started)
-     - +0.1 (global route, both corners); -10.1 at the tree stage
-     - 0.0
-     - -65.4 at global route (func, transmit lane registers only), -75.8 (shift, tree stage)
-     - 0 (21.4% of resources, M7 0.4%)
-     - n/a
-     - 61,245 instances after the tree and hold repair
+     - designed clock tree (split gates, equal stages, trimmed leaves), synthesis by register word, hold in both
+       modes, scan port buffers; route, GDS, full sign-off
+     - GDS and sign-off
+     - -14.8 (SS, func registers); -49.5 (transmit outputs); +0.1 at global route
+     - -61 (registers)
+     - -1.7 (SS), -9.4 (FF), -12.2 (shift, FF)
+     - 0 (21.4% of resources)
+     - 0 router violations; 1 corner-spacing marker on M3 at sign-off
+     - 62,473 standard cells, 10.17% SLVT; die 266.814 x 168.750 um (outline not frozen in the script)
