@@ -29,14 +29,14 @@ set dbu   [$block getDbUnitsPerMicron]
 # Core outline
 # ------------------------------------------------------------------
 
-# The core holds the synthesized cells, an allowance for the larger scan
-# flops, and the macros, at the starting utilization.
-set utilization    0.54
-set aspect_ratio   1.6
+# The outline is frozen: 261.576 x 163.620 um of core, sized at RTL
+# freeze for the synthesized cells, an allowance for the larger scan
+# flops and the macros at 54% starting utilization. The utilization
+# that the netlist gives in it is reported below.
 set scan_allowance 0.10
 set core_margin    2.7
-set site_width     0.054
-set row_height     0.27
+set core_width     261.576
+set core_height    163.620
 
 set cell_area  0.0
 set macro_area 0.0
@@ -49,9 +49,7 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_area   [expr {($cell_area * (1.0 + $scan_allowance) + $macro_area) / $utilization}]
-set core_width  [expr {round(sqrt($core_area * $aspect_ratio) / $site_width) * $site_width}]
-set core_height [expr {round($core_width / $aspect_ratio / $row_height) * $row_height}]
+set utilization [expr {($cell_area * (1.0 + $scan_allowance) + $macro_area) / ($core_width * $core_height)}]
 set die_width   [expr {$core_width + 2 * $core_margin}]
 set die_height  [expr {$core_height + 2 * $core_margin}]
 
@@ -68,6 +66,7 @@ puts $report [format "synthesized cell area  %10.1f um2" $cell_area]
 puts $report [format "macro area             %10.1f um2" $macro_area]
 puts $report [format "core                   %7.3f x %7.3f um" $core_width $core_height]
 puts $report [format "die                    %7.3f x %7.3f um" $die_width $die_height]
+puts $report [format "starting utilization   %10.1f %%" [expr {100.0 * $utilization}]]
 close $report
 
 # ------------------------------------------------------------------
