@@ -31,8 +31,10 @@ set dbu   [$block getDbUnitsPerMicron]
 
 # The outline is frozen: 261.576 x 163.620 um of core, sized at RTL
 # freeze for the synthesized cells, an allowance for the larger scan
-# flops and the macros at 54% starting utilization. The utilization
-# that the netlist gives in it is reported below.
+# flops and the macros at the starting utilization and aspect below.
+# The utilization that the netlist gives in it is reported.
+set utilization    0.54
+set aspect_ratio   1.6
 set scan_allowance 0.10
 set core_margin    2.7
 set core_width     261.576
@@ -49,7 +51,10 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set utilization [expr {($cell_area * (1.0 + $scan_allowance) + $macro_area) / ($core_width * $core_height)}]
+set starting_utilization [expr {($cell_area * (1.0 + $scan_allowance) + $macro_area) / ($core_width * $core_height)}]
+if {abs($starting_utilization - $utilization) > 0.02 || abs($core_width / $core_height - $aspect_ratio) > 0.02} {
+  utl::warn FLW 105 "The netlist fills the frozen core to [format %.1f [expr {100.0 * $starting_utilization}]]%."
+}
 set die_width   [expr {$core_width + 2 * $core_margin}]
 set die_height  [expr {$core_height + 2 * $core_margin}]
 
@@ -66,7 +71,7 @@ puts $report [format "synthesized cell area  %10.1f um2" $cell_area]
 puts $report [format "macro area             %10.1f um2" $macro_area]
 puts $report [format "core                   %7.3f x %7.3f um" $core_width $core_height]
 puts $report [format "die                    %7.3f x %7.3f um" $die_width $die_height]
-puts $report [format "starting utilization   %10.1f %%" [expr {100.0 * $utilization}]]
+puts $report [format "starting utilization   %10.1f %%" [expr {100.0 * $starting_utilization}]]
 close $report
 
 # ------------------------------------------------------------------
