@@ -80,8 +80,8 @@ $(FLOW_BUILD)/stamps/route.md5: $(FLOW_BUILD)/5_1_grt.odb flow/scripts/5_route.t
 $(FLOW_BUILD)/stamps/eco.md5: $(FLOW_BUILD)/5_route.odb flow/scripts/5_2_eco.tcl $(FLOW_BASE_TCL) $(FLOW_SDC) constraints/shift.sdc flow-force
 	$(call content_stamp,$(FLOW_BUILD)/5_route.odb flow/scripts/5_2_eco.tcl $(FLOW_BASE_TCL) $(FLOW_SDC) constraints/shift.sdc,)
 
-$(FLOW_BUILD)/stamps/final.md5: $(FLOW_BUILD)/5_route.odb flow/scripts/6_final.tcl flow/scripts/6_gds.py $(FLOW_BASE_TCL) flow-force
-	$(call content_stamp,$(FLOW_BUILD)/5_route.odb flow/scripts/6_final.tcl flow/scripts/6_gds.py $(FLOW_BASE_TCL),)
+$(FLOW_BUILD)/stamps/final.md5: $(FLOW_BUILD)/5_2_eco.odb flow/scripts/6_final.tcl flow/scripts/6_gds.py $(FLOW_BASE_TCL) flow-force
+	$(call content_stamp,$(FLOW_BUILD)/5_2_eco.odb flow/scripts/6_final.tcl flow/scripts/6_gds.py $(FLOW_BASE_TCL),)
 
 # ------------------------------------------------------------------
 # Synthesis
@@ -155,11 +155,7 @@ $(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/stamps/route.md5
 	$(call openroad_stage,flow/scripts/5_route.tcl,5_route)
 
 # The timing ECO repairs what the routed, extracted layout still misses,
-# one session a mode, and routes the changed nets again. The final stage
-# does not read it yet: its repair met timing on run R10's extracted
-# layout, but the incremental detailed route stalled at 777 violations
-# and its third attempt was stopped by the kernel for memory, with a
-# sign-off run beside it (run record R10).
+# one session a mode, and routes the whole design again from the guides.
 $(FLOW_BUILD)/5_2_eco.odb: $(FLOW_BUILD)/stamps/eco.md5
 	$(call openroad_stage,flow/scripts/5_2_eco.tcl,5_2_eco)
 

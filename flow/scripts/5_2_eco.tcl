@@ -229,10 +229,10 @@ if {$eco_round eq "func"} {
   utl::info FLW 752 "Slew: [llength $drivers] drivers of nets over the limit, $resized made stronger."
   step_done "Slew repair"
 
-  repair_timing -setup -setup_margin 10
+  repair_timing -setup -setup_margin 15
   step_done "Setup repair"
 }
-repair_timing -hold -hold_margin 5 -setup_margin 10
+repair_timing -hold -hold_margin 8 -setup_margin 15
 step_done "Hold repair"
 
 # ------------------------------------------------------------------
@@ -290,12 +290,15 @@ if {$eco_round eq "func"} {
 # Detailed route
 # ------------------------------------------------------------------
 
-# A pin without an access point (DRT-1231) stops the router, also on
-# nets that the ECO did not touch. Those nets lose their wires as well,
-# and the route runs again. On R09's database the router also stalled
-# at 159 violations, shorts and cut spacing between new hold buffers'
-# nets and wires that it kept, so the nets named in a violation lose
-# their wires and the route runs again too.
+# An incremental detailed route of only the changed nets did not
+# converge on this design: on R10's database it stalled at 777
+# violations (shorts and end-of-line spacing on M2 and M3 between the
+# new cells' nets and wires that it kept), and on R09's at 159. So every
+# net loses its wires here and the router runs in full from the guides,
+# which the incremental global route has kept for the unchanged nets and
+# made for the changed ones, as the routing stage does. A pin without an
+# access point (DRT-1231), or a net named in a remaining violation,
+# loses its wires again for a further attempt.
 proc destroy_wire {net} {
   if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
@@ -304,8 +307,14 @@ proc destroy_wire {net} {
   return 0
 }
 
+set removed 0
+foreach net [[ord::get_db_block] getNets] {
+  incr removed [destroy_wire $net]
+}
+utl::info FLW 757 "Wires removed from $removed nets, to be routed again from their guides."
+
 set drc_report $build_dir/reports/5_2_eco_drc.rpt
-foreach attempt {1 2 3 4} {
+foreach attempt {1 2 3} {
   utl::teeStringBegin
   set failed [catch {
     detailed_route \
@@ -316,7 +325,7 @@ foreach attempt {1 2 3 4} {
   set route_log [utl::teeStringEnd]
   if {$failed} {
     set blocked [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
-    if {$attempt == 4 || ![llength $blocked]} {
+    if {$attempt == 3 || ![llength $blocked]} {
       utl::error FLW 752 "Detailed route failed: $message"
     }
     foreach {match pin_name} $blocked {
@@ -337,7 +346,7 @@ foreach attempt {1 2 3 4} {
   if {$violations == 0} {
     break
   }
-  if {$attempt == 4} {
+  if {$attempt == 3} {
     utl::error FLW 754 "Detailed route ended with $violations violations."
   }
   set source [open $drc_report]
