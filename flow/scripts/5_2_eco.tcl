@@ -94,6 +94,22 @@ if {$eco_round eq "shift"} {
   unset_case_analysis [get_ports scan_en]
   set_case_analysis 1 [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*"] -filter "name == SE"]
 
+  # The tester's ports count from the mean arrival of scan_clk, which
+  # the constraints took while the gated registers had no clock. That
+  # mean was 13 ps early at FF on R10's final database (a register of
+  # link group 1 at 183.0 ps, where sign-off counts from one at 196.0 ps),
+  # which read the AXI4-Lite outputs' hold 13 ps better than sign-off
+  # (-48.7 against -61.6 ps). With every register clocked, the budgets
+  # are set again as the constraints set them.
+  set scan_outside [at_mean_arrival scan_clk]
+  set tester_inputs  [get_ports -filter "direction == input" {scan_in* rx_data* rx_valid* db_* cfg_* rst_*}]
+  set tester_outputs [get_ports -filter "direction == output" {scan_out* tx_* db_* cfg_*}]
+  set_input_delay  {*}$scan_outside -max 2000 $tester_inputs
+  set_input_delay  {*}$scan_outside -min 0    $tester_inputs
+  set_output_delay {*}$scan_outside -max 2000 $tester_outputs
+  set_output_delay {*}$scan_outside -min 0    $tester_outputs
+  utl::info FLW 758 "Tester ports count from [get_full_name [lindex $scan_outside end]]."
+
   # In scan mode the lanes show their low-half registers, over the same
   # cells as the functional transmit window, which a hold buffer would
   # narrow. They met shift hold without one in run R09.
