@@ -77,8 +77,8 @@ $(FLOW_BUILD)/stamps/grt.md5: $(FLOW_BUILD)/4_cts.odb flow/scripts/5_1_grt.tcl $
 $(FLOW_BUILD)/stamps/route.md5: $(FLOW_BUILD)/5_1_grt.odb flow/scripts/5_route.tcl $(FLOW_BASE_TCL) $(FLOW_SDC) flow-force
 	$(call content_stamp,$(FLOW_BUILD)/5_1_grt.odb flow/scripts/5_route.tcl $(FLOW_BASE_TCL) $(FLOW_SDC),)
 
-$(FLOW_BUILD)/stamps/eco.md5: $(FLOW_BUILD)/5_route.odb flow/scripts/5_2_eco.tcl $(FLOW_BASE_TCL) $(FLOW_SDC) constraints/shift.sdc flow-force
-	$(call content_stamp,$(FLOW_BUILD)/5_route.odb flow/scripts/5_2_eco.tcl $(FLOW_BASE_TCL) $(FLOW_SDC) constraints/shift.sdc,)
+$(FLOW_BUILD)/stamps/eco.md5: $(FLOW_BUILD)/5_route.odb flow/scripts/5_2_eco.tcl flow/scripts/clock_tree.tcl $(FLOW_BASE_TCL) $(FLOW_SDC) constraints/shift.sdc flow-force
+	$(call content_stamp,$(FLOW_BUILD)/5_route.odb flow/scripts/5_2_eco.tcl flow/scripts/clock_tree.tcl $(FLOW_BASE_TCL) $(FLOW_SDC) constraints/shift.sdc,)
 
 $(FLOW_BUILD)/stamps/final.md5: $(FLOW_BUILD)/5_2_eco.odb flow/scripts/6_final.tcl flow/scripts/6_gds.py $(FLOW_BASE_TCL) flow-force
 	$(call content_stamp,$(FLOW_BUILD)/5_2_eco.odb flow/scripts/6_final.tcl flow/scripts/6_gds.py $(FLOW_BASE_TCL),)

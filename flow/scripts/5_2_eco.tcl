@@ -209,7 +209,21 @@ proc stronger_master {master} {
   return $best
 }
 
-if {$eco_round eq "func"} {
+# The detailed route that follows moves the slew of a net by a few tens
+# of picoseconds: on R10's database, after the full route, 51 pins read
+# over the limit, some of whose drivers the round had not seen over it.
+# So a driver is made stronger where its net comes within 20% of the
+# limit. A buffer of 12 or more that has no stronger size, such as the
+# BUFx24 cells of two enable nets of up to 63 loads and 136 um across,
+# has its loads split into nearby groups of at most 8 within 20 um,
+# each behind a buffer of its own. Logic drivers without a stronger
+# size are left as they are: splitting their nets too (120 nets behind
+# 616 buffers on R10's database) puts a stage into logic paths whose new
+# wires this view does not see.
+source [file dirname [info script]]/clock_tree.tcl
+
+proc slew_drivers {limit} {
+  set_max_transition $limit [current_design]
   sta::redirect_string_begin
   report_check_types -max_slew -violators
   set slew_report [sta::redirect_string_end]
@@ -234,15 +248,83 @@ if {$eco_round eq "func"} {
       lappend drivers $driver
     }
   }
+  return $drivers
+}
+
+# A net that reaches a clock pin belongs to a tree and is left alone.
+proc drives_clock_pin {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return [$iterm getNet]
+    }
+  }
+  return "NULL"
+}
+
+proc split_loads {net index} {
+  set block [ord::get_db_block]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [iterm_point $iterm]
+    }
+  }
+  set clusters [cluster_points $loads 8 [expr {20 * [[ord::get_db_block] getDbUnitsPerMicron]}]]
+  if {[llength $clusters] < 2} {
+    return 0
+  }
+  set part 0
+  foreach cluster $clusters {
+    set name slew_split_${index}_$part
+    set output [odb::dbNet_create $block $name]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L] ${name}_buffer]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    foreach point $cluster {
+      set iterm [lindex $point 2]
+      $iterm disconnect
+      $iterm connect $output
+    }
+    place_at $buffer [points_center $cluster]
+    incr part
+  }
+  return $part
+}
+
+if {$eco_round eq "func"} {
+  set slew_limit 320
+  set drivers [slew_drivers [expr {0.8 * $slew_limit}]]
   set resized 0
+  set split 0
+  set split_buffers 0
   foreach driver $drivers {
+    set net [output_net $driver]
+    if {$net eq "NULL" || [drives_clock_pin $net]} {
+      continue
+    }
     set master [stronger_master [$driver getMaster]]
     if {$master ne ""} {
       $driver swapMaster $master
       incr resized
+    } elseif {[regexp {^BUFx([0-9]+)f?_} [[$driver getMaster] getName] -> drive] && $drive >= 12} {
+      set parts [split_loads $net $split]
+      if {$parts > 0} {
+        incr split
+        incr split_buffers $parts
+      }
     }
   }
-  utl::info FLW 752 "Slew: [llength $drivers] drivers of nets over the limit, $resized made stronger."
+  set_max_transition $slew_limit [current_design]
+  utl::info FLW 752 "Slew: [llength $drivers] drivers of nets within 20% of the limit, $resized made stronger, $split nets split behind $split_buffers buffers."
   step_done "Slew repair"
 
   repair_timing -setup -setup_margin 15
