@@ -110,6 +110,30 @@ if {$eco_round eq "shift"} {
   set_output_delay {*}$scan_outside -min 0    $tester_outputs
   utl::info FLW 758 "Tester ports count from [get_full_name [lindex $scan_outside end]]."
 
+  # The functional inputs and their port buffers' outputs take no hold
+  # buffer in this round, as at the tree stage: on R10's database a
+  # shift hold buffer at db_cmd_ready cost its functional paths 35 ps
+  # and left them 13 ps short at SS. The reset inputs stay free, since
+  # their synchronizers' first stages miss shift hold and their
+  # functional paths have over 1 ns to spare.
+  set held_nets {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || ![regexp {^(rx_data|rx_valid|db_|cfg_)} [$bterm getName]]} {
+      continue
+    }
+    set net [$bterm getNet]
+    lappend held_nets $net
+    foreach iterm [$net getITerms] {
+      set output [[$iterm getInst] findITerm Y]
+      if {[string match input* [[$iterm getInst] getName]] && $output ne "NULL"} {
+        lappend held_nets [$output getNet]
+      }
+    }
+  }
+  foreach net $held_nets {
+    $net setDoNotTouch 1
+  }
+
   # In scan mode the lanes show their low-half registers, over the same
   # cells as the functional transmit window, which a hold buffer would
   # narrow. They met shift hold without one in run R09.
@@ -331,6 +355,11 @@ if {$eco_round eq "func"} {
   step_done "Setup repair"
 }
 repair_timing -hold -hold_margin 8 -setup_margin 15
+if {$eco_round eq "shift"} {
+  foreach net $held_nets {
+    $net setDoNotTouch 0
+  }
+}
 step_done "Hold repair"
 
 # ------------------------------------------------------------------
