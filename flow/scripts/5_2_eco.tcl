@@ -237,10 +237,12 @@ proc stronger_master {master} {
 # of picoseconds: on R10's database, after the full route, 51 pins read
 # over the limit, some of whose drivers the round had not seen over it.
 # So a driver is made stronger where its net comes within 20% of the
-# limit. A buffer of 12 or more that has no stronger size, such as the
-# BUFx24 cells of two enable nets of up to 63 loads and 136 um across,
-# has its loads split into nearby groups of at most 8 within 20 um,
-# each behind a buffer of its own. Logic drivers without a stronger
+# limit. A buffer of 12 or more, such as the BUFx24 and BUFx16f cells of
+# two enable nets of up to 63 loads and 136 um across, has its loads
+# split into nearby groups of at most 8 within 20 um, each behind a
+# buffer of its own, since a stronger size does not shorten the wire:
+# in run R11 the BUFx16f of one such net was made a BUFx24, and its
+# far loads still saw 0.407 ns at SS. Logic drivers without a stronger
 # size are left as they are: splitting their nets too (120 nets behind
 # 616 buffers on R10's database) puts a stage into logic paths whose new
 # wires this view does not see.
@@ -335,16 +337,18 @@ if {$eco_round eq "func"} {
     if {$net eq "NULL" || [drives_clock_pin $net]} {
       continue
     }
-    set master [stronger_master [$driver getMaster]]
-    if {$master ne ""} {
-      $driver swapMaster $master
-      incr resized
-    } elseif {[regexp {^BUFx([0-9]+)f?_} [[$driver getMaster] getName] -> drive] && $drive >= 12} {
+    if {[regexp {^BUFx([0-9]+)f?_} [[$driver getMaster] getName] -> drive] && $drive >= 12} {
       set parts [split_loads $net $split]
       if {$parts > 0} {
         incr split
         incr split_buffers $parts
+        continue
       }
+    }
+    set master [stronger_master [$driver getMaster]]
+    if {$master ne ""} {
+      $driver swapMaster $master
+      incr resized
     }
   }
   set_max_transition $slew_limit [current_design]
