@@ -11,10 +11,10 @@ is delivered as one flat hard block on ASAP7, timed at 850 MHz at SS (0.63 V, 10
 edge, to the neighboring data-array controllers on its east edge, and to the configuration master, the clock spine and
 the tester on its north edge. Its ports, messages and registers are those of the Dollarbird-VCT interface datasheet.
 
-The figures below are those of run R10, built from a clean checkout, and of ``make views`` on R10's final database,
-unless a figure names another run. The block is not signed off: R10 misses setup at SS by 22.4 ps, hold by up to
-24.6 ps, shift output hold on the AXI4-Lite outputs, the transmit window in sign-off timing and the slew limit on 185
-nets at SS, as its record lists.
+The figures below are those of run R12, release 1.0, and of ``make views`` on R12's final database, unless a figure
+names another run. The block is not signed off: every register path meets setup and hold in both modes at SS, TT and
+FF, but the transmit window misses in sign-off's output timing (45.3 ps of setup and 17.5 ps of hold at SS), and two
+load pins of one net exceed the slew limit at SS by 0.2 ps, as its record lists.
 
 2 Outline and pins
 ==================
@@ -92,7 +92,7 @@ via straps, M5 and M6 straps at 5.4 um over the core, M5 straps at 3.2 um over e
 register file, and the M1 and M2 rails.
 
 Static IR drop is held within 3% of the supply on each rail inside the block. The limit is shared between levels,
-since their drops add, so the top grid's own drop up to the M9 pins must be budgeted by the integrator. R10 measured
+since their drops add, so the top grid's own drop up to the M9 pins must be budgeted by the integrator. R12 measured
 0.95% on the worse rail (6.6 mV, at the PMT register file) at TT with the workload's activity. The SRAM models carry no power, and the power and
 drop figures assume the macro power of the specification's locked limits, listed below.
 
@@ -105,7 +105,7 @@ fakeregfile_128x64     1      0.8           0.8
 fakeregfile_64x64      1      0.8           0.8
 =====================  =====  ============  ===========
 
-The block drew 59.9 mW on the workload at TT in R10, macros included at these figures.
+The block drew 60.0 mW on the workload at TT in R12, macros included at these figures.
 
 4 Clocks
 ========
@@ -128,17 +128,17 @@ scan_clk     port scan_clk, north edge, from the tester       10 ns     shift mo
 ===========  ===============================================  ========  ===============================
 
 Insertion is the latency from the core_clk port to a register's clock pin, late and without OCV derates, and skew is
-its range over the registers and macro clock pins of one clock. The figures of R10's final database (the project's
+its range over the registers and macro clock pins of one clock. The figures of R12's final database (the project's
 clock-tree check, extracted parasitics) are listed below.
 
 =====================================  =================  =================  ================
 Clock                                  SS (ps)            FF (ps)            Limit
 =====================================  =================  =================  ================
-core_clk insertion, max                325.1              223.4              350 ps
-core_clk skew                          70.7               58.3               80 ps
-cfg_clk insertion, max                 322.1              190.5              420 ps
-cfg_clk skew                           20.4               17.4               80 ps
-cfg_clk to core_clk, span              70.7               58.3               80 ps
+core_clk insertion, max                322.8              223.9              350 ps
+core_clk skew                          72.4               61.2               80 ps
+cfg_clk insertion, max                 306.4              182.5              420 ps
+cfg_clk skew                           21.6               18.4               80 ps
+cfg_clk to core_clk, span              72.4               61.2               80 ps
 rx_fclkN at the capture flops, R08    74.0 to 83.4       44.3 to 54.2       none
 =====================================  =================  =================  ================
 
@@ -185,9 +185,9 @@ rst_rx_n
 The transmit window is met by a lane when its data arrival at the port, less that of tx_fclkN from the same core_clk
 edge, lies within -37.0 to +9.7 ps. That is the +/-45 ps window less 35.3 ps of setup and 8 ps of hold uncertainty.
 Receive data is captured inside the block on both edges of rx_fclkN, and each group's capture spread must stay within
-40 ps. Both are reported per group in the skew reports (section 8). In R10 the offsets lie between -8.2 and +8.1 ps at
-SS, and the receive spread is 9.5 to 15.1 ps at SS. Sign-off's output timing, with 5% OCV on the clock path that the
-lanes share with tx_fclkN, still misses the window by 44.7 ps at SS (design review L1).
+40 ps. Both are reported per group in the skew reports (section 8). In R12 the offsets lie between -8.7 and +9.2 ps at
+SS, and the receive spread is 13.3 to 20.6 ps at SS. Sign-off's output timing, with 5% OCV on the clock path that the
+lanes share with tx_fclkN, still misses the window by 45.3 ps at SS (design review L1).
 
 In every mode the inputs are driven by a BUFx4 (LVT) and the ports carry 5 fF, the transmit ports 10 fF.
 
@@ -260,7 +260,7 @@ dollarbird_vct_func.sdc, _shift.sdc           yes         hand-off constraints o
 dollarbird_vct_skew_slow.txt, _fast.txt       yes         per-group receive spread and transmit offsets
 ============================================  ==========  =========================================================
 
-The committed views were made from R10's final database. The timing models are written with the
+The committed views were made from R12's final database. The timing models are written with the
 inputs ideally driven, so the top gives its own drivers. In the func models the forwarded clock ports tx_fclk0 to 3
 and cfg_clk_out carry arcs related to themselves, since the func constraints define those clocks on the ports, so
 their delay from core_clk is not in the model. The shift models time them from scan_clk.
@@ -273,20 +273,28 @@ loads, budgets and exceptions of the project's constraints, with their reasons, 
 built tree. The project's constraints count the data-bank, AXI4-Lite and tester budgets from the mean clock arrival at
 the registers, through a reference register inside the block. In the hand-off SDC that arrival is resolved to numbers
 measured on the final extracted database at SS, where setup is signed off: the late arrival is added to each -max
-delay and the early arrival to each -min delay. The resolved arrivals of R10's database are listed below.
+delay and the early arrival to each -min delay. The resolved arrivals of R12's database are listed below.
 
 ===========  ========================================  ============  ============  ==========
 Clock        Reference register                        Early (ps)    Late (ps)     Mean (ps)
 ===========  ========================================  ============  ============  ==========
-core_clk     u_resp.data_second[5][240]                265.56        310.51        288.03
-cfg_clk      u_cfg.write_strobe                        283.97        327.84        307.22
-scan_clk     u_link_tx3.high_data[26]                  279.21        322.66        300.89
+core_clk     u_pmt.job_store[53][0]                    265.33        311.34        288.34
+cfg_clk      u_cfg.write_strobe                        267.74        310.13        290.89
+scan_clk     u_link_tx2.low_data[11]                   278.69        321.36        300.01
 ===========  ========================================  ============  ============  ==========
 
-The cfg_clk delays are taken less the latency that cfg_clk already carries from its divider (190.69 ps early and
-218.19 ps late), since a generated clock brings that latency to the ports. The registers are reached earlier at FF,
+The cfg_clk delays are taken less the latency that cfg_clk already carries from its divider (174.51 ps early and
+200.63 ps late), since a generated clock brings that latency to the ports. The registers are reached earlier at FF,
 so a hold check at FF with the hand-off SDC is optimistic on these inputs and pessimistic on these outputs by the
 difference.
+
+The shift mode's mean arrival is taken as the project's shift constraints take it in the flow: with scan_en held at 1,
+where the timer passes no clock edge through a clock gate, so the registers behind the gates are left out of the mean.
+Sign-off times those registers, and its mean lies later: on R10's final database, 13 ps later at FF (196.0 against
+183.0 ps). The flow's ECO takes the mean with every register clocked, but the hand-off shift SDC does not yet, so its
+scan_clk budgets count from an earlier arrival than sign-off's (by 13 ps at FF on R10's database; the difference at
+SS, where the SDC is resolved, was not measured). This is a known weakness of the shift view; the functional mode has
+no such hold on its clock gates.
 
 ``make views`` reads each hand-off SDC on the final netlist in a fresh session and compares the worst setup and hold
 slack through every port with that of the project's constraints on the database, at SS. On R07's database all 968

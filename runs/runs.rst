@@ -111,3 +111,23 @@ the 5% derates and 3% setup uncertainty of the SDC. Before the clock tree the cl
      - 0
      - 0 router violations in the route stage; 777 left by the ECO route; routing and DRC pass
      - 62,152 standard cells, 10.59% SLVT
+   * - R11
+     - clean checkout: ECO with a full detailed route from the guides, shift budgets from the full mean arrival,
+       functional inputs held in the shift round, slew repair with a 20% margin; route, ECO, GDS, views, full sign-off
+     - GDS, views and sign-off
+     - +14.0 (SS, func registers); -45.1 (transmit outputs)
+     - -4,504 (transmit outputs only)
+     - +13.6 (SS), +4.5 (FF), +4.5 (shift, FF); -17.8 (transmit outputs)
+     - 0
+     - 0 router violations after the ECO; routing and DRC pass
+     - 63,919 standard cells, 10.31% SLVT
+   * - R12
+     - release 1.0: R11's build with the ECO's slew repair splitting strong buffers' nets before upsizing; ECO, GDS,
+       views, full sign-off
+     - GDS, views and sign-off
+     - +13.0 (SS, func registers); -45.3 (transmit outputs)
+     - -4,533 (transmit outputs only)
+     - +14.4 (SS), +5.2 (FF), +4.6 (shift, FF); -17.5 (transmit outputs)
+     - 0
+     - 0 router violations after the ECO; routing and DRC pass; 2 slew pins at SS
+     - 63,933 standard cells, 10.30% SLVT

@@ -9,21 +9,9 @@ about 50,000 instances and eight SRAM macros, in the modes `func` and `shift`.
 
 ![Routed design](runs/final.png)
 
-The picture shows the routed design of run R10: the four tag banks on the south edge as two facing pairs, the
-victim-buffer macros and the register files on the north edge, the link groups on the west edge and the data-bank port
-on the east edge.
-
-**Status: not signed off.** Run R10 builds the frozen design from a clean checkout through synthesis, the designed
-clock tree, global and detailed routing, GDS and the hand-off views, and the full sign-off of both modes at SS, TT and
-FF ends in SIGNOFF OPEN with 26 checks passed and two open: slack and electrical (the recording run, in which lock
-and record do not apply; lock passes in every other run). Routing, DRC, LVS, IR drop (0.95% on
-the worse rail), power, equivalence, the RTL comparison, crossings, clock-pin slew and port skew, the bench on both
-netlists, coverage, mutants and the outline goal pass, and so do the project's own checks at SS and FF (insertion,
-skew, receive spread, transmit window, scan shift, four-state, cells). Setup misses by 22.4 ps at SS, hold by up to
-24.6 ps, shift output hold by 61.6 ps on the AXI4-Lite outputs, the transmit window by up to 44.7 ps in sign-off timing,
-and 185 nets exceed the slew limit at SS. The routed-database ECO stage (`make eco`) repairs the register misses on the
-extracted layout, but its incremental detailed route did not converge, so the final database is written without it.
-Each miss stands in `signoff/pending` with its figure and cause. The figures below are from the runs in `runs/`.
+The picture shows the routed design of run R12, release 1.0: the four tag banks on the south edge as two facing
+pairs, the victim-buffer macros and the register files on the north edge, the link groups on the west edge and the
+data-bank port on the east edge.
 
 **RTL freeze.** The RTL is frozen as of the commit that declares it, with the outline that 54% starting utilization
 gives: die 266.976 x 169.020 um, core 261.576 x 163.620 um (2.7 um core margin on each side, aspect 1.599:1). One RTL
@@ -36,30 +24,50 @@ Each figure names the run that gave it (records in `runs/`).
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Sustained tag-bank accesses per core cycle | 1.0 | 1.000 | bench workload, signoff goals (R10) |
-| Receive flits per forwarded-clock cycle | 1.0 | 1.000 | bench workload (R10) |
-| Transmit flits per forwarded-clock cycle | 1.0 | 1.000 | bench workload (R10) |
-| Miss-token latency, receive crossing to transmit flops | at most 8 core cycles | 7 (`miss_token_cycles`, measured at the ports; 9 link to link) | bench latency run (R10) |
-| Instances | about 50,000 | 51,868 synthesized cells; 48,282 logic cells and 13,717 registers in the final netlist | R10 |
-| Setup, func, SS / TT / FF | no negative slack | -22.4 ps at SS (40 endpoints), TT and FF pass (register paths) | R10 |
-| Hold, func, SS / TT / FF | no negative slack | pass / pass / -10.2 ps (79 endpoints) | R10 |
-| Hold, shift, SS / TT / FF | no negative slack | -24.6 / -20.1 / -21.4 ps (reset synchronizer inputs); AXI4-Lite output hold -61.6 ps | R10 |
-| Transmit window at the ports | +/-45 ps | sign-off output timing -44.7 ps setup and -18.7 ps hold at SS; nominal offsets -8.2 to +8.1 ps at SS (own script, passes) | R10 |
-| Receive spread per group | 40 ps | 9.5 to 15.1 ps at SS | R10 |
-| Insertion delay, core_clk and cfg_clk | 350 ps and 420 ps | 325.1 and 322.1 ps at SS, 223.4 and 190.5 ps at FF | R10 |
-| Clock skew | 80 ps | core_clk 70.7 ps at SS, 58.3 ps at FF; cfg_clk to core_clk 70.7 ps at SS | R10 |
-| Clock-pin slew at TT | 60 ps | pass (sign-off clocks check) | R10 |
-| Signal slew and capacitance | Liberty limits | 185 slew misses at SS, 27 at TT, 38 at FF; capacitance passes | R10 |
-| Routing on M1 to M7, DRC, LVS | clean | 0 router violations; routing, DRC and LVS pass | R10 |
-| Static IR drop per rail | 3% | 0.95% on the worse rail (R08 before the grid change: 2.999%) | R10 |
-| Power on the workload at TT | (recorded) | 59.9 mW, of which 41.7 mW macros by the stated estimates | R10 |
-| SLVT share of cells | at most 28% | 10.59% | R10 |
-| Starting utilization and aspect | 54%, about 1.6:1 | 54.48% at the floorplan; 58.7% after routing | R10 |
-| Mutants caught | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 | R10 |
-| Coverage, lines and branches | 90% | 100% and 100% | R10 |
+| Sustained tag-bank accesses per core cycle | 1.0 | 1.000 | bench workload, signoff goals (R12) |
+| Receive flits per forwarded-clock cycle | 1.0 | 1.000 | bench workload (R12) |
+| Transmit flits per forwarded-clock cycle | 1.0 | 1.000 | bench workload (R12) |
+| Miss-token latency, receive crossing to transmit flops | at most 8 core cycles | 7 (`miss_token_cycles`, measured at the ports; 9 link to link) | bench latency run (R12) |
+| Instances | about 50,000 | 51,868 synthesized cells; 48,282 logic cells and 13,717 registers in the final netlist (63,933 placed standard cells) | R12 |
+| Setup, func, SS / TT / FF | no negative slack | register paths +13.0 / +142.2 / +198.0 ps; transmit outputs -45.3 / -33.3 / -27.0 ps | R12 |
+| Hold, func, SS / TT / FF | no negative slack | register paths +14.4 / +13.8 / +5.2 ps; transmit outputs -17.5 / -5.6 / +0.8 ps | R12 |
+| Hold, shift, SS / TT / FF | no negative slack | +24.3 / +13.8 / +4.6 ps; output hold passes | R12 |
+| Transmit window at the ports | +/-45 ps | sign-off output timing -45.3 ps setup and -17.5 ps hold at SS; nominal offsets -8.7 to +9.2 ps at SS (own script, passes) | R12 |
+| Receive spread per group | 40 ps | 13.3 to 20.6 ps at SS | R12 |
+| Insertion delay, core_clk and cfg_clk | 350 ps and 420 ps | 322.8 and 306.4 ps at SS, 223.9 and 182.5 ps at FF | R12 |
+| Clock skew | 80 ps | core_clk 72.4 ps at SS, 61.2 ps at FF; cfg_clk to core_clk 72.4 ps at SS | R12 |
+| Clock-pin slew at TT | 60 ps | 47.6 ps (sign-off clocks check) | R12 |
+| Signal slew and capacitance | Liberty limits | 2 slew misses at SS (0.3202 ns against 0.32), none at TT and FF; capacitance passes | R12 |
+| Routing on M1 to M7, DRC, LVS | clean | 0 router violations; routing, DRC and LVS pass | R12 |
+| Static IR drop per rail | 3% | 0.95% on the worse rail (R08 before the grid change: 2.999%) | R12 |
+| Power on the workload at TT | (recorded) | 60.0 mW, of which 41.7 mW macros by the stated estimates | R12 |
+| SLVT share of cells | at most 28% | 10.30% | R12 |
+| Starting utilization and aspect | 54%, about 1.6:1 | 54.48% at the floorplan; 59.0% after routing | R12 |
+| Mutants caught | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 | R12 |
+| Coverage, lines and branches | 90% | 100% and 100% | R12 |
 
 The SRAM views are the kit's abstract fakeram models with typical timing only, so every timing and power figure that
 includes a macro is an estimate.
+
+## Release 1.0
+
+**Release 1.0 is not signed off.** It is the commit tagged `v1.0`. Its layout, views and figures come from run R12,
+which built the flow of commit 4e2cf11 (unchanged in the tagged commit) on top of run R11, a `make signoff` from a
+clean checkout with an empty build folder (records in `runs/r11_release_run.rst` and `runs/r12_release.rst`). The full
+sign-off of both modes at SS, TT and FF leaves two items open, each in `signoff/pending` with its figure and cause:
+
+- **Transmit window** (slack: output setup and hold, func): sign-off's output timing misses the +/-45 ps window by
+  45.3 ps (setup) and 17.5 ps (hold) at SS, 27.0 ps of setup at FF. The lane transitions are launched by core_clk
+  through the lane mux's select, a path that earns no credit for the buffers it shares with the forwarded clock, and
+  the inverting lanes spread 30 ps before OCV (design review L1). Three attempts are recorded; the RTL is unchanged.
+  The project's own window check, without OCV on the shared path, passes (offsets -8.7 to +9.2 ps at SS).
+- **Slew** (electrical, SS only): two load pins of one net read 0.3202 and 0.3201 ns against 0.32 ns, behind an
+  OA211x2 SLVT driver that has no stronger size. TT and FF pass.
+
+Everything else passes: every register path meets setup and hold in both modes at SS, TT and FF (worst setup +13.0 ps
+at SS, worst hold +4.6 ps at FF), and so do routing, DRC, LVS, IR drop, power, equivalence, the RTL comparison,
+crossings, clock-pin slew and port skew, the bench on both netlists, coverage, mutants and the outline goal. The
+project's own checks pass at SS and FF.
 
 ## Layout of the repository
 
@@ -91,8 +99,8 @@ The project needs the machine's `signoff` command (the project's sign-off), Open
 | `make model` | both Murphi models (outside CI); `make model-faults` shows that weakened models fail |
 | `make place` | synthesis, floorplan and timing-driven placement into `build/flow/` |
 | `make final` | the flow to the final database, GDS and routed picture in `build/flow/` |
-| `make eco` | the timing ECO on the routed database into `build/flow/5_2_eco.odb`; its incremental route does not converge yet, and the final stage does not read it |
-| `make signoff` | the flow to GDS, the full sign-off run and the project's own checks (`make own-checks`); `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
+| `make eco` | the timing ECO on the routed, extracted database into `build/flow/5_2_eco.odb`: slew, setup and hold repair per mode, then a full detailed route from the guides; the final stage reads it |
+| `make signoff` | the flow to GDS, the hand-off views, the full sign-off run and the project's own checks (`make own-checks`); `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make views` | the hand-off views in `build/flow/views/`: GDS, LEF abstract, a Liberty timing model for each mode and corner, netlist, SPEF and SDC |
 
 `make test` is the test command of continuous integration (`.ci/run`). `build/` may be a link to a folder elsewhere.
