@@ -61,6 +61,13 @@ The own checks passed at SS and FF: core_clk insertion 322.8 / 223.9 ps, skew 72
 +9.2 ps at SS, SLVT share 10.30%, scan shift through all 16 chains and the four-state runs. Sign-off also gave 60.0 mW
 on the workload at TT, 0.95% IR drop on the worse rail and 47.6 ps of clock-pin slew at TT.
 
-The views of R12 (``make views`` inside the release build) were committed, and a recording sign-off and the
-``--release`` run followed on the same build; their results are in the release section of the README and in
-runs/runs.rst.
+The views of R12 (``make views`` inside the release build) were then committed, with the pending rows above, and two
+sign-off runs followed on the same build:
+
+- ``signoff run signoff/dollarbird_vct.toml -j 8 --record`` (``build/signoff/r12_record``): SIGNOFF OPEN, 26 checks
+  passed, slack and electrical open; rebuilt passes on the committed views; runs/signoff.csv renewed from it.
+- ``signoff run signoff/dollarbird_vct.toml -j 6 --release`` (``build/signoff/r12_release``): SIGNOFF FAIL, 27 checks
+  passed, slack and electrical failed, since the release bars allow no open row.
+
+Lock is not applicable in the release build's checkout, which lies outside the project folder; ``signoff lock`` in the
+project passes.

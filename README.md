@@ -69,6 +69,13 @@ at SS, worst hold +4.6 ps at FF), and so do routing, DRC, LVS, IR drop, power, e
 crossings, clock-pin slew and port skew, the bench on both netlists, coverage, mutants and the outline goal. The
 project's own checks pass at SS and FF.
 
+On the release build, the recording sign-off run (`signoff run signoff/dollarbird_vct.toml -j 8 --record`, with R12's
+views committed) ends in SIGNOFF OPEN: 26 checks pass, slack and electrical are open, and rebuilt shows the committed
+views equal to the ones the build made. `signoff run signoff/dollarbird_vct.toml --release` ends in SIGNOFF FAIL with
+27 checks passed: the release bars take the open rows as failures, slack (the transmit window) and electrical (the two
+slew pins). Lock is not applicable in a checkout outside the project folder, and passes in the project
+(`signoff lock`).
+
 ## Layout of the repository
 
 | Folder | Content |
