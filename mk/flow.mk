@@ -30,8 +30,8 @@ OPENROAD_RUN = env FLOW_BUILD=$(FLOW_BUILD) FLOW_SDC=$(FLOW_SDC) FLOW_THREADS=$(
 # Placement and earlier stages depend on their own scripts only, listed
 # here, so that a later stage's script does not send the floorplan round
 # again.
-FLOW_LATE_TCL = $(addprefix flow/scripts/,4_cts.tcl 4_cts_hold.tcl 4_cts_hold_shift.tcl 4_cts_report.tcl clock_tree.tcl rx_match.tcl 5_1_grt.tcl 5_2_eco.tcl 5_route.tcl 6_final.tcl 6_picture.tcl reports.tcl views.tcl \
-                                          handoff_sdc.tcl handoff_sdc_check.tcl skew_report.tcl)
+FLOW_LATE_TCL = $(addprefix flow/scripts/,4_cts.tcl 4_cts_hold.tcl 4_cts_hold_shift.tcl 4_cts_report.tcl clock_tree.tcl 5_1_grt.tcl 5_2_eco.tcl 5_route.tcl 6_final.tcl 6_picture.tcl reports.tcl views.tcl \
+                                          handoff_sdc.tcl handoff_sdc_check.tcl shift_sdc.tcl skew_report.tcl)
 FLOW_EARLY_TCL = channel_mouths.tcl ci_checks.tcl constraints.tcl floorplan.tcl global_place.tcl ir_estimate.tcl \
                  macros.tcl pdn.tcl picture.tcl pins.tcl place.tcl regions.tcl scan_stitch.tcl scan_swap.tcl setup.tcl
 FLOW_TCL      = $(sort $(addprefix flow/scripts/,$(FLOW_EARLY_TCL)))
@@ -77,8 +77,8 @@ $(FLOW_BUILD)/stamps/grt.md5: $(FLOW_BUILD)/4_cts.odb flow/scripts/5_1_grt.tcl $
 $(FLOW_BUILD)/stamps/route.md5: $(FLOW_BUILD)/5_1_grt.odb flow/scripts/5_route.tcl $(FLOW_BASE_TCL) $(FLOW_SDC) flow-force
 	$(call content_stamp,$(FLOW_BUILD)/5_1_grt.odb flow/scripts/5_route.tcl $(FLOW_BASE_TCL) $(FLOW_SDC),)
 
-$(FLOW_BUILD)/stamps/eco.md5: $(FLOW_BUILD)/5_route.odb flow/scripts/5_2_eco.tcl flow/scripts/clock_tree.tcl $(FLOW_BASE_TCL) $(FLOW_SDC) constraints/shift.sdc flow-force
-	$(call content_stamp,$(FLOW_BUILD)/5_route.odb flow/scripts/5_2_eco.tcl flow/scripts/clock_tree.tcl $(FLOW_BASE_TCL) $(FLOW_SDC) constraints/shift.sdc,)
+$(FLOW_BUILD)/stamps/eco.md5: $(FLOW_BUILD)/5_route.odb flow/scripts/5_2_eco.tcl flow/scripts/clock_tree.tcl flow/scripts/shift_sdc.tcl $(FLOW_BASE_TCL) $(FLOW_SDC) constraints/shift.sdc flow-force
+	$(call content_stamp,$(FLOW_BUILD)/5_route.odb flow/scripts/5_2_eco.tcl flow/scripts/clock_tree.tcl flow/scripts/shift_sdc.tcl $(FLOW_BASE_TCL) $(FLOW_SDC) constraints/shift.sdc,)
 
 $(FLOW_BUILD)/stamps/final.md5: $(FLOW_BUILD)/5_2_eco.odb flow/scripts/6_final.tcl flow/scripts/6_gds.py $(FLOW_BASE_TCL) flow-force
 	$(call content_stamp,$(FLOW_BUILD)/5_2_eco.odb flow/scripts/6_final.tcl flow/scripts/6_gds.py $(FLOW_BASE_TCL),)

@@ -62,7 +62,7 @@ $(VIEWS_BUILD)/dollarbird_vct.lef: $(FLOW_BUILD)/6_final.odb flow/scripts/views.
 	set -o pipefail; env VIEW_MODE=func VIEW_CORNER=abstract \
 	  $(VIEWS_RUN) flow/scripts/views.tcl 2>&1 | tee $(FLOW_BUILD)/logs/views_abstract.log
 
-$(VIEWS_BUILD)/dollarbird_vct_%.lib: $(FLOW_BUILD)/6_final.odb flow/scripts/views.tcl flow/scripts/setup.tcl \
+$(VIEWS_BUILD)/dollarbird_vct_%.lib: $(FLOW_BUILD)/6_final.odb flow/scripts/views.tcl flow/scripts/setup.tcl flow/scripts/shift_sdc.tcl \
                                      constraints/func.sdc constraints/shift.sdc
 	@mkdir -p $(FLOW_BUILD)/logs
 	set -o pipefail; env VIEW_MODE=$(word 1,$(subst _, ,$*)) VIEW_CORNER=$(word 2,$(subst _, ,$*)) \
@@ -76,11 +76,11 @@ $(VIEWS_BUILD)/dollarbird_vct_%.lib: $(FLOW_BUILD)/6_final.odb flow/scripts/view
 # its own, and is kept only if it reads cleanly and times every port as
 # the project constraints do.
 $(VIEWS_BUILD)/dollarbird_vct_%.sdc: $(FLOW_BUILD)/6_final.odb constraints/%.sdc flow/scripts/setup.tcl \
-                                     flow/scripts/handoff_sdc.tcl flow/scripts/handoff_sdc_check.tcl
+                                     flow/scripts/handoff_sdc.tcl flow/scripts/handoff_sdc_check.tcl flow/scripts/shift_sdc.tcl
 	@mkdir -p $(FLOW_BUILD)/logs $(VIEWS_WORK) $(@D)
 	set -o pipefail; env VIEW_MODE=$* VIEW_SDC=$(VIEWS_WORK)/$(@F) VIEW_PORTS=$(VIEWS_WORK)/$*_ports.txt \
 	  $(VIEWS_RUN) flow/scripts/handoff_sdc.tcl 2>&1 | tee $(FLOW_BUILD)/logs/views_sdc_$*.log
-	set -o pipefail; env VIEW_SDC=$(VIEWS_WORK)/$(@F) VIEW_PORTS=$(VIEWS_WORK)/$*_ports.txt \
+	set -o pipefail; env VIEW_MODE=$* VIEW_SDC=$(VIEWS_WORK)/$(@F) VIEW_PORTS=$(VIEWS_WORK)/$*_ports.txt \
 	  $(VIEWS_RUN) flow/scripts/handoff_sdc_check.tcl 2>&1 | tee $(FLOW_BUILD)/logs/views_sdc_check_$*.log \
 	  | grep -v '^\[\(INFO\|WARNING STA-1010\)'
 	cp $(VIEWS_WORK)/$(@F) $@
@@ -91,7 +91,7 @@ views-sdc-fault: $(VIEWS_BUILD)/dollarbird_vct_func.sdc
 	sed -e 's/{cfg_a\* cfg_w\*/{cfg_x* cfg_w*/' \
 	    -e 's/^\(set_input_delay  *-clock core_clk -max \)[0-9.]*/\1100.00/' \
 	    $< > $(VIEWS_WORK)/bad_func.sdc
-	if env VIEW_SDC=$(VIEWS_WORK)/bad_func.sdc VIEW_PORTS=$(VIEWS_WORK)/func_ports.txt \
+	if env VIEW_MODE=func VIEW_SDC=$(VIEWS_WORK)/bad_func.sdc VIEW_PORTS=$(VIEWS_WORK)/func_ports.txt \
 	    $(VIEWS_RUN) flow/scripts/handoff_sdc_check.tcl > $(VIEWS_WORK)/bad_func.log 2>&1; then \
 	  echo "FAIL handoff_sdc_check passed a broken SDC"; exit 1; \
 	fi

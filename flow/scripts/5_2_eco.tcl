@@ -80,7 +80,8 @@ step_done "Parasitics"
 # The SDC is read after the parasitics, because its port budgets count
 # from the mean clock arrival on the extracted tree.
 if {$eco_round eq "shift"} {
-  read_sdc [file dirname $::env(FLOW_SDC)]/shift.sdc
+  source [file dirname [info script]]/shift_sdc.tcl
+  read_shift_sdc [file dirname $::env(FLOW_SDC)]/shift.sdc
 } else {
   source [file dirname [info script]]/constraints.tcl
 }
@@ -88,26 +89,6 @@ set_propagated_clock [all_clocks]
 set_dont_use $flow_dont_use
 
 if {$eco_round eq "shift"} {
-  # A clock gate whose SE is held at 1 passes no clock edge in the
-  # timer, which leaves the gated registers untimed in shift. The scan
-  # flops take the constant on their own SE pins instead.
-  unset_case_analysis [get_ports scan_en]
-  set_case_analysis 1 [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*"] -filter "name == SE"]
-
-  # The tester's ports count from the mean arrival of scan_clk, which
-  # the constraints took while the gated registers had no clock. That
-  # mean was 13 ps early at FF on R10's final database (a register of
-  # link group 1 at 183.0 ps, where sign-off counts from one at 196.0 ps),
-  # which read the AXI4-Lite outputs' hold 13 ps better than sign-off
-  # (-48.7 against -61.6 ps). With every register clocked, the budgets
-  # are set again as the constraints set them.
-  set scan_outside [at_mean_arrival scan_clk]
-  set tester_inputs  [get_ports -filter "direction == input" {scan_in* rx_data* rx_valid* db_* cfg_* rst_*}]
-  set tester_outputs [get_ports -filter "direction == output" {scan_out* tx_* db_* cfg_*}]
-  set_input_delay  {*}$scan_outside -max 2000 $tester_inputs
-  set_input_delay  {*}$scan_outside -min 0    $tester_inputs
-  set_output_delay {*}$scan_outside -max 2000 $tester_outputs
-  set_output_delay {*}$scan_outside -min 0    $tester_outputs
   utl::info FLW 758 "Tester ports count from [get_full_name [lindex $scan_outside end]]."
 
   # The functional inputs and their port buffers' outputs take no hold
@@ -243,9 +224,13 @@ proc stronger_master {master} {
 # buffer of its own, since a stronger size does not shorten the wire:
 # in run R11 the BUFx16f of one such net was made a BUFx24, and its
 # far loads still saw 0.407 ns at SS. Logic drivers without a stronger
-# size are left as they are: splitting their nets too (120 nets behind
-# 616 buffers on R10's database) puts a stage into logic paths whose new
-# wires this view does not see.
+# size are not buffered: splitting their nets too (120 nets behind 616
+# buffers on R10's database) puts a stage into logic paths whose new
+# wires this view does not see. Such a driver of 8 or more standard-cell
+# loads is copied instead (clone_driver below): in run R12 one OA211x2,
+# the strongest size of its cell, drove 19 loads and left two of them at
+# 0.3202 ns at SS. Nets into the SRAMs are left out, since the macros'
+# pins take longer transitions and their few loads are far apart.
 source [file dirname [info script]]/clock_tree.tcl
 
 proc slew_drivers {limit} {
@@ -326,12 +311,69 @@ proc split_loads {net index} {
   return $part
 }
 
+# The loads are halved along the longer side of their box, and the half
+# farther from the driver moves to a copy of it, with the same inputs,
+# halfway between the driver and that half's center. No stage is added;
+# each input net takes one more pin. Below 8 loads the wire rather than
+# the pins sets the slew, and a copy shortens it little.
+proc clone_driver {driver net index} {
+  set block [ord::get_db_block]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      return 0
+    }
+    lappend loads [iterm_point $iterm]
+  }
+  if {[llength $loads] < 8} {
+    return 0
+  }
+  lassign [$driver getLocation] driver_x driver_y
+  set far {}
+  set far_distance -1
+  foreach half [split_points $loads] {
+    lassign [points_center $half] x y
+    set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+    if {$distance > $far_distance} {
+      set far $half
+      set far_distance $distance
+      set far_center [list $x $y]
+    }
+  }
+  set name slew_clone_$index
+  set clone [odb::dbInst_create $block [$driver getMaster] $name]
+  set output [odb::dbNet_create $block ${name}_net]
+  foreach iterm [$driver getITerms] {
+    if {[$iterm getNet] eq "NULL" || [$iterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set copy [$clone findITerm [[$iterm getMTerm] getName]]
+    if {[$iterm isOutputSignal]} {
+      $copy connect $output
+    } else {
+      $copy connect [$iterm getNet]
+    }
+  }
+  foreach point $far {
+    set iterm [lindex $point 2]
+    $iterm disconnect
+    $iterm connect $output
+  }
+  place_at $clone [list [expr {($driver_x + [lindex $far_center 0]) / 2}] \
+                        [expr {($driver_y + [lindex $far_center 1]) / 2}]]
+  return 1
+}
+
 if {$eco_round eq "func"} {
   set slew_limit 320
   set drivers [slew_drivers [expr {0.8 * $slew_limit}]]
   set resized 0
   set split 0
   set split_buffers 0
+  set cloned 0
   foreach driver $drivers {
     set net [output_net $driver]
     if {$net eq "NULL" || [drives_clock_pin $net]} {
@@ -349,10 +391,13 @@ if {$eco_round eq "func"} {
     if {$master ne ""} {
       $driver swapMaster $master
       incr resized
+    } elseif {[clone_driver $driver $net $cloned]} {
+      utl::info FLW 759 "Slew: [$driver getName] ([[$driver getMaster] getName]) copied for the far half of [$net getName]."
+      incr cloned
     }
   }
   set_max_transition $slew_limit [current_design]
-  utl::info FLW 752 "Slew: [llength $drivers] drivers of nets within 20% of the limit, $resized made stronger, $split nets split behind $split_buffers buffers."
+  utl::info FLW 752 "Slew: [llength $drivers] drivers of nets within 20% of the limit, $resized made stronger, $split nets split behind $split_buffers buffers, $cloned copied."
   step_done "Slew repair"
 
   repair_timing -setup -setup_margin 15

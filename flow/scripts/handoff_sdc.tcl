@@ -28,7 +28,13 @@ read_db $build_dir/6_final.odb
 load_parasitics
 read_spef $build_dir/6_final.spef
 set ::clock_tree_built 1
-read_sdc $sdc_file
+if {$view_mode eq "shift"} {
+  # With every register clocked, as sign-off times them (shift_sdc.tcl)
+  source [file dirname [info script]]/shift_sdc.tcl
+  read_shift_sdc $sdc_file
+} else {
+  read_sdc $sdc_file
+}
 read_spef $build_dir/6_final.spef
 set_propagated_clock [all_clocks]
 

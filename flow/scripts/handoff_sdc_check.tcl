@@ -6,6 +6,7 @@
 # The hand-off SDC is read in a fresh session on the final netlist, as an
 # integrator reads it, and every port must show the slack that the
 # project constraints give on the database, at SS.
+set view_mode  $::env(VIEW_MODE)
 set sdc_file   $::env(VIEW_SDC)
 set port_table $::env(VIEW_PORTS)
 set tolerance  0.01
@@ -45,8 +46,15 @@ read_spef $build_dir/6_final.spef
 
 # Every message of the reader is a fault here, an unmatched object
 # above all, so the reader's output is captured and judged.
+# The shift SDC is read with every register clocked, as the project
+# constraints were (shift_sdc.tcl).
+source [file dirname [info script]]/shift_sdc.tcl
 sta::redirect_string_begin
-set failed [catch {read_sdc $sdc_file} error]
+if {$view_mode eq "shift"} {
+  set failed [catch {read_shift_sdc $sdc_file} error]
+} else {
+  set failed [catch {read_sdc $sdc_file} error]
+}
 set messages [sta::redirect_string_end]
 set failures {}
 if {$failed} {

@@ -51,18 +51,30 @@ if {$view_corner eq "abstract"} {
 # The SPEF is read before the SDC, so that the budgets pick their
 # reference registers on extracted parasitics as sign-off does, and
 # again after it, so that the SDC's port loads are timed.
+#
+# The constraints' driving cells would be counted into every arc of the
+# model, the clock port's into every clock-to-output and hold arc (on
+# R12's database a BUFx4 at core_clk added 13 ps to the clock's arrival
+# at SS), and the top gives its own drivers. set_drive 0 after the SDC
+# does not remove a driving cell, so the SDC is read with
+# set_driving_cell set aside, and every input is ideal here. The shift
+# constraints are read with every register clocked (shift_sdc.tcl).
 set sdc_file [dict get {func constraints/func.sdc shift constraints/shift.sdc} $view_mode]
 load_parasitics
 read_spef $build_dir/6_final.spef
 set ::clock_tree_built 1
-read_sdc $sdc_file
+rename set_driving_cell sdc_set_driving_cell
+proc set_driving_cell {args} {}
+if {$view_mode eq "shift"} {
+  source [file dirname [info script]]/shift_sdc.tcl
+  read_shift_sdc $sdc_file
+} else {
+  read_sdc $sdc_file
+}
+rename set_driving_cell ""
+rename sdc_set_driving_cell set_driving_cell
 read_spef $build_dir/6_final.spef
 set_propagated_clock [all_clocks]
-
-# The constraints' driving cells would be counted into every arc of the
-# model, and the top gives its own drivers, so the inputs are ideal
-# here.
-set_drive 0 [all_inputs]
 
 # The session holds this corner alone, so the model is of it.
 set lib_file $build_dir/views/${design_name}_${view_mode}_${view_corner}.lib
