@@ -131,3 +131,14 @@ the 5% derates and 3% setup uncertainty of the SDC. Before the clock tree the cl
      - 0
      - 0 router violations after the ECO; routing and DRC pass; 2 slew pins at SS
      - 63,933 standard cells, 10.30% SLVT
+   * - R13
+     - release 1.1: R11's build with the ECO copying logic drivers that have no stronger size, the shift
+       constraints read with every register clocked, and timing models without driving cells; ECO, GDS, views,
+       full sign-off
+     - GDS, views and sign-off
+     - +14.9 (SS, func registers); -45.3 (transmit outputs)
+     - -4,533 (transmit outputs only)
+     - +14.2 (SS), +3.1 (FF), +3.1 (shift, FF); -17.5 (transmit outputs)
+     - 0
+     - 0 router violations after the ECO; routing and DRC pass; no slew miss
+     - 63,936 standard cells, 10.31% SLVT

@@ -161,18 +161,18 @@ foreach group {0 1 2 3} {
 
 # The neighbor shares core_clk, so its budget counts from the mean
 # arrival at this block's registers.
-# At SS core_clk reaches u_pmt.job_store[53][0]$_DFFE_PP_/CLK, the
-# register nearest its mean arrival, 265.33 ps early and 311.34 ps
-# late (mean 288.34 ps). The delays below include that arrival, the
+# At SS core_clk reaches u_resp.data_first[6][175]$_DFFE_PP_/CLK, the
+# register nearest its mean arrival, 265.35 ps early and 311.51 ps
+# late (mean 288.43 ps). The delays below include that arrival, the
 # late one in -max and the early one in -min.
 
 set bank_inputs  [get_ports -filter "direction == input"  db_*]
 set bank_outputs [get_ports -filter "direction == output" db_*]
 
-set_input_delay  -clock core_clk -max 781.34  $bank_inputs
-set_input_delay  -clock core_clk -min 265.33  $bank_inputs
-set_output_delay -clock core_clk -max 158.66  $bank_outputs
-set_output_delay -clock core_clk -min -265.33 $bank_outputs
+set_input_delay  -clock core_clk -max 781.51  $bank_inputs
+set_input_delay  -clock core_clk -min 265.35  $bank_inputs
+set_output_delay -clock core_clk -max 158.49  $bank_outputs
+set_output_delay -clock core_clk -min -265.35 $bank_outputs
 
 # ------------------------------------------------------------------
 # AXI4-Lite
@@ -181,9 +181,9 @@ set_output_delay -clock core_clk -min -265.33 $bank_outputs
 # The master runs on cfg_clk_out, the forwarded cfg_clk, and the budget
 # counts from the mean arrival of cfg_clk at this block's registers.
 # At SS cfg_clk reaches u_cfg.write_strobe$_DFFE_PP_/CLK, the register
-# nearest its mean arrival, 267.74 ps early and 310.13 ps late (mean
-# 290.89 ps). The delays below include that arrival, the late one in
-# -max and the early one in -min, less the 200.63 and 174.51 ps with
+# nearest its mean arrival, 267.99 ps early and 310.39 ps late (mean
+# 291.23 ps). The delays below include that arrival, the late one in
+# -max and the early one in -min, less the 200.89 and 174.76 ps with
 # which cfg_clk leaves its source pin.
 
 set cfg_inputs  [get_ports -filter "direction == input"  cfg_*]
@@ -200,8 +200,8 @@ set_output_delay -clock cfg_clk -min -93.23  $cfg_outputs
 
 # The chains do not shift in functional mode, and the last flop of each
 # is timed to its port with the data-bank port's budget.
-set_output_delay -clock core_clk -max 158.66  [get_ports scan_out*]
-set_output_delay -clock core_clk -min -265.33 [get_ports scan_out*]
+set_output_delay -clock core_clk -max 158.49  [get_ports scan_out*]
+set_output_delay -clock core_clk -min -265.35 [get_ports scan_out*]
 
 # ------------------------------------------------------------------
 # Receive crossings

@@ -9,7 +9,7 @@ about 50,000 instances and eight SRAM macros, in the modes `func` and `shift`.
 
 ![Routed design](runs/final.png)
 
-The picture shows the routed design of run R12, release 1.0: the four tag banks on the south edge as two facing
+The picture shows the routed design of run R13, release 1.1: the four tag banks on the south edge as two facing
 pairs, the victim-buffer macros and the register files on the north edge, the link groups on the west edge and the
 data-bank port on the east edge.
 
@@ -24,57 +24,53 @@ Each figure names the run that gave it (records in `runs/`).
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Sustained tag-bank accesses per core cycle | 1.0 | 1.000 | bench workload, signoff goals (R12) |
-| Receive flits per forwarded-clock cycle | 1.0 | 1.000 | bench workload (R12) |
-| Transmit flits per forwarded-clock cycle | 1.0 | 1.000 | bench workload (R12) |
-| Miss-token latency, receive crossing to transmit flops | at most 8 core cycles | 7 (`miss_token_cycles`, measured at the ports; 9 link to link) | bench latency run (R12) |
-| Instances | about 50,000 | 51,868 synthesized cells; 48,282 logic cells and 13,717 registers in the final netlist (63,933 placed standard cells) | R12 |
-| Setup, func, SS / TT / FF | no negative slack | register paths +13.0 / +142.2 / +198.0 ps; transmit outputs -45.3 / -33.3 / -27.0 ps | R12 |
-| Hold, func, SS / TT / FF | no negative slack | register paths +14.4 / +13.8 / +5.2 ps; transmit outputs -17.5 / -5.6 / +0.8 ps | R12 |
-| Hold, shift, SS / TT / FF | no negative slack | +24.3 / +13.8 / +4.6 ps; output hold passes | R12 |
-| Transmit window at the ports | +/-45 ps | sign-off output timing -45.3 ps setup and -17.5 ps hold at SS; nominal offsets -8.7 to +9.2 ps at SS (own script, passes) | R12 |
-| Receive spread per group | 40 ps | 13.3 to 20.6 ps at SS | R12 |
-| Insertion delay, core_clk and cfg_clk | 350 ps and 420 ps | 322.8 and 306.4 ps at SS, 223.9 and 182.5 ps at FF | R12 |
-| Clock skew | 80 ps | core_clk 72.4 ps at SS, 61.2 ps at FF; cfg_clk to core_clk 72.4 ps at SS | R12 |
-| Clock-pin slew at TT | 60 ps | 47.6 ps (sign-off clocks check) | R12 |
-| Signal slew and capacitance | Liberty limits | 2 slew misses at SS (0.3202 ns against 0.32), none at TT and FF; capacitance passes | R12 |
-| Routing on M1 to M7, DRC, LVS | clean | 0 router violations; routing, DRC and LVS pass | R12 |
-| Static IR drop per rail | 3% | 0.95% on the worse rail (R08 before the grid change: 2.999%) | R12 |
-| Power on the workload at TT | (recorded) | 60.0 mW, of which 41.7 mW macros by the stated estimates | R12 |
-| SLVT share of cells | at most 28% | 10.30% | R12 |
-| Starting utilization and aspect | 54%, about 1.6:1 | 54.48% at the floorplan; 59.0% after routing | R12 |
-| Mutants caught | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 | R12 |
-| Coverage, lines and branches | 90% | 100% and 100% | R12 |
+| Sustained tag-bank accesses per core cycle | 1.0 | 1.000 | bench workload, signoff goals (R13) |
+| Receive flits per forwarded-clock cycle | 1.0 | 1.000 | bench workload (R13) |
+| Transmit flits per forwarded-clock cycle | 1.0 | 1.000 | bench workload (R13) |
+| Miss-token latency, receive crossing to transmit flops | at most 8 core cycles | 7 (`miss_token_cycles`, measured at the ports; 9 link to link) | bench latency run (R13) |
+| Instances | about 50,000 | 51,868 synthesized cells; 48,282 logic cells and 13,717 registers in the final netlist (63,936 placed standard cells) | R13 |
+| Setup, func, SS / TT / FF | no negative slack | register paths +14.9 / +139.7 / +196.0 ps; transmit outputs -45.3 / -33.3 / -27.0 ps | R13 |
+| Hold, func, SS / TT / FF | no negative slack | register paths +14.2 / +12.2 / +3.1 ps; transmit outputs -17.5 / -5.6 / +0.8 ps | R13 |
+| Hold, shift, SS / TT / FF | no negative slack | +24.7 / +12.2 / +3.1 ps; output hold passes | R13 |
+| Transmit window at the ports | +/-45 ps | sign-off output timing -45.3 ps setup and -17.5 ps hold at SS; nominal offsets -8.2 to +9.2 ps at SS (own script, passes) | R13 |
+| Receive spread per group | 40 ps | 11.8 to 19.9 ps at SS | R13 |
+| Insertion delay, core_clk and cfg_clk | 350 ps and 420 ps | 323.2 and 306.7 ps at SS, 222.6 and 182.7 ps at FF | R13 |
+| Clock skew | 80 ps | core_clk 72.5 ps at SS, 59.8 ps at FF; cfg_clk to core_clk 72.5 ps at SS | R13 |
+| Clock-pin slew at TT | 60 ps | 47.3 ps (sign-off clocks check) | R13 |
+| Signal slew and capacitance | Liberty limits | pass at SS, TT and FF (R12: 2 slew misses at SS, 0.3202 ns against 0.32) | R13 |
+| Routing on M1 to M7, DRC, LVS | clean | 0 router violations; routing, DRC and LVS pass | R13 |
+| Static IR drop per rail | 3% | 0.95% on the worse rail (R08 before the grid change: 2.999%) | R13 |
+| Power on the workload at TT | (recorded) | 60.0 mW, of which 41.7 mW macros by the stated estimates | R13 |
+| SLVT share of cells | at most 28% | 10.31% | R13 |
+| Starting utilization and aspect | 54%, about 1.6:1 | 54.48% at the floorplan; 59.0% after routing | R13 |
+| Mutants caught | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 | R13 |
+| Coverage, lines and branches | 90% | 100% and 100% | R13 |
 
 The SRAM views are the kit's abstract fakeram models with typical timing only, so every timing and power figure that
 includes a macro is an estimate.
 
-## Release 1.0
+## Release 1.1
 
-**Release 1.0 is not signed off.** It is the commit tagged `v1.0`. Its layout, views and figures come from run R12,
-which built the flow of commit 4e2cf11 (unchanged in the tagged commit) on top of run R11, a `make signoff` from a
-clean checkout with an empty build folder (records in `runs/r11_release_run.rst` and `runs/r12_release.rst`). The full
-sign-off of both modes at SS, TT and FF leaves two items open, each in `signoff/pending` with its figure and cause:
+**Release 1.1 is not signed off.** It is the commit tagged `v1.1`. Its layout, views and figures come from run R13,
+which built the flow of commit eaa0825 (unchanged in the tagged commit) on top of run R11, a `make signoff` from a
+clean checkout with an empty build folder (records in `runs/r11_release_run.rst` and `runs/r13_release.rst`). The full
+sign-off of both modes at SS, TT and FF leaves one item open, in `signoff/pending` with its figures and cause:
 
 - **Transmit window** (slack: output setup and hold, func): sign-off's output timing misses the +/-45 ps window by
   45.3 ps (setup) and 17.5 ps (hold) at SS, 27.0 ps of setup at FF. The lane transitions are launched by core_clk
   through the lane mux's select, a path that earns no credit for the buffers it shares with the forwarded clock, and
   the inverting lanes spread 30 ps before OCV (design review L1). Three attempts are recorded; the RTL is unchanged.
-  The project's own window check, without OCV on the shared path, passes (offsets -8.7 to +9.2 ps at SS).
-- **Slew** (electrical, SS only): two load pins of one net read 0.3202 and 0.3201 ns against 0.32 ns, behind an
-  OA211x2 SLVT driver that has no stronger size. TT and FF pass.
+  The project's own window check, without OCV on the shared path, passes (offsets -8.2 to +9.2 ps at SS).
 
-Everything else passes: every register path meets setup and hold in both modes at SS, TT and FF (worst setup +13.0 ps
-at SS, worst hold +4.6 ps at FF), and so do routing, DRC, LVS, IR drop, power, equivalence, the RTL comparison,
-crossings, clock-pin slew and port skew, the bench on both netlists, coverage, mutants and the outline goal. The
-project's own checks pass at SS and FF.
+Everything else passes: every register path meets setup and hold in both modes at SS, TT and FF (worst setup +14.9 ps
+at SS, worst hold +3.1 ps at FF), and so do slew, capacitance, routing, DRC, LVS, IR drop, power, equivalence, the RTL
+comparison, crossings, clock-pin slew and port skew, the bench on both netlists, coverage, mutants and the outline
+goal. The project's own checks pass at SS and FF.
 
-On the release build, the recording sign-off run (`signoff run signoff/dollarbird_vct.toml -j 8 --record`, with R12's
-views committed) ends in SIGNOFF OPEN: 26 checks pass, slack and electrical are open, and rebuilt shows the committed
-views equal to the ones the build made. `signoff run signoff/dollarbird_vct.toml --release` ends in SIGNOFF FAIL with
-27 checks passed: the release bars take the open rows as failures, slack (the transmit window) and electrical (the two
-slew pins). Lock is not applicable in a checkout outside the project folder, and passes in the project
-(`signoff lock`).
+Release 1.0 (tag `v1.0`, run R12) had a second open item, two load pins of one net 0.2 ps over the slew limit at SS,
+which the ECO of release 1.1 closes by copying the net's driver. Release 1.1 also writes the timing models without
+the constraints' driving cells, and counts the hand-off shift SDC's tester budgets from the mean arrival of every
+register, as sign-off does (the Dollarbird-VCT integration datasheet, section 8).
 
 ## Layout of the repository
 
