@@ -76,5 +76,14 @@ counted from a mean of 300.01 ps. Its read-back check passes: 968 ports within 0
 each mode. The shift timing models now carry the arcs of the registers behind the clock gates, and the func models
 differ from R12's by a few picoseconds in the arcs that the driving cells had entered. The LEF is unchanged.
 
-With R13's views committed and the slew row removed from signoff/pending, two sign-off runs followed on the same
-build; their results are in runs/runs.rst and the README.
+With R13's views committed and the slew row removed from signoff/pending (commit c2ea266), two sign-off runs followed
+on the same build, side by side:
+
+- ``signoff run signoff/dollarbird_vct.toml -j 8 --record`` (``build/signoff/r13_record``, 1,333 s): SIGNOFF OPEN,
+  27 checks passed, slack open (the transmit window); rebuilt passes on the committed views, electrical passes;
+  runs/signoff.csv renewed from it.
+- ``signoff run signoff/dollarbird_vct.toml -j 6 --release`` (``build/signoff/r13_release``, 1,696 s): SIGNOFF FAIL,
+  28 checks passed, slack failed, since the release bars allow no open row.
+
+Lock is not applicable in the release build's checkout, which lies outside the project folder; ``signoff lock`` in the
+project passes.

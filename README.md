@@ -67,6 +67,12 @@ at SS, worst hold +3.1 ps at FF), and so do slew, capacitance, routing, DRC, LVS
 comparison, crossings, clock-pin slew and port skew, the bench on both netlists, coverage, mutants and the outline
 goal. The project's own checks pass at SS and FF.
 
+On the release build, the recording sign-off run (`signoff run signoff/dollarbird_vct.toml -j 8 --record`, with R13's
+views committed) ends in SIGNOFF OPEN: 27 checks pass, slack is open, and rebuilt shows the committed views equal to
+the ones the build made. `signoff run signoff/dollarbird_vct.toml -j 6 --release` ends in SIGNOFF FAIL with 28 checks
+passed: the release bars take the open row as a failure, slack (the transmit window). Lock is not applicable in a
+checkout outside the project folder, and passes in the project (`signoff lock`).
+
 Release 1.0 (tag `v1.0`, run R12) had a second open item, two load pins of one net 0.2 ps over the slew limit at SS,
 which the ECO of release 1.1 closes by copying the net's driver. Release 1.1 also writes the timing models without
 the constraints' driving cells, and counts the hand-off shift SDC's tester budgets from the mean arrival of every
