@@ -142,3 +142,13 @@ the 5% derates and 3% setup uncertainty of the SDC. Before the clock tree the cl
      - 0
      - 0 router violations after the ECO; routing and DRC pass; no slew miss
      - 63,936 standard cells, 10.31% SLVT
+   * - R14
+     - clean checkout of release 1.1 (1481e02), make signoff from an empty build folder; placement differs from
+       R11's
+     - GDS, views and sign-off
+     - +3.4 (SS, func registers); -45.7 (transmit outputs)
+     - -4,561 (transmit outputs only)
+     - +15.4 (SS), +3.9 (FF), -0.8 (shift, FF); -17.1 (transmit outputs)
+     - 0
+     - 0 router violations after the ECO; routing and DRC pass; 18 slew pins at SS (SRAM write-data drivers)
+     - 64,016 standard cells, 10.28% SLVT

@@ -73,6 +73,12 @@ the ones the build made. `signoff run signoff/dollarbird_vct.toml -j 6 --release
 passed: the release bars take the open row as a failure, slack (the transmit window). Lock is not applicable in a
 checkout outside the project folder, and passes in the project (`signoff lock`).
 
+**A clean rebuild does not reproduce this closure.** `make signoff` from a clean checkout of the tagged commit with an
+empty build folder (run R14, `runs/r14_clean_release.rst`) places differently, as clean runs at 8 threads do, and
+ends with 18 slew misses at SS on the SRAM write-data drivers (worst 0.3518 ns against 0.32 ns), which the ECO of
+release 1.1 leaves alone, and a shift hold miss of 0.8 ps at FF on three endpoints, besides the transmit window. The
+figures of this README are those of R13.
+
 Release 1.0 (tag `v1.0`, run R12) had a second open item, two load pins of one net 0.2 ps over the slew limit at SS,
 which the ECO of release 1.1 closes by copying the net's driver. Release 1.1 also writes the timing models without
 the constraints' driving cells, and counts the hand-off shift SDC's tester budgets from the mean arrival of every
