@@ -229,8 +229,8 @@ proc stronger_master {master} {
 # wires this view does not see. Such a driver of 8 or more standard-cell
 # loads is copied instead (clone_driver below): in run R12 one OA211x2,
 # the strongest size of its cell, drove 19 loads and left two of them at
-# 0.3202 ns at SS. Nets into the SRAMs are left out, since the macros'
-# pins take longer transitions and their few loads are far apart.
+# 0.3202 ns at SS. A net into the SRAMs is buffered instead
+# (buffer_macro_net below), since its few loads are far apart.
 source [file dirname [info script]]/clock_tree.tcl
 
 proc slew_drivers {limit} {
@@ -367,6 +367,44 @@ proc clone_driver {driver net index} {
   return 1
 }
 
+# A driver into the SRAMs that has no stronger size gets one buffer
+# beside it, which takes the whole net. In run R14, a make signoff from a
+# clean checkout, 18 OA211x2 cells that drive the tag banks' write data
+# (4 macro pins each, on the banks' west edges) read up to 0.352 ns at
+# their own outputs at SS, where the limit is 0.32 ns. In R12's ECO view
+# their paths had 143 ps or more of setup slack, and the setup repair
+# that follows times the new stage.
+proc buffer_macro_net {driver net index} {
+  if {[llength [$net getBTerms]] > 0} {
+    return 0
+  }
+  set loads {}
+  set macro_loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        incr macro_loads
+      }
+    }
+  }
+  if {$macro_loads == 0} {
+    return 0
+  }
+  set block [ord::get_db_block]
+  set name slew_macro_$index
+  set output [odb::dbNet_create $block $name]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L] ${name}_buffer]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  place_at $buffer [$driver getLocation]
+  return 1
+}
+
 if {$eco_round eq "func"} {
   set slew_limit 320
   set drivers [slew_drivers [expr {0.8 * $slew_limit}]]
@@ -374,6 +412,7 @@ if {$eco_round eq "func"} {
   set split 0
   set split_buffers 0
   set cloned 0
+  set buffered 0
   foreach driver $drivers {
     set net [output_net $driver]
     if {$net eq "NULL" || [drives_clock_pin $net]} {
@@ -394,10 +433,12 @@ if {$eco_round eq "func"} {
     } elseif {[clone_driver $driver $net $cloned]} {
       utl::info FLW 759 "Slew: [$driver getName] ([[$driver getMaster] getName]) copied for the far half of [$net getName]."
       incr cloned
+    } elseif {[buffer_macro_net $driver $net $buffered]} {
+      incr buffered
     }
   }
   set_max_transition $slew_limit [current_design]
-  utl::info FLW 752 "Slew: [llength $drivers] drivers of nets within 20% of the limit, $resized made stronger, $split nets split behind $split_buffers buffers, $cloned copied."
+  utl::info FLW 752 "Slew: [llength $drivers] drivers of nets within 20% of the limit, $resized made stronger, $split nets split behind $split_buffers buffers, $cloned copied, $buffered nets into the SRAMs buffered."
   step_done "Slew repair"
 
   repair_timing -setup -setup_margin 15
