@@ -62,7 +62,15 @@ for {set group 0} {$group < 4} {incr group} {
     }
   }
 
-  set members [lsort -unique $members]
+  # Sorted by name: a handle is an address, and its order changes from
+  # run to run. Runs R11 and R14, clean checkouts of one flow, wrote the
+  # groups' members in different orders, which was the only difference
+  # between their floorplans, and their placements differed from there.
+  set by_name {}
+  foreach inst $members {
+    dict set by_name [$inst getName] $inst
+  }
+  set members [lmap name [lsort [dict keys $by_name]] {dict get $by_name $name}]
   foreach inst $members {
     if {[[$inst getMaster] isBlock]} {
       utl::error FLW 301 "Link group $group reaches macro [$inst getName]."
