@@ -152,3 +152,13 @@ the 5% derates and 3% setup uncertainty of the SDC. Before the clock tree the cl
      - 0
      - 0 router violations after the ECO; routing and DRC pass; 18 slew pins at SS (SRAM write-data drivers)
      - 64,016 standard cells, 10.28% SLVT
+   * - R15
+     - R14's build with the ECO buffering SRAM nets whose driver has no stronger size (139ec3c); ECO, GDS, views,
+       full sign-off
+     - GDS, views and sign-off
+     - +2.3 (SS, func registers); -45.3 (transmit outputs)
+     - -4,517 (transmit outputs only)
+     - +14.1 (SS), +6.0 (FF), -3.0 (shift, FF); -17.7 (transmit outputs)
+     - 0
+     - 0 router violations after the ECO; routing and DRC pass; no slew miss
+     - 64,403 standard cells, 10.22% SLVT

@@ -79,6 +79,15 @@ ends with 18 slew misses at SS on the SRAM write-data drivers (worst 0.3518 ns a
 release 1.1 leaves alone, and a shift hold miss of 0.8 ps at FF on three endpoints, besides the transmit window. The
 figures of this README are those of R13.
 
+**Since release 1.1.** Two flow changes followed, each from R14's findings. The ECO now gives a driver into the SRAMs
+that has no stronger size a buffer that takes the whole net: on R14's placement (run R15,
+`runs/r15_sram_net_buffers.rst`) slew then passes at SS, TT and FF, while shift hold at FF misses by 3.0 ps on the
+receive buffer to align paths, which the full detailed route after the ECO moved by 11 ps. And the floorplan writes
+the link groups' members in name order: their order had followed object addresses, the only difference between the
+floorplans of R11 and R14, from which their placements differed; two floorplans with the change are identical, and
+global placement from one floorplan is repeatable (identical databases at 3 and 8 threads). No full run of the
+current flow from a clean checkout has been made, so the figures and views above remain those of R13.
+
 Release 1.0 (tag `v1.0`, run R12) had a second open item, two load pins of one net 0.2 ps over the slew limit at SS,
 which the ECO of release 1.1 closes by copying the net's driver. Release 1.1 also writes the timing models without
 the constraints' driving cells, and counts the hand-off shift SDC's tester budgets from the mean arrival of every
