@@ -162,3 +162,13 @@ the 5% derates and 3% setup uncertainty of the SDC. Before the clock tree the cl
      - 0
      - 0 router violations after the ECO; routing and DRC pass; no slew miss
      - 64,403 standard cells, 10.22% SLVT
+   * - R16
+     - clean checkout of the flow with ordered link groups and SRAM-net buffering, with the ECO's shift round
+       repairing hold to 15 ps (tried, not taken into the flow); full flow and sign-off
+     - GDS, views and sign-off
+     - -27.3 (SS, func registers, 9 endpoints); -43.7 (transmit outputs)
+     - n/a
+     - +16.3 (SS), +10.2 (FF), +4.1 (shift, FF); -19.7 (transmit outputs)
+     - 0
+     - 0 router violations after the ECO; routing and DRC pass; no slew miss
+     - 70,888 standard cells (7,934 shift hold buffers), 9.30% SLVT

@@ -85,8 +85,10 @@ that has no stronger size a buffer that takes the whole net: on R14's placement 
 receive buffer to align paths, which the full detailed route after the ECO moved by 11 ps. And the floorplan writes
 the link groups' members in name order: their order had followed object addresses, the only difference between the
 floorplans of R11 and R14, from which their placements differed; two floorplans with the change are identical, and
-global placement from one floorplan is repeatable (identical databases at 3 and 8 threads). No full run of the
-current flow from a clean checkout has been made, so the figures and views above remain those of R13.
+global placement from one floorplan is repeatable (identical databases at 3 and 8 threads). A clean run of this
+flow with the ECO's shift hold margin raised to 15 ps (run R16, `runs/r16_clean_ordered_groups.rst`) met hold in both
+modes and slew at every corner but missed functional setup at SS by 27.3 ps, so the margin stays at 8 ps, and the
+current flow itself has had no full clean run. The figures and views above remain those of R13.
 
 Release 1.0 (tag `v1.0`, run R12) had a second open item, two load pins of one net 0.2 ps over the slew limit at SS,
 which the ECO of release 1.1 closes by copying the net's driver. Release 1.1 also writes the timing models without
