@@ -74,7 +74,7 @@ passed: the release bars take the open row as a failure, slack (the transmit win
 checkout outside the project folder, and passes in the project (`signoff lock`).
 
 **A clean rebuild does not reproduce this closure.** `make signoff` from a clean checkout of the tagged commit with an
-empty build folder (run R14, `runs/r14_clean_release.rst`) places differently, as clean runs at 8 threads do, and
+empty build folder (run R14, `runs/r14_clean_release.rst`) places differently, as every clean run did before the floorplan change below, and
 ends with 18 slew misses at SS on the SRAM write-data drivers (worst 0.3518 ns against 0.32 ns), which the ECO of
 release 1.1 leaves alone, and a shift hold miss of 0.8 ps at FF on three endpoints, besides the transmit window. The
 figures of this README are those of R13.
