@@ -30,7 +30,7 @@ OPENROAD_RUN = env FLOW_BUILD=$(FLOW_BUILD) FLOW_SDC=$(FLOW_SDC) FLOW_THREADS=$(
 # Placement and earlier stages depend on their own scripts only, listed
 # here, so that a later stage's script does not send the floorplan round
 # again.
-FLOW_LATE_TCL = $(addprefix flow/scripts/,4_cts.tcl 4_cts_hold.tcl 4_cts_hold_shift.tcl 4_cts_report.tcl clock_tree.tcl 5_1_grt.tcl 5_2_eco.tcl 5_route.tcl 6_final.tcl 6_picture.tcl reports.tcl views.tcl \
+FLOW_LATE_TCL = $(addprefix flow/scripts/,4_cts.tcl 4_cts_hold.tcl 4_cts_hold_shift.tcl 4_cts_report.tcl clock_tree.tcl 5_1_grt.tcl 5_2_eco.tcl 5_3_hold.tcl eco_common.tcl 5_route.tcl 6_final.tcl 6_picture.tcl reports.tcl views.tcl \
                                           handoff_sdc.tcl handoff_sdc_check.tcl shift_sdc.tcl skew_report.tcl)
 FLOW_EARLY_TCL = channel_mouths.tcl ci_checks.tcl constraints.tcl floorplan.tcl global_place.tcl ir_estimate.tcl \
                  macros.tcl pdn.tcl picture.tcl pins.tcl place.tcl regions.tcl scan_stitch.tcl scan_swap.tcl setup.tcl
@@ -66,7 +66,7 @@ $(FLOW_BUILD)/stamps/global_place.md5: $(FLOW_BUILD)/2_floorplan.odb $(FLOW_TCL)
 $(FLOW_BUILD)/stamps/place.md5: $(FLOW_BUILD)/3_1_place_gp.odb $(FLOW_TCL) $(FLOW_SDC) flow-force
 	$(call content_stamp,$(FLOW_BUILD)/3_1_place_gp.odb $(FLOW_TCL) $(FLOW_SDC),)
 
-FLOW_CTS_TCL = $(addprefix flow/scripts/,4_cts.tcl clock_tree.tcl 4_cts_hold.tcl 4_cts_hold_shift.tcl 4_cts_report.tcl)
+FLOW_CTS_TCL = $(addprefix flow/scripts/,4_cts.tcl clock_tree.tcl 4_cts_hold.tcl 4_cts_hold_shift.tcl 4_cts_report.tcl eco_common.tcl)
 
 $(FLOW_BUILD)/stamps/cts.md5: $(FLOW_BUILD)/3_place.odb $(FLOW_CTS_TCL) $(FLOW_BASE_TCL) $(FLOW_SDC) constraints/shift.sdc flow-force
 	$(call content_stamp,$(FLOW_BUILD)/3_place.odb $(FLOW_CTS_TCL) $(FLOW_BASE_TCL) $(FLOW_SDC) constraints/shift.sdc,)
@@ -77,11 +77,16 @@ $(FLOW_BUILD)/stamps/grt.md5: $(FLOW_BUILD)/4_cts.odb flow/scripts/5_1_grt.tcl $
 $(FLOW_BUILD)/stamps/route.md5: $(FLOW_BUILD)/5_1_grt.odb flow/scripts/5_route.tcl $(FLOW_BASE_TCL) $(FLOW_SDC) flow-force
 	$(call content_stamp,$(FLOW_BUILD)/5_1_grt.odb flow/scripts/5_route.tcl $(FLOW_BASE_TCL) $(FLOW_SDC),)
 
-$(FLOW_BUILD)/stamps/eco.md5: $(FLOW_BUILD)/5_route.odb flow/scripts/5_2_eco.tcl flow/scripts/clock_tree.tcl flow/scripts/shift_sdc.tcl $(FLOW_BASE_TCL) $(FLOW_SDC) constraints/shift.sdc flow-force
-	$(call content_stamp,$(FLOW_BUILD)/5_route.odb flow/scripts/5_2_eco.tcl flow/scripts/clock_tree.tcl flow/scripts/shift_sdc.tcl $(FLOW_BASE_TCL) $(FLOW_SDC) constraints/shift.sdc,)
+FLOW_ECO_TCL = $(addprefix flow/scripts/,eco_common.tcl clock_tree.tcl shift_sdc.tcl)
 
-$(FLOW_BUILD)/stamps/final.md5: $(FLOW_BUILD)/5_2_eco.odb flow/scripts/6_final.tcl flow/scripts/6_gds.py $(FLOW_BASE_TCL) flow-force
-	$(call content_stamp,$(FLOW_BUILD)/5_2_eco.odb flow/scripts/6_final.tcl flow/scripts/6_gds.py $(FLOW_BASE_TCL),)
+$(FLOW_BUILD)/stamps/eco.md5: $(FLOW_BUILD)/5_route.odb flow/scripts/5_2_eco.tcl $(FLOW_ECO_TCL) $(FLOW_BASE_TCL) $(FLOW_SDC) constraints/shift.sdc flow-force
+	$(call content_stamp,$(FLOW_BUILD)/5_route.odb flow/scripts/5_2_eco.tcl $(FLOW_ECO_TCL) $(FLOW_BASE_TCL) $(FLOW_SDC) constraints/shift.sdc,)
+
+$(FLOW_BUILD)/stamps/hold.md5: $(FLOW_BUILD)/5_2_eco.odb flow/scripts/5_3_hold.tcl $(FLOW_ECO_TCL) $(FLOW_BASE_TCL) $(FLOW_SDC) constraints/shift.sdc flow-force
+	$(call content_stamp,$(FLOW_BUILD)/5_2_eco.odb $(FLOW_BUILD)/5_2_eco.spef flow/scripts/5_3_hold.tcl $(FLOW_ECO_TCL) $(FLOW_BASE_TCL) $(FLOW_SDC) constraints/shift.sdc,)
+
+$(FLOW_BUILD)/stamps/final.md5: $(FLOW_BUILD)/5_3_hold.odb flow/scripts/6_final.tcl flow/scripts/6_gds.py $(FLOW_BASE_TCL) flow-force
+	$(call content_stamp,$(FLOW_BUILD)/5_3_hold.odb flow/scripts/6_final.tcl flow/scripts/6_gds.py $(FLOW_BASE_TCL),)
 
 # ------------------------------------------------------------------
 # Synthesis
@@ -133,11 +138,12 @@ $(FLOW_BUILD)/3_place.odb: $(FLOW_BUILD)/stamps/place.md5
 # Clock tree, routing and final views
 # ------------------------------------------------------------------
 
-.PHONY: cts global-route route eco final
+.PHONY: cts global-route route eco hold final
 cts: $(FLOW_BUILD)/4_cts.odb
 global-route: $(FLOW_BUILD)/5_1_grt.odb
 route: $(FLOW_BUILD)/5_route.odb
 eco: $(FLOW_BUILD)/5_2_eco.odb
+hold: $(FLOW_BUILD)/5_3_hold.odb
 final: $(FLOW_BUILD)/6_final.gds
 
 $(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/stamps/cts.md5
@@ -158,6 +164,11 @@ $(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/stamps/route.md5
 # one session a mode, and routes the whole design again from the guides.
 $(FLOW_BUILD)/5_2_eco.odb: $(FLOW_BUILD)/stamps/eco.md5
 	$(call openroad_stage,flow/scripts/5_2_eco.tcl,5_2_eco)
+
+# The hold pass puts delays in front of the register inputs that the
+# ECO's full route left short of hold, and routes only their nets.
+$(FLOW_BUILD)/5_3_hold.odb: $(FLOW_BUILD)/stamps/hold.md5
+	$(call openroad_stage,flow/scripts/5_3_hold.tcl,5_3_hold)
 
 # The final stage writes the database, DEF and netlist, and KLayout
 # streams the GDS from the DEF with the kit's cell layouts.

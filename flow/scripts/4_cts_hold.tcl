@@ -15,6 +15,7 @@ if {![info exists hold_mode]} {
 set stage_corners {slow fast}
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/reports.tcl
+source [file dirname [info script]]/eco_common.tcl
 
 set hold_input  [dict get {func 4_2_cts_setup shift 4_3_cts_hold} $hold_mode]
 set hold_output [dict get {func 4_3_cts_hold shift 4_cts} $hold_mode]
@@ -46,19 +47,7 @@ if {$hold_mode eq "func"} {
 # the repair goes nearer the failing flops.
 set held_nets {}
 if {$hold_mode eq "shift"} {
-  foreach bterm [[ord::get_db_block] getBTerms] {
-    if {[$bterm getIoType] ne "INPUT" || ![regexp {^(rx_data|rx_valid|db_|cfg_|rst_)} [$bterm getName]]} {
-      continue
-    }
-    set net [$bterm getNet]
-    lappend held_nets $net
-    foreach iterm [$net getITerms] {
-      set output [[$iterm getInst] findITerm Y]
-      if {[string match input* [[$iterm getInst] getName]] && $output ne "NULL"} {
-        lappend held_nets [$output getNet]
-      }
-    }
-  }
+  set held_nets [input_nets {^(rx_data|rx_valid|db_|cfg_|rst_)}]
   foreach net $held_nets {
     $net setDoNotTouch 1
   }

@@ -12,16 +12,14 @@
 # patches, which left about 900,000 violations for the detailed route,
 # so each round reads its SPEF from a session of its own.
 if {![info exists ::env(ECO_ROUND)]} {
+  source [file dirname [info script]]/eco_common.tcl
+  set sessions {}
   foreach round {func shift} {
     foreach step {extract repair} {
-      set ::env(ECO_ROUND) $round
-      set ::env(ECO_STEP)  $step
-      set start [clock seconds]
-      exec openroad -exit -no_init -no_splash -threads $::env(FLOW_THREADS) \
-        [file normalize [info script]] >@ stdout 2>@ stderr
-      puts "ECO session $round $step: [expr {[clock seconds] - $start}] s."
+      lappend sessions [dict create ECO_ROUND $round ECO_STEP $step]
     }
   }
+  run_sessions [info script] "ECO session" $sessions
   exit
 }
 set eco_round $::env(ECO_ROUND)
@@ -30,6 +28,7 @@ set eco_step  $::env(ECO_STEP)
 set stage_corners {slow fast}
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/reports.tcl
+source [file dirname [info script]]/eco_common.tcl
 
 proc step_done {name} {
   global step_start
@@ -79,59 +78,9 @@ step_done "Parasitics"
 
 # The SDC is read after the parasitics, because its port budgets count
 # from the mean clock arrival on the extracted tree.
-if {$eco_round eq "shift"} {
-  source [file dirname [info script]]/shift_sdc.tcl
-  read_shift_sdc [file dirname $::env(FLOW_SDC)]/shift.sdc
-} else {
-  source [file dirname [info script]]/constraints.tcl
-}
-set_propagated_clock [all_clocks]
-set_dont_use $flow_dont_use
-
-if {$eco_round eq "shift"} {
-  utl::info FLW 758 "Tester ports count from [get_full_name [lindex $scan_outside end]]."
-
-  # The functional inputs and their port buffers' outputs take no hold
-  # buffer in this round, as at the tree stage: on R10's database a
-  # shift hold buffer at db_cmd_ready cost its functional paths 35 ps
-  # and left them 13 ps short at SS. The reset inputs stay free, since
-  # their synchronizers' first stages miss shift hold and their
-  # functional paths have over 1 ns to spare.
-  set held_nets {}
-  foreach bterm [[ord::get_db_block] getBTerms] {
-    if {[$bterm getIoType] ne "INPUT" || ![regexp {^(rx_data|rx_valid|db_|cfg_)} [$bterm getName]]} {
-      continue
-    }
-    set net [$bterm getNet]
-    lappend held_nets $net
-    foreach iterm [$net getITerms] {
-      set output [[$iterm getInst] findITerm Y]
-      if {[string match input* [[$iterm getInst] getName]] && $output ne "NULL"} {
-        lappend held_nets [$output getNet]
-      }
-    }
-  }
-  foreach net $held_nets {
-    $net setDoNotTouch 1
-  }
-
-  # In scan mode the lanes show their low-half registers, over the same
-  # cells as the functional transmit window, which a hold buffer would
-  # narrow. They met shift hold without one in run R09.
-  set_false_path -hold -to [get_ports {tx_* cfg_clk_out}]
-} else {
-  # Both corners loaded together mix the forwarded clocks' latencies, so
-  # the lanes are judged one corner at a time at sign-off and get no
-  # hold delay here.
-  set_false_path -from [get_ports core_clk] -to [get_ports {tx_data* tx_valid*}]
-  set_false_path -hold -to [get_ports {tx_data* tx_valid*}]
-
-  # cfg_clk gets the slow corner's latency up to its divider at the fast
-  # corner too, which shows hold misses that a corner alone does not
-  # have. Its paths are left out of the hold repair, and their hold is
-  # read at each corner alone after the stage.
-  set_false_path -hold -from [get_clocks {cfg_clk cfg_clk_out}]
-  set_false_path -hold -to [get_clocks {cfg_clk cfg_clk_out}]
+set held_nets [read_eco_constraints $eco_round]
+foreach net $held_nets {
+  $net setDoNotTouch 1
 }
 
 set report_base $build_dir/reports/5_2_eco_$eco_round
@@ -143,36 +92,6 @@ step_done "Constraints and timing"
 # ------------------------------------------------------------------
 
 remove_fillers
-
-# A net is known by its pins and the master, place and orientation of
-# their cells, so that the nets that the repair touches can be found.
-proc net_signatures {} {
-  set signatures [dict create]
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial]} {
-      continue
-    }
-    set pins {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      lappend pins [list [$inst getName] [[$iterm getMTerm] getName] \
-        [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-    }
-    foreach bterm [$net getBTerms] {
-      lappend pins [$bterm getName]
-    }
-    dict set signatures [$net getName] [lsort $pins]
-  }
-  return $signatures
-}
-
-proc instance_states {} {
-  set states [dict create]
-  foreach inst [[ord::get_db_block] getInsts] {
-    dict set states [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-  }
-  return $states
-}
 
 set nets_before  [net_signatures]
 set insts_before [instance_states]
@@ -458,21 +377,7 @@ step_done "Hold repair"
 
 # Cells that the repair left alone are locked, so that only new and
 # resized cells move.
-set locked {}
-foreach inst [[ord::get_db_block] getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $insts_before $name]
-      && [dict get $insts_before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-global_connect
+set locked [legalize_changed $insts_before]
 step_done "Legal placement"
 
 # ------------------------------------------------------------------
@@ -480,18 +385,8 @@ step_done "Legal placement"
 # ------------------------------------------------------------------
 
 # A net whose pins or cells changed or moved loses its wires.
-set changed 0
-dict for {name signature} [net_signatures] {
-  if {[dict exists $nets_before $name] && [dict get $nets_before $name] eq $signature} {
-    continue
-  }
-  set net [[ord::get_db_block] findNet $name]
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  incr changed
-}
-utl::info FLW 751 "ECO round $eco_round: $changed nets changed, [llength $locked] cells held in place."
+set changed [destroy_changed_wires $nets_before]
+utl::info FLW 751 "ECO round $eco_round: $changed nets changed, $locked cells held in place."
 
 global_route -end_incremental \
   -congestion_report_file $build_dir/reports/5_2_eco_${eco_round}_congestion.rpt
@@ -516,85 +411,18 @@ if {$eco_round eq "func"} {
 # made for the changed ones, as the routing stage does. A pin without an
 # access point (DRT-1231), or a net named in a remaining violation,
 # loses its wires again for a further attempt.
-proc destroy_wire {net} {
-  if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    return 1
-  }
-  return 0
-}
-
 set removed 0
 foreach net [[ord::get_db_block] getNets] {
   incr removed [destroy_wire $net]
 }
 utl::info FLW 757 "Wires removed from $removed nets, to be routed again from their guides."
 
-set drc_report $build_dir/reports/5_2_eco_drc.rpt
-foreach attempt {1 2 3} {
-  utl::teeStringBegin
-  set failed [catch {
-    detailed_route \
-      -output_drc $drc_report \
-      -drc_report_iter_step 5 \
-      -verbose 1
-  } message]
-  set route_log [utl::teeStringEnd]
-  if {$failed} {
-    set blocked [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
-    if {$attempt == 3 || ![llength $blocked]} {
-      utl::error FLW 752 "Detailed route failed: $message"
-    }
-    foreach {match pin_name} $blocked {
-      set iterm [[ord::get_db_block] findITerm $pin_name]
-      if {$iterm eq "NULL"} {
-        utl::error FLW 755 "Pin $pin_name of DRT-1231 not found."
-      }
-      destroy_wire [$iterm getNet]
-    }
-    utl::info FLW 753 "Route attempt $attempt: [expr {[llength $blocked] / 2}] pins without access, rerouting their nets."
-    continue
-  }
-
-  set violations [lindex [regexp -all -inline {Number of violations = ([0-9]+)} $route_log] end]
-  if {$violations eq ""} {
-    utl::error FLW 754 "Detailed route ended with an unread violation count."
-  }
-  if {$violations == 0} {
-    break
-  }
-  if {$attempt == 3} {
-    utl::error FLW 754 "Detailed route ended with $violations violations."
-  }
-  set source [open $drc_report]
-  set text [read $source]
-  close $source
-  set rerouted 0
-  foreach {match net_name} [regexp -all -inline {net:(\S+)} $text] {
-    incr rerouted [destroy_wire [[ord::get_db_block] findNet $net_name]]
-  }
-  utl::info FLW 756 "Route attempt $attempt: $violations violations, $rerouted of their nets rerouted."
-}
+route_attempts $build_dir/reports/5_2_eco_drc.rpt
 step_done "Detailed route"
 
 # ------------------------------------------------------------------
-# Fill
+# Fill and reports
 # ------------------------------------------------------------------
 
-filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
-global_connect
-check_placement
-
-# ------------------------------------------------------------------
-# Reports
-# ------------------------------------------------------------------
-
-write_db $build_dir/5_2_eco.odb
-
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/5_2_eco.spef
-foreach corner $stage_corners {
-  read_spef -corner $corner $build_dir/5_2_eco.spef
-}
-report_stage_timing ${report_base}_after.txt
+fill_and_extract 5_2_eco ${report_base}_after.txt
 step_done "Reports"

@@ -7,7 +7,7 @@ set stage_corners {slow fast}
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/reports.tcl
 
-read_db $build_dir/5_2_eco.odb
+read_db $build_dir/5_3_hold.odb
 set ::clock_tree_built 1
 source [file dirname [info script]]/constraints.tcl
 load_parasitics
