@@ -172,3 +172,12 @@ the 5% derates and 3% setup uncertainty of the SDC. Before the clock tree the cl
      - 0
      - 0 router violations after the ECO; routing and DRC pass; no slew miss
      - 70,888 standard cells (7,934 shift hold buffers), 9.30% SLVT
+   * - R17
+     - R16's build with the ECO of the flow (8 ps shift hold margin, c446768); ECO, GDS, views and full sign-off
+     - GDS, views and sign-off
+     - -15.3 (SS, func registers, 4 endpoints); -44.2 (transmit outputs)
+     - n/a
+     - +16.1 (SS), +3.1 (FF), -0.7 (shift, FF); -18.2 (transmit outputs)
+     - 0
+     - 0 router violations after the ECO; routing and DRC pass; no slew miss
+     - 64,071 standard cells, 10.29% SLVT

@@ -18,15 +18,18 @@
 # This pass reads the routed, extracted database in each mode. Paths
 # still short of the setup target at SS take the SLVT flavor of their
 # LVT logic cells, whose layout differs only in the implant, so that no
-# wire changes. Then a delay goes only in front of the register inputs
-# that are still short of the hold target, one buffer at a time, where
-# the functional setup slack at SS keeps its margin. Only the changed
-# nets are routed again, so the other wires stay as they were timed.
-# Sessions, each on the database of the one before:
+# wire changes. A path that still misses has its longest run of buffers
+# in series bypassed by one new buffer, and its logic sized. Then a
+# delay goes only in front of the register inputs that are still short
+# of the hold target, one buffer at a time, where the functional setup
+# slack at SS keeps its margin. Only the changed nets are routed again,
+# so the other wires stay as they were timed. Sessions, each on the
+# database of the one before:
 #   setup  functional mode: SLVT on paths short of the setup target
 #   list   shift mode: register inputs short of the hold target
-#   repair functional mode: the functional ones added, the delays put in
-#          and legalized, the changed nets routed, the design extracted
+#   repair functional mode: chains bypassed and logic sized on paths
+#          still short of setup, the hold inputs of both modes delayed,
+#          all legalized, the changed nets routed, the design extracted
 #   check  shift mode: the hold of the result
 if {![info exists ::env(HOLD_STEP)]} {
   source [file dirname [info script]]/eco_common.tcl
@@ -43,6 +46,7 @@ set stage_corners {slow fast}
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/reports.tcl
 source [file dirname [info script]]/eco_common.tcl
+source [file dirname [info script]]/clock_tree.tcl
 
 # Paths whose functional setup slack at SS reads below this take SLVT
 # cells, in at most this many rounds.
@@ -194,20 +198,6 @@ if {$hold_step eq "check"} {
 
 report_stage_timing ${report_base}_func_before.txt
 
-# Each input's worst hold slack of the two modes.
-set need [dict create]
-set source [open $list_file]
-foreach line [split [read $source] "\n"] {
-  if {[llength $line] == 2} {
-    dict set need [lindex $line 0] [dict create shift [lindex $line 1]]
-  }
-}
-close $source
-dict for {name slack} [short_inputs $hold_target_ps] {
-  dict set need $name func $slack
-}
-utl::info FLW 772 "Register inputs below $hold_target_ps ps of hold slack: [dict size $need] in either mode."
-
 proc pin_slack {pin min_max corner} {
   set worst 1e9
   foreach path_end [find_timing_paths -path_delay $min_max -to $pin -corner $corner] {
@@ -244,6 +234,112 @@ remove_fillers
 set nets_before  [net_signatures]
 set insts_before [instance_states]
 global_route -start_incremental
+
+# ------------------------------------------------------------------
+# Setup: buffer chains bypassed, logic sized
+# ------------------------------------------------------------------
+
+# The stages of a path's data part from start to end, each a list of
+# the instance name, its input pin and its output pin on the path.
+proc path_stages {path_end} {
+  set pins {}
+  foreach pin [[$path_end path] pins] {
+    set pin_name [get_full_name $pin]
+    if {[string first / $pin_name] < 0 || [get_property $pin is_clock]} {
+      break
+    }
+    set pins [linsert $pins 0 $pin_name]
+  }
+  set stages {}
+  for {set i 1} {$i < [llength $pins]} {incr i} {
+    set out [lindex $pins $i]
+    set in  [lindex $pins [expr {$i - 1}]]
+    set inst_name [file dirname $out]
+    if {[file dirname $in] eq $inst_name} {
+      lappend stages [list $inst_name $in $out]
+    }
+  }
+  return $stages
+}
+
+# The placement stage buffers a net of many loads spread along a row of
+# the core as a chain: in R17 u_resp.current[0] reached u_resp.tx_flit[11]
+# through eleven BUFx24 in series, 686 ps of its 1,042 ps at SS, each
+# buffer driving 12 to 89 loads of its own. Where a path short of the
+# setup target runs through three or more buffers in series, a new
+# buffer beside the first takes the first one's input and drives the
+# last one's input directly, over one wire; the loads on the way keep
+# their buffers. The new wire has no parasitics until it is routed, so
+# the slack read here is early by its delay; the figures after the
+# route and extraction, at the end of this step, are the ones to judge.
+set bypass_master BUFx24_ASAP7_75t_SL
+set bypass_min    3
+set bypassed      {}
+set block [ord::get_db_block]
+for {set round 1} {$round <= 20} {incr round} {
+  set path_end [lindex [find_timing_paths -path_delay max -corner slow -slack_max $setup_target_ps] 0]
+  if {$path_end eq ""} {
+    break
+  }
+  set endpoint [get_full_name [$path_end pin]]
+  # The longest run of buffers in series on the path.
+  set best {}
+  set run  {}
+  foreach stage [concat [path_stages $path_end] [list {- - -}]] {
+    if {[lindex $stage 1] ne "-"
+        && [string match BUF* [[[[db_iterm [lindex $stage 1]] getInst] getMaster] getName]]} {
+      lappend run $stage
+      continue
+    }
+    if {[llength $run] > [llength $best]} {
+      set best $run
+    }
+    set run {}
+  }
+  if {[llength $best] < $bypass_min || [lsearch -exact $bypassed [lindex $best 0 0]] >= 0} {
+    utl::info FLW 782 "Setup: $endpoint has no buffer chain left to bypass."
+    break
+  }
+  set first [[db_iterm [lindex $best 0 1]] getInst]
+  set last_input [db_iterm [lindex $best end 1]]
+  set source_net [[db_iterm [lindex $best 0 1]] getNet]
+  set before [expr {[$path_end slack] * 1e12}]
+  set bypass_net [odb::dbNet_create $block setup_bypass_net_$round]
+  $last_input disconnect
+  $last_input connect $bypass_net
+  set location [$first getLocation]
+  new_buffer $bypass_master setup_bypass_$round $source_net $bypass_net $location
+  lappend bypassed [lindex $best 0 0]
+  set after [pin_slack [get_pins $endpoint] max slow]
+  utl::info FLW 783 [format "Setup: %s, %.1f ps; %d buffers in series from %s bypassed: %.1f ps before the new wire." \
+    $endpoint $before [llength $best] [lindex $best 0 0] $after]
+}
+
+# What the chains leave is sized, with no new buffer and none removed.
+if {[sta::worst_slack -max] < $setup_target_ps} {
+  repair_timing -setup -setup_margin $setup_target_ps -skip_buffering -skip_gate_cloning \
+    -skip_pin_swap -skip_buffer_removal
+}
+utl::info FLW 784 [format "Setup before the route: worst %.1f ps at SS." [sta::worst_slack -max]]
+
+# ------------------------------------------------------------------
+# Hold: delays in front of register inputs
+# ------------------------------------------------------------------
+
+# Each input's worst hold slack of the two modes, the functional one
+# read after the setup changes above.
+set need [dict create]
+set source [open $list_file]
+foreach line [split [read $source] "\n"] {
+  if {[llength $line] == 2} {
+    dict set need [lindex $line 0] [dict create shift [lindex $line 1]]
+  }
+}
+close $source
+dict for {name slack} [short_inputs $hold_target_ps] {
+  dict set need $name func $slack
+}
+utl::info FLW 772 "Register inputs below $hold_target_ps ps of hold slack: [dict size $need] in either mode."
 
 # A delay moves the input's arrival alike in both modes, so the arrival
 # that it adds at each corner in this mode stands for the shift mode

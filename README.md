@@ -125,7 +125,8 @@ The project needs the machine's `signoff` command (the project's sign-off), Open
 | `make model` | both Murphi models (outside CI); `make model-faults` shows that weakened models fail |
 | `make place` | synthesis, floorplan and timing-driven placement into `build/flow/` |
 | `make final` | the flow to the final database, GDS and routed picture in `build/flow/` |
-| `make eco` | the timing ECO on the routed, extracted database into `build/flow/5_2_eco.odb`: slew, setup and hold repair per mode, then a full detailed route from the guides; the final stage reads it |
+| `make eco` | the timing ECO on the routed, extracted database into `build/flow/5_2_eco.odb`: slew, setup and hold repair per mode, then a full detailed route from the guides |
+| `make hold` | the setup and hold pass on the ECO's routed, extracted database into `build/flow/5_3_hold.odb`: SLVT cells and bypassed buffer chains on paths short of setup at SS, a delay in front of each register input short of hold in either mode, and a route of the changed nets only; the final stage reads it |
 | `make signoff` | the flow to GDS, the hand-off views, the full sign-off run and the project's own checks (`make own-checks`); `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make views` | the hand-off views in `build/flow/views/`: GDS, LEF abstract, a Liberty timing model for each mode and corner, netlist, SPEF and SDC |
 
