@@ -11,9 +11,9 @@ is delivered as one flat hard block on ASAP7, timed at 850 MHz at SS (0.63 V, 10
 edge, to the neighboring data-array controllers on its east edge, and to the configuration master, the clock spine and
 the tester on its north edge. Its ports, messages and registers are those of the Dollarbird-VCT interface datasheet.
 
-The figures below are those of run R13, release 1.1, and of ``make views`` on R13's final database, unless a figure
+The figures below are those of run R19, release 1.2, and of ``make views`` on R19's final database, unless a figure
 names another run. The block is not signed off: every register path meets setup and hold in both modes at SS, TT and
-FF, but the transmit window misses in sign-off's output timing (45.3 ps of setup and 17.5 ps of hold at SS), as its
+FF, but the transmit window misses in sign-off's output timing (44.2 ps of setup and 18.2 ps of hold at SS), as its
 record lists.
 
 2 Outline and pins
@@ -92,7 +92,7 @@ via straps, M5 and M6 straps at 5.4 um over the core, M5 straps at 3.2 um over e
 register file, and the M1 and M2 rails.
 
 Static IR drop is held within 3% of the supply on each rail inside the block. The limit is shared between levels,
-since their drops add, so the top grid's own drop up to the M9 pins must be budgeted by the integrator. R13 measured
+since their drops add, so the top grid's own drop up to the M9 pins must be budgeted by the integrator. R19 measured
 0.95% on the worse rail (6.6 mV on VSS, at the PMT register file) at TT with the workload's activity. The SRAM models carry no power, and the power and
 drop figures assume the macro power of the specification's locked limits, listed below.
 
@@ -105,7 +105,7 @@ fakeregfile_128x64     1      0.8           0.8
 fakeregfile_64x64      1      0.8           0.8
 =====================  =====  ============  ===========
 
-The block drew 60.0 mW on the workload at TT in R13, macros included at these figures.
+The block drew 60.0 mW on the workload at TT in R19, macros included at these figures.
 
 4 Clocks
 ========
@@ -128,17 +128,17 @@ scan_clk     port scan_clk, north edge, from the tester       10 ns     shift mo
 ===========  ===============================================  ========  ===============================
 
 Insertion is the latency from the core_clk port to a register's clock pin, late and without OCV derates, and skew is
-its range over the registers and macro clock pins of one clock. The figures of R13's final database (the project's
+its range over the registers and macro clock pins of one clock. The figures of R19's final database (the project's
 clock-tree check, extracted parasitics) are listed below.
 
 =====================================  =================  =================  ================
 Clock                                  SS (ps)            FF (ps)            Limit
 =====================================  =================  =================  ================
-core_clk insertion, max                323.2              222.6              350 ps
-core_clk skew                          72.5               59.8               80 ps
-cfg_clk insertion, max                 306.7              182.7              420 ps
-cfg_clk skew                           21.6               18.5               80 ps
-cfg_clk to core_clk, span              72.5               59.8               80 ps
+core_clk insertion, max                316.9              216.4              350 ps
+core_clk skew                          68.8               53.9               80 ps
+cfg_clk insertion, max                 322.9              191.4              420 ps
+cfg_clk skew                           21.7               18.6               80 ps
+cfg_clk to core_clk, span              74.8               53.9               80 ps
 rx_fclkN at the capture flops, R08    74.0 to 83.4       44.3 to 54.2       none
 =====================================  =================  =================  ================
 
@@ -185,9 +185,9 @@ rst_rx_n
 The transmit window is met by a lane when its data arrival at the port, less that of tx_fclkN from the same core_clk
 edge, lies within -37.0 to +9.7 ps. That is the +/-45 ps window less 35.3 ps of setup and 8 ps of hold uncertainty.
 Receive data is captured inside the block on both edges of rx_fclkN, and each group's capture spread must stay within
-40 ps. Both are reported per group in the skew reports (section 8). In R13 the offsets lie between -8.2 and +9.2 ps at
-SS, and the receive spread is 11.8 to 19.9 ps at SS. Sign-off's output timing, with 5% OCV on the clock path that the
-lanes share with tx_fclkN, still misses the window by 45.3 ps at SS (design review L1).
+40 ps. Both are reported per group in the skew reports (section 8). In R19 the offsets lie between -8.2 and +7.8 ps at
+SS, and the receive spread is 9.6 to 14.6 ps at SS. Sign-off's output timing, with 5% OCV on the clock path that the
+lanes share with tx_fclkN, still misses the window by 44.2 ps at SS (design review L1).
 
 In every mode the inputs are driven by a BUFx4 (LVT) and the ports carry 5 fF, the transmit ports 10 fF.
 
@@ -234,7 +234,7 @@ A chain holds flops of one domain only and needs no lockup latch. In shift mode 
 scan_clk (100 MHz) clocks every chain through the root muxes. Every stage shifts once per scan_clk cycle. The tester's
 strobe timing is that of section 5.2. The forwarded clocks tx_fclk0 to 3 and cfg_clk_out are held low while scan_mode
 is 1. In functional mode scan_mode, scan_en, scan_clk and scan_in must be held low.
-Scan capture is not a timed mode. R13 shifted a pattern through all 16 chains (13,717 flops, 2,126 shift cycles) in
+Scan capture is not a timed mode. R19 shifted a pattern through all 16 chains (13,717 flops, 2,126 shift cycles) in
 the project's scan shift simulation.
 
 8 Views
@@ -260,7 +260,7 @@ dollarbird_vct_func.sdc, _shift.sdc           yes         hand-off constraints o
 dollarbird_vct_skew_slow.txt, _fast.txt       yes         per-group receive spread and transmit offsets
 ============================================  ==========  =========================================================
 
-The committed views were made from R13's final database. The timing models are written with every input ideally
+The committed views were made from R19's final database. The timing models are written with every input ideally
 driven, and the top gives its own drivers: the constraints are read with their set_driving_cell commands set aside,
 since a driving cell is counted into every arc of the model (on R12's database the BUFx4 at core_clk added 8.9 ps and
 23.5 ps of slew at the port at SS). Release 1.0's models were written with ``set_drive 0`` after the constraints,
@@ -277,18 +277,18 @@ loads, budgets and exceptions of the project's constraints, with their reasons, 
 built tree. The project's constraints count the data-bank, AXI4-Lite and tester budgets from the mean clock arrival at
 the registers, through a reference register inside the block. In the hand-off SDC that arrival is resolved to numbers
 measured on the final extracted database at SS, where setup is signed off: the late arrival is added to each -max
-delay and the early arrival to each -min delay. The resolved arrivals of R13's database are listed below.
+delay and the early arrival to each -min delay. The resolved arrivals of R19's database are listed below.
 
 ===========  ========================================  ============  ============  ==========
 Clock        Reference register                        Early (ps)    Late (ps)     Mean (ps)
 ===========  ========================================  ============  ============  ==========
-core_clk     u_resp.data_first[6][175]                 265.35        311.51        288.43
-cfg_clk      u_cfg.write_strobe                        267.99        310.39        291.23
-scan_clk     u_req_queue.entries[2][7]                 298.34        348.79        323.56
+core_clk     u_req_queue.entries[7][4]                 260.83        304.97        282.90
+cfg_clk      u_cfg.write_strobe                        283.61        327.33        307.41
+scan_clk     u_resp.data_second[2][100]                292.33        342.56        317.44
 ===========  ========================================  ============  ============  ==========
 
-The cfg_clk delays are taken less the latency that cfg_clk already carries from its divider (174.76 ps early and
-200.89 ps late), since a generated clock brings that latency to the ports. The registers are reached earlier at FF,
+The cfg_clk delays are taken less the latency that cfg_clk already carries from its divider (189.96 ps early and
+217.37 ps late), since a generated clock brings that latency to the ports. The registers are reached earlier at FF,
 so a hold check at FF with the hand-off SDC is optimistic on these inputs and pessimistic on these outputs by the
 difference.
 
@@ -296,13 +296,13 @@ The shift constraints hold scan_en at 1. OpenSTA passes no clock edge through a 
 the registers behind the gates would be untimed and left out of the mean arrival. Sign-off times them. The hand-off
 shift SDC, its read-back check and the shift timing models are therefore made with the constant moved to the scan
 flops' SE pins while the constraints are read (flow/scripts/shift_sdc.tcl), so that every register is clocked. The
-resolved mean, 323.56 ps at SS on R13's database, equals sign-off's mean scan_clk arrival (0.32356 ns); release 1.0's
+resolved mean, 317.44 ps at SS on R19's database, equals sign-off's mean scan_clk arrival (0.31744 ns); release 1.0's
 hand-off SDC counted from 300.01 ps, with the gated registers left out. A timer that reads the hand-off shift SDC must
 likewise pass scan_clk through the clock gates; with OpenSTA, hold the scan flops' SE pins at 1 in place of scan_en.
 
 ``make views`` reads each hand-off SDC on the final netlist in a fresh session and compares the worst setup and hold
-slack through every port with that of the project's constraints on the database, at SS. On R13's database all 968
-ports agree within 0.005 ps in each mode, except the setup slack of scan_out[0] to [3] in func mode, which is 311.51 ps
+slack through every port with that of the project's constraints on the database, at SS. On R19's database all 968
+ports agree within 0.005 ps in each mode, except the setup slack of scan_out[0] to [3] in func mode, which is 304.97 ps
 larger in the hand-off SDC. Those ports end the receive groups' chains, and their paths are bounded by the receive crossing's
 set_max_delay -ignore_clock_latency, which drops the reference register's arrival in the project's constraints but
 not a delay that contains it. The ports carry data in shift mode only.

@@ -181,3 +181,23 @@ the 5% derates and 3% setup uncertainty of the SDC. Before the clock tree the cl
      - 0
      - 0 router violations after the ECO; routing and DRC pass; no slew miss
      - 64,071 standard cells, 10.29% SLVT
+   * - R18
+     - R17's build with the setup and hold pass (make hold, 14a2ec4) on its ECO database; final, views, full sign-off
+       and own checks
+     - GDS, views and sign-off
+     - +11.5 (SS, func registers); -44.2 (transmit outputs)
+     - n/a
+     - +16.1 (SS), +3.3 (FF), +3.3 (shift, FF); -18.2 (transmit outputs)
+     - 0
+     - 0 router violations after the pass; routing and DRC pass; no slew miss
+     - 64,080 standard cells, 10.33% SLVT
+   * - R19
+     - clean clone, make signoff THREADS=8 with an empty build folder and HOME; the flow with the setup and hold pass
+       (release 1.2); databases identical to R16's up to the route, R17's after the ECO, R18's after the pass
+     - GDS, views and sign-off
+     - +11.5 (SS, func registers); -44.2 (transmit outputs)
+     - n/a
+     - +16.1 (SS), +3.3 (FF), +3.3 (shift, FF); -18.2 (transmit outputs)
+     - 0
+     - 0 router violations after the pass; routing and DRC pass; no slew miss
+     - 64,080 standard cells, 10.33% SLVT

@@ -161,18 +161,18 @@ foreach group {0 1 2 3} {
 
 # The neighbor shares core_clk, so its budget counts from the mean
 # arrival at this block's registers.
-# At SS core_clk reaches u_resp.data_first[6][175]$_DFFE_PP_/CLK, the
-# register nearest its mean arrival, 265.35 ps early and 311.51 ps
-# late (mean 288.43 ps). The delays below include that arrival, the
+# At SS core_clk reaches u_req_queue.entries[7][4]$_DFFE_PP_/CLK, the
+# register nearest its mean arrival, 260.83 ps early and 304.97 ps
+# late (mean 282.90 ps). The delays below include that arrival, the
 # late one in -max and the early one in -min.
 
 set bank_inputs  [get_ports -filter "direction == input"  db_*]
 set bank_outputs [get_ports -filter "direction == output" db_*]
 
-set_input_delay  -clock core_clk -max 781.51  $bank_inputs
-set_input_delay  -clock core_clk -min 265.35  $bank_inputs
-set_output_delay -clock core_clk -max 158.49  $bank_outputs
-set_output_delay -clock core_clk -min -265.35 $bank_outputs
+set_input_delay  -clock core_clk -max 774.97  $bank_inputs
+set_input_delay  -clock core_clk -min 260.83  $bank_inputs
+set_output_delay -clock core_clk -max 165.03  $bank_outputs
+set_output_delay -clock core_clk -min -260.83 $bank_outputs
 
 # ------------------------------------------------------------------
 # AXI4-Lite
@@ -181,18 +181,18 @@ set_output_delay -clock core_clk -min -265.35 $bank_outputs
 # The master runs on cfg_clk_out, the forwarded cfg_clk, and the budget
 # counts from the mean arrival of cfg_clk at this block's registers.
 # At SS cfg_clk reaches u_cfg.write_strobe$_DFFE_PP_/CLK, the register
-# nearest its mean arrival, 267.99 ps early and 310.39 ps late (mean
-# 291.23 ps). The delays below include that arrival, the late one in
-# -max and the early one in -min, less the 200.89 and 174.76 ps with
+# nearest its mean arrival, 283.61 ps early and 327.33 ps late (mean
+# 307.41 ps). The delays below include that arrival, the late one in
+# -max and the early one in -min, less the 217.37 and 189.96 ps with
 # which cfg_clk leaves its source pin.
 
 set cfg_inputs  [get_ports -filter "direction == input"  cfg_*]
 set cfg_outputs [get_ports -filter "direction == output" {cfg_a* cfg_w* cfg_b* cfg_r*}]
 
-set_input_delay  -clock cfg_clk -max 1289.50 $cfg_inputs
-set_input_delay  -clock cfg_clk -min 93.23   $cfg_inputs
-set_output_delay -clock cfg_clk -max 1070.50 $cfg_outputs
-set_output_delay -clock cfg_clk -min -93.23  $cfg_outputs
+set_input_delay  -clock cfg_clk -max 1289.96 $cfg_inputs
+set_input_delay  -clock cfg_clk -min 93.65   $cfg_inputs
+set_output_delay -clock cfg_clk -max 1070.04 $cfg_outputs
+set_output_delay -clock cfg_clk -min -93.65  $cfg_outputs
 
 # ------------------------------------------------------------------
 # Scan outputs
@@ -200,8 +200,8 @@ set_output_delay -clock cfg_clk -min -93.23  $cfg_outputs
 
 # The chains do not shift in functional mode, and the last flop of each
 # is timed to its port with the data-bank port's budget.
-set_output_delay -clock core_clk -max 158.49  [get_ports scan_out*]
-set_output_delay -clock core_clk -min -265.35 [get_ports scan_out*]
+set_output_delay -clock core_clk -max 165.03  [get_ports scan_out*]
+set_output_delay -clock core_clk -min -260.83 [get_ports scan_out*]
 
 # ------------------------------------------------------------------
 # Receive crossings

@@ -1,0 +1,85 @@
+=====================================================
+R18 and R19 Setup and hold pass after the ECO's route
+=====================================================
+
+The ECO routes every net again from its guides, and that route moves the slack of paths that its rounds had met:
+functional setup by 31 ps on the u_resp.current[0] fan-out in R17 (+15.9 ps in the ECO's view, -15.3 ps at sign-off),
+shift hold by 8 to 11 ps on the receive buffer to align paths in R15 and R17. A wider margin before the route (R16)
+cost more than it gained. The stage ``make hold`` (flow/scripts/5_3_hold.tcl, commits 940de0c and 14a2ec4) repairs
+what the route leaves, on the routed and extracted database, without routing every net again:
+
+- setup session (functional mode, both corners): the LVT logic cells of paths below 10 ps of setup at SS take their
+  SLVT twin, whose layout differs only in the implant, so that no wire changes;
+- list session (shift mode): the register inputs below 4 ps of hold at either corner;
+- repair session (functional mode): on a path still short of setup, the longest run of three or more buffers in
+  series is bypassed by one BUFx24 beside its first buffer, which drives the last one's input over one wire, and the
+  logic is sized; then the functional register inputs below 4 ps of hold are added to the shift list, and each input
+  gets a BUFx2 in front, one at a time, where the functional setup at SS keeps 15 ps; the new and moved cells are
+  legalized with every other cell locked, only the changed nets lose their wires, and the detailed route runs on them;
+- check session (shift mode): the hold of the result.
+
+R18
+===
+
+R18 continues R17's build (runs/r17_current_eco_on_r16.rst). The pass ran on R17's ECO database in two parts: the
+setup and list sessions with the first version of the script (940de0c, which has no bypass), and the repair and check
+sessions with the second (14a2ec4), at 4 threads in a scratch folder, whose results were copied into the build; the
+content stamps of the stages before were renewed by hand for the shared-procedure change of 940de0c, which changes no
+result (R19 below shows its databases identical to R16's and R17's). ``make signoff THREADS=6`` then ran the final
+stage, the views, sign-off and the own checks.
+
+R19
+===
+
+R19 is ``make signoff THREADS=8`` from a clean clone of commit 940de0c with an empty build folder and an empty HOME.
+While its ECO ran, the checkout was brought to 14a2ec4, which changes only flow/scripts/5_3_hold.tcl among the files
+that the flow reads, before the stage that reads it began. Stage times at 8 threads: global placement 760 s, placement
+271 s, tree 242 s, global route 211 s, route 1,621 s, ECO 1,885 s (16.9 GB peak), setup and hold pass 1,170 s (16.8 GB
+peak), final 83 s.
+
+Its databases are byte-identical to R16's from the floorplan to the routed database (2_floorplan.odb to 5_route.odb,
+md5), to R17's after the ECO (5_2_eco.odb), and to R18's after the pass (5_3_setup.odb and 5_3_hold.odb; the pass's
+detailed route ran at 4 threads in R18 and at 8 in R19). A clean run of this flow therefore repeats, and R18's and R19's
+final databases are one layout.
+
+The pass
+========
+
+====================================  ==========================  ==========================
+Step                                  Before                      After
+====================================  ==========================  ==========================
+SLVT on paths short of setup          setup -15.3 ps at SS        -6.2 ps; 25 cells made SLVT
+Bypass (11 BUFx24 in series from      -6.2 ps                     +53.7 ps on that path before
+load_slew14347 to load_slew14334)                                 its new wire is routed
+Hold delays                           7 register inputs below     8 BUFx2, all 7 at 4 ps or more
+                                      4 ps (shift -0.7 ps at FF)
+Route of the changed nets             16 nets                     14, 2, 2, 0 violations
+After extraction (pass's view)        --                          setup +11.5 ps at SS, hold func
+                                                                  +3.3 ps, hold shift +3.3 ps
+====================================  ==========================  ==========================
+
+The sizing step did not run: after the bypass the worst setup read +11.5 ps, above the 10 ps target. The worst setup path after the
+pass is u_pmt.read_pointer[1] to u_db_port.fetch_set[9], which no step touched.
+
+Sign-off
+========
+
+Register figures are the worst slack over the endpoints that are not ports, from each mode's and corner's sta.tsv;
+the transmit figures are those of the ports.
+
+=============================  ==============================  ==============================
+Check                          R17 (before the pass)           R18 and R19
+=============================  ==============================  ==============================
+setup func SS, registers       -15.3 ps, 4 endpoints           +11.5 ps (u_db_port.fetch_set[9])
+setup func TT / FF, registers  +142.8 / +198.9 ps              +142.6 / +198.9 ps
+hold func SS / TT / FF         +16.1 / +13.0 / +3.1 ps         +16.1 / +13.0 / +3.3 ps
+hold shift SS / TT / FF        +19.3 / +13.0 / -0.7 ps         +19.4 / +13.0 / +3.3 ps
+output setup func SS/TT/FF     -44.2 / -32.6 / -26.4 ps        -44.2 / -32.6 / -26.4 ps
+output hold func SS/TT/FF      -18.2 / -6.1 / +0.4 ps          -18.2 / -6.1 / +0.4 ps
+signal slew, capacitance       pass                            pass
+routing, DRC, LVS, IR, clocks  pass                            pass
+=============================  ==============================  ==============================
+
+In R18's sign-off (``make signoff``, the committed views being R13's) slack is open on the pending transmit rows
+alone, and every other check passes but rebuilt. The transmit window is unchanged, since neither the ECO nor the pass
+touches the transmit lanes.
