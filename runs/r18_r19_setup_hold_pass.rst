@@ -80,6 +80,40 @@ signal slew, capacitance       pass                            pass
 routing, DRC, LVS, IR, clocks  pass                            pass
 =============================  ==============================  ==============================
 
-In R18's sign-off (``make signoff``, the committed views being R13's) slack is open on the pending transmit rows
-alone, and every other check passes but rebuilt. The transmit window is unchanged, since neither the ECO nor the pass
-touches the transmit lanes.
+``make signoff`` ended in SIGNOFF FAIL with 27 checks passed in both runs: slack open on the pending transmit rows
+alone, and rebuilt failed, since the committed views were then R13's. Every other check passed, with the same figures
+in R18 and R19: 60.0 mW on the workload at TT (41.7 mW macros), IR drop 0.95% (6.6 mV on VSS at the PMT register
+file), 46.6 ps of clock-pin slew at TT, 59.1% utilization, 64,080 placed standard cells. The transmit window is
+unchanged from R17, since neither the ECO nor the pass touches the transmit lanes.
+
+The own checks passed at SS and FF in both runs: core_clk insertion 316.9 / 216.4 ps, skew 68.8 / 53.9 ps, cfg_clk
+insertion 322.9 / 191.4 ps, cfg_clk to core_clk 74.8 / 53.9 ps, receive spread 9.6 to 14.6 ps at SS and 6.3 to 8.4 ps
+at FF, transmit offsets -8.2 to +7.8 ps at SS, SLVT share 10.33% (6,621 of 64,080 standard cells), scan shift through
+all 16 chains and 13,717 flops, and the four-state runs. R19 took 9,244 s in all, beside R18's sign-off for part of it.
+
+Limits of the pass
+==================
+
+- The pass judges setup with both corners loaded; the bypass and the delays are timed without the new wires, which
+  the route and the extraction at the end of the repair session then price. It runs once: if that last reading
+  misses, nothing repairs it before sign-off.
+- A path short of setup whose cells are SLVT already and which has no run of three buffers in series is left to the
+  sizing step, which gained 1.3 ps on R17's worst path when tried alone.
+- The hold target of 4 ps covers the route of the changed nets (R15 probe: 4.0 ps targeted, 3.9 ps read after it);
+  flat timing at a top level can read hold inside a block a few picoseconds worse than the block alone, which this
+  margin does not cover by itself.
+
+Release runs
+============
+
+With R19's views committed (commit 9008a72, which the release build's checkout then took), two sign-off runs followed
+on R19's build, side by side:
+
+- ``signoff run signoff/dollarbird_vct.toml -j 6 --record`` (``build/signoff/r19_record``, 1,756 s): SIGNOFF OPEN,
+  27 checks passed, slack open (the transmit window); rebuilt passes on the committed views; runs/signoff.csv renewed
+  from it.
+- ``signoff run signoff/dollarbird_vct.toml -j 6 --release`` (``build/signoff/r19_release``, 1,759 s): SIGNOFF FAIL,
+  28 checks passed, slack failed, since the release bars allow no open row.
+
+Lock is not applicable in the release build's checkout, which lies outside the project folder; ``signoff lock`` in the
+project passes.

@@ -4,17 +4,17 @@ dollarbird_vct,bench_miss_token_cycles,7
 dollarbird_vct,bench_rx_flits_per_fclk_cycle,1
 dollarbird_vct,bench_tag_accesses_per_cycle,1
 dollarbird_vct,bench_tx_flits_per_fclk_cycle,1
-dollarbird_vct,cell_area_um2,10300.9
+dollarbird_vct,cell_area_um2,10315.5
 dollarbird_vct,core_area_um2,42799.1
 dollarbird_vct,die_area_um2,45124.3
 dollarbird_vct,excepted_endpoints,1662
 dollarbird_vct,exceptions,17
-dollarbird_vct,hold_slack_ns,-0.017542
+dollarbird_vct,hold_slack_ns,-0.018211
 dollarbird_vct,max_delays_ns,1.176
 dollarbird_vct,multicycles,-1
 dollarbird_vct,period_ns,1.176
-dollarbird_vct,power_mw,60.0458
-dollarbird_vct,setup_slack_ns,-0.045319
+dollarbird_vct,power_mw,60.0448
+dollarbird_vct,setup_slack_ns,-0.044239
 dollarbird_vct,synth_cells,51868
 dollarbird_vct,timed_endpoints,62152
-dollarbird_vct,wire_length_um,625198
+dollarbird_vct,wire_length_um,622421

@@ -9,7 +9,7 @@ about 50,000 instances and eight SRAM macros, in the modes `func` and `shift`.
 
 ![Routed design](runs/final.png)
 
-The picture shows the routed design of run R13, release 1.1: the four tag banks on the south edge as two facing
+The picture shows the routed design of run R19, release 1.2: the four tag banks on the south edge as two facing
 pairs, the victim-buffer macros and the register files on the north edge, the link groups on the west edge and the
 data-bank port on the east edge.
 
@@ -24,76 +24,76 @@ Each figure names the run that gave it (records in `runs/`).
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Sustained tag-bank accesses per core cycle | 1.0 | 1.000 | bench workload, signoff goals (R13) |
-| Receive flits per forwarded-clock cycle | 1.0 | 1.000 | bench workload (R13) |
-| Transmit flits per forwarded-clock cycle | 1.0 | 1.000 | bench workload (R13) |
-| Miss-token latency, receive crossing to transmit flops | at most 8 core cycles | 7 (`miss_token_cycles`, measured at the ports; 9 link to link) | bench latency run (R13) |
-| Instances | about 50,000 | 51,868 synthesized cells; 48,282 logic cells and 13,717 registers in the final netlist (63,936 placed standard cells) | R13 |
-| Setup, func, SS / TT / FF | no negative slack | register paths +14.9 / +139.7 / +196.0 ps; transmit outputs -45.3 / -33.3 / -27.0 ps | R13 |
-| Hold, func, SS / TT / FF | no negative slack | register paths +14.2 / +12.2 / +3.1 ps; transmit outputs -17.5 / -5.6 / +0.8 ps | R13 |
-| Hold, shift, SS / TT / FF | no negative slack | +24.7 / +12.2 / +3.1 ps; output hold passes | R13 |
-| Transmit window at the ports | +/-45 ps | sign-off output timing -45.3 ps setup and -17.5 ps hold at SS; nominal offsets -8.2 to +9.2 ps at SS (own script, passes) | R13 |
-| Receive spread per group | 40 ps | 11.8 to 19.9 ps at SS | R13 |
-| Insertion delay, core_clk and cfg_clk | 350 ps and 420 ps | 323.2 and 306.7 ps at SS, 222.6 and 182.7 ps at FF | R13 |
-| Clock skew | 80 ps | core_clk 72.5 ps at SS, 59.8 ps at FF; cfg_clk to core_clk 72.5 ps at SS | R13 |
-| Clock-pin slew at TT | 60 ps | 47.3 ps (sign-off clocks check) | R13 |
-| Signal slew and capacitance | Liberty limits | pass at SS, TT and FF (R12: 2 slew misses at SS, 0.3202 ns against 0.32) | R13 |
-| Routing on M1 to M7, DRC, LVS | clean | 0 router violations; routing, DRC and LVS pass | R13 |
-| Static IR drop per rail | 3% | 0.95% on the worse rail (R08 before the grid change: 2.999%) | R13 |
-| Power on the workload at TT | (recorded) | 60.0 mW, of which 41.7 mW macros by the stated estimates | R13 |
-| SLVT share of cells | at most 28% | 10.31% | R13 |
-| Starting utilization and aspect | 54%, about 1.6:1 | 54.48% at the floorplan; 59.0% after routing | R13 |
-| Mutants caught | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 | R13 |
-| Coverage, lines and branches | 90% | 100% and 100% | R13 |
+| Sustained tag-bank accesses per core cycle | 1.0 | 1.000 | bench workload, signoff goals (R19) |
+| Receive flits per forwarded-clock cycle | 1.0 | 1.000 | bench workload (R19) |
+| Transmit flits per forwarded-clock cycle | 1.0 | 1.000 | bench workload (R19) |
+| Miss-token latency, receive crossing to transmit flops | at most 8 core cycles | 7 (`miss_token_cycles`, measured at the ports; 9 link to link) | bench latency run (R19) |
+| Instances | about 50,000 | 51,868 synthesized cells; 48,282 logic cells and 13,717 registers in the final netlist (64,080 placed standard cells) | R19 |
+| Setup, func, SS / TT / FF | no negative slack | register paths +11.5 / +142.6 / +198.9 ps; transmit outputs -44.2 / -32.6 / -26.4 ps | R19 |
+| Hold, func, SS / TT / FF | no negative slack | register paths +16.1 / +13.0 / +3.3 ps; transmit outputs -18.2 / -6.1 / +0.4 ps | R19 |
+| Hold, shift, SS / TT / FF | no negative slack | +19.4 / +13.0 / +3.3 ps; output hold passes | R19 |
+| Transmit window at the ports | +/-45 ps | sign-off output timing -44.2 ps setup and -18.2 ps hold at SS; nominal offsets -8.2 to +7.8 ps at SS (own script, passes) | R19 |
+| Receive spread per group | 40 ps | 9.6 to 14.6 ps at SS | R19 |
+| Insertion delay, core_clk and cfg_clk | 350 ps and 420 ps | 316.9 and 322.9 ps at SS, 216.4 and 191.4 ps at FF | R19 |
+| Clock skew | 80 ps | core_clk 68.8 ps at SS, 53.9 ps at FF; cfg_clk to core_clk 74.8 ps at SS | R19 |
+| Clock-pin slew at TT | 60 ps | 46.6 ps (sign-off clocks check) | R19 |
+| Signal slew and capacitance | Liberty limits | pass at SS, TT and FF | R19 |
+| Routing on M1 to M7, DRC, LVS | clean | 0 router violations; routing, DRC and LVS pass | R19 |
+| Static IR drop per rail | 3% | 0.95% on the worse rail (R08 before the grid change: 2.999%) | R19 |
+| Power on the workload at TT | (recorded) | 60.0 mW, of which 41.7 mW macros by the stated estimates | R19 |
+| SLVT share of cells | at most 28% | 10.33% | R19 |
+| Starting utilization and aspect | 54%, about 1.6:1 | 54.48% at the floorplan; 59.1% after routing | R19 |
+| Mutants caught | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 | R19 |
+| Coverage, lines and branches | 90% | 100% and 100% | R19 |
 
 The SRAM views are the kit's abstract fakeram models with typical timing only, so every timing and power figure that
 includes a macro is an estimate.
 
-## Release 1.1
+## Release 1.2
 
-**Release 1.1 is not signed off.** It is the commit tagged `v1.1`. Its layout, views and figures come from run R13,
-which built the flow of commit eaa0825 (unchanged in the tagged commit) on top of run R11, a `make signoff` from a
-clean checkout with an empty build folder (records in `runs/r11_release_run.rst` and `runs/r13_release.rst`). The full
-sign-off of both modes at SS, TT and FF leaves one item open, in `signoff/pending` with its figures and cause:
+**Release 1.2 is not signed off.** It is the commit tagged `v1.2`. Its layout, views and figures come from run R19, a
+`make signoff THREADS=8` from a clean clone with an empty build folder and an empty HOME (record in
+`runs/r18_r19_setup_hold_pass.rst`; while its ECO ran, the checkout was brought to the commit that added the chain
+bypass, before the stage that reads it began). The full sign-off of both modes at SS, TT and FF leaves one item open, in
+`signoff/pending` with its figures and cause:
 
 - **Transmit window** (slack: output setup and hold, func): sign-off's output timing misses the +/-45 ps window by
-  45.3 ps (setup) and 17.5 ps (hold) at SS, 27.0 ps of setup at FF. The lane transitions are launched by core_clk
+  44.2 ps (setup) and 18.2 ps (hold) at SS, 26.4 ps of setup at FF. The lane transitions are launched by core_clk
   through the lane mux's select, a path that earns no credit for the buffers it shares with the forwarded clock, and
   the inverting lanes spread 30 ps before OCV (design review L1). Three attempts are recorded; the RTL is unchanged.
-  The project's own window check, without OCV on the shared path, passes (offsets -8.2 to +9.2 ps at SS).
+  The project's own window check, without OCV on the shared path, passes (offsets -8.2 to +7.8 ps at SS).
 
-Everything else passes: every register path meets setup and hold in both modes at SS, TT and FF (worst setup +14.9 ps
-at SS, worst hold +3.1 ps at FF), and so do slew, capacitance, routing, DRC, LVS, IR drop, power, equivalence, the RTL
+Everything else passes: every register path meets setup and hold in both modes at SS, TT and FF (worst setup +11.5 ps
+at SS, worst hold +3.3 ps at FF), and so do slew, capacitance, routing, DRC, LVS, IR drop, power, equivalence, the RTL
 comparison, crossings, clock-pin slew and port skew, the bench on both netlists, coverage, mutants and the outline
 goal. The project's own checks pass at SS and FF.
 
-On the release build, the recording sign-off run (`signoff run signoff/dollarbird_vct.toml -j 8 --record`, with R13's
-views committed) ends in SIGNOFF OPEN: 27 checks pass, slack is open, and rebuilt shows the committed views equal to
-the ones the build made. `signoff run signoff/dollarbird_vct.toml -j 6 --release` ends in SIGNOFF FAIL with 28 checks
-passed: the release bars take the open row as a failure, slack (the transmit window). Lock is not applicable in a
-checkout outside the project folder, and passes in the project (`signoff lock`).
+On the release build, with R19's views committed, the recording sign-off run (`signoff run signoff/dollarbird_vct.toml
+-j 6 --record`) ends in SIGNOFF OPEN: 27 checks pass, rebuilt among them (the committed views equal the ones the
+build made), and slack is open on the transmit window; `runs/signoff.csv` is renewed from it. `signoff run
+signoff/dollarbird_vct.toml -j 6 --release` ends in SIGNOFF FAIL with 28 checks passed: the release bars take the open
+row as a failure. Lock is not applicable in a checkout outside the project folder, and passes in the project
+(`signoff lock`).
 
-**A clean rebuild does not reproduce this closure.** `make signoff` from a clean checkout of the tagged commit with an
-empty build folder (run R14, `runs/r14_clean_release.rst`) places differently, as every clean run did before the floorplan change below, and
-ends with 18 slew misses at SS on the SRAM write-data drivers (worst 0.3518 ns against 0.32 ns), which the ECO of
-release 1.1 leaves alone, and a shift hold miss of 0.8 ps at FF on three endpoints, besides the transmit window. The
-figures of this README are those of R13.
+**A clean rebuild reproduces this layout.** R19's databases are byte-identical (md5) to those of R16, an earlier clean
+run of the same placement flow, from the floorplan to the routed database, and to R17's after the ECO; its final
+database is byte-identical to R18's, whose setup and hold pass ran at 4 threads instead of 8. Two changes since release 1.1
+made this so: the floorplan writes the link groups' members in name order (their order had followed object
+addresses, the one difference between the floorplans of R11 and R14), and the stage `make hold`
+(`flow/scripts/5_3_hold.tcl`) repairs, after the ECO's full detailed route, what that route moves. In R17 the route
+had taken functional setup from +15.9 ps in the ECO's view to -15.3 ps at SS, on a path through eleven BUFx24 in
+series that the placement stage had built, and shift hold to -0.7 ps at FF. The stage makes SLVT the LVT logic of
+paths short of setup, bypasses such a run of buffers with one buffer and one wire, puts a delay in front of each
+register input short of hold in either mode, and routes the changed nets only (R19: 25 cells made SLVT, one chain
+bypassed, 8 delays, 16 nets routed again).
 
-**Since release 1.1.** Two flow changes followed, each from R14's findings. The ECO now gives a driver into the SRAMs
-that has no stronger size a buffer that takes the whole net: on R14's placement (run R15,
-`runs/r15_sram_net_buffers.rst`) slew then passes at SS, TT and FF, while shift hold at FF misses by 3.0 ps on the
-receive buffer to align paths, which the full detailed route after the ECO moved by 11 ps. And the floorplan writes
-the link groups' members in name order: their order had followed object addresses, the only difference between the
-floorplans of R11 and R14, from which their placements differed; two floorplans with the change are identical, and
-global placement from one floorplan is repeatable (identical databases at 3 and 8 threads). A clean run of this
-flow with the ECO's shift hold margin raised to 15 ps (run R16, `runs/r16_clean_ordered_groups.rst`) met hold in both
-modes and slew at every corner but missed functional setup at SS by 27.3 ps, so the margin stays at 8 ps, and the
-current flow itself has had no full clean run. The figures and views above remain those of R13.
-
-Release 1.0 (tag `v1.0`, run R12) had a second open item, two load pins of one net 0.2 ps over the slew limit at SS,
-which the ECO of release 1.1 closes by copying the net's driver. Release 1.1 also writes the timing models without
-the constraints' driving cells, and counts the hand-off shift SDC's tester budgets from the mean arrival of every
-register, as sign-off does (the Dollarbird-VCT integration datasheet, section 8).
+Earlier releases: release 1.1 (tag `v1.1`, run R13) had the same open item; its clean rebuild (run R14) placed
+differently and missed slew at SS on 18 SRAM write-data drivers and shift hold at FF by 0.8 ps, which the ECO's
+SRAM-net buffering (R15) and the ordered link groups and the hold pass above have since closed. Release 1.0 (tag
+`v1.0`, run R12) also had two load pins of one net 0.2 ps over the slew limit at SS, which the ECO has closed since
+release 1.1 by copying the net's driver. Release 1.1 also began to write the timing models without the constraints'
+driving cells, and to count the hand-off shift SDC's tester budgets from the mean arrival of every register, as
+sign-off does (the Dollarbird-VCT integration datasheet, section 8).
 
 ## Layout of the repository
 
