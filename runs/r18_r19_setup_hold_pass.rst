@@ -117,3 +117,12 @@ on R19's build, side by side:
 
 Lock is not applicable in the release build's checkout, which lies outside the project folder; ``signoff lock`` in the
 project passes.
+
+R20
+===
+
+R20 is ``make final THREADS=8`` from a clean clone of commit 9008a72 (the flow of release 1.2 as committed, with no
+change to the checkout during the run) with an empty build folder and an empty HOME, 6,020 s. Every database it wrote,
+from 4_cts.odb to 5_3_hold.odb and 6_final.odb, and its final netlist and DEF, are byte-identical (md5) to R19's. R19's
+sign-off, views and own checks therefore stand for a clean build of the committed flow; R20 itself was not signed
+off.

@@ -201,3 +201,13 @@ the 5% derates and 3% setup uncertainty of the SDC. Before the clock tree the cl
      - 0
      - 0 router violations after the pass; routing and DRC pass; no slew miss
      - 64,080 standard cells, 10.33% SLVT
+   * - R20
+     - clean clone of 9008a72, make final THREADS=8 with an empty build folder and HOME; no checkout change during
+       the run
+     - GDS (not signed off)
+     - as R19 (final database, netlist and DEF identical to R19's, md5)
+     - n/a
+     - as R19
+     - 0
+     - as R19
+     - as R19
