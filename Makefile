@@ -26,7 +26,7 @@ help:
 # Continuous integration
 # ------------------------------------------------------------------
 
-test: ci-function ci-place ci-place-case ci-early check-floorplan
+test: ci-function ci-place ci-place-case ci-early check-floorplan views-skew-fault
 
 ci-function:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/ci_function

@@ -22,7 +22,7 @@ VIEWS_KEPT    = dollarbird_vct.lef \
                 $(foreach corner,$(VIEWS_CORNERS),dollarbird_vct_skew_$(corner).txt)
 VIEWS_LARGE   = dollarbird_vct.gds dollarbird_vct.v dollarbird_vct.spef
 
-.PHONY: views views-commit views-sdc-fault
+.PHONY: views views-commit views-sdc-fault views-skew-fault
 
 views: $(addprefix $(VIEWS_BUILD)/,$(VIEWS_KEPT) $(VIEWS_LARGE))
 	ls -l $(VIEWS_BUILD)
@@ -123,3 +123,37 @@ $(VIEWS_BUILD)/dollarbird_vct_skew_%.txt: $(FLOW_BUILD)/6_final.odb constraints/
 	CHECK_CORNER=$* $(VIEWS_CHECK) scripts/check_tx_window.tcl > $(VIEWS_WORK)/tx_window_$*.log 2>&1 || true
 	tclsh flow/scripts/skew_report.tcl $* $(VIEWS_WORK)/rx_spread_$*.txt $(VIEWS_WORK)/rx_spread_$*.log \
 	  $(VIEWS_WORK)/tx_window_$*.log $@
+
+# The table must show FAIL in a transmit row whose offsets lie in the
+# window but whose derated hold slack is negative, and must refuse a
+# transmit log that lacks a slack row or holds a row it cannot read. The
+# case is a check log written for the test, so no database is needed.
+VIEWS_SKEW_CASE  = tests/cases/bad_tx_slacks
+VIEWS_SKEW_WORK  = $(VIEWS_WORK)/bad_tx_slacks
+VIEWS_SKEW_TABLE = tclsh flow/scripts/skew_report.tcl slow \
+                   $(VIEWS_SKEW_CASE)/rx_spread_slow.txt $(VIEWS_SKEW_CASE)/rx_spread_slow.log
+
+views-skew-fault:
+	@mkdir -p $(VIEWS_SKEW_WORK)
+	rm -f $(VIEWS_SKEW_WORK)/*
+	$(VIEWS_SKEW_TABLE) $(VIEWS_SKEW_CASE)/tx_window_slow.log $(VIEWS_SKEW_WORK)/negative_hold.txt \
+	  > $(VIEWS_SKEW_WORK)/negative_hold.log 2>&1
+	grep '^tx_fclk2  *fall .* -0\.4  FAIL$$' $(VIEWS_SKEW_WORK)/negative_hold.txt
+	test $$(grep -c '^tx_fclk[0-3] .*  PASS$$' $(VIEWS_SKEW_WORK)/negative_hold.txt) -eq 7
+	sed -e '/^1  *rise  *SS  *-*[0-9.]*  *-*[0-9.]*  *core_clk to /d' \
+	  $(VIEWS_SKEW_CASE)/tx_window_slow.log > $(VIEWS_SKEW_WORK)/no_slack.log
+	if $(VIEWS_SKEW_TABLE) $(VIEWS_SKEW_WORK)/no_slack.log $(VIEWS_SKEW_WORK)/no_slack.txt \
+	    > $(VIEWS_SKEW_WORK)/no_slack.out 2>&1; then \
+	  echo "FAIL skew_report wrote a table from a log without a slack row"; exit 1; \
+	fi
+	grep "^FAIL skew_report: .*no derated slacks for group 1 rise" $(VIEWS_SKEW_WORK)/no_slack.out
+	test ! -e $(VIEWS_SKEW_WORK)/no_slack.txt
+	sed -e 's/^\(3  *rise  *SS  *\)2\.6 /\1 n\/a/' \
+	  $(VIEWS_SKEW_CASE)/tx_window_slow.log > $(VIEWS_SKEW_WORK)/unparsed.log
+	if $(VIEWS_SKEW_TABLE) $(VIEWS_SKEW_WORK)/unparsed.log $(VIEWS_SKEW_WORK)/unparsed.txt \
+	    > $(VIEWS_SKEW_WORK)/unparsed.out 2>&1; then \
+	  echo "FAIL skew_report wrote a table from a log with an unreadable slack row"; exit 1; \
+	fi
+	grep "^FAIL skew_report: .*unparsed row: 3 " $(VIEWS_SKEW_WORK)/unparsed.out
+	test ! -e $(VIEWS_SKEW_WORK)/unparsed.txt
+	@echo "views-skew-fault: the negative slack failed its row and both broken logs were refused"

@@ -1,6 +1,6 @@
 # ------------------------------------------------------------------
 # check_tx_window.tcl
-# Lane offsets against each forwarded transmit clock
+# Lane offsets and derated slacks of each transmit group
 # ------------------------------------------------------------------
 
 # Each lane changes within 45 ps of its group clock's edge at the ports.
@@ -46,12 +46,11 @@ source [file dirname [info script]]/../flow/scripts/setup.tcl
 read_db $database
 
 # Every clock is propagated here, so the constraints are read as after the
-# tree. The figures are nominal, without the OCV derates, which the
-# sign-off timing applies on its own.
+# tree. The derates stay in place for the slacks and are removed before
+# the nominal offsets are measured.
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
-unset_timing_derate
 
 load_parasitics
 if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
@@ -67,8 +66,82 @@ if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
 report_worst_slack -max -digits 1
 
 # ------------------------------------------------------------------
+# Groups
+# ------------------------------------------------------------------
+
+set groups {}
+for {set group 0} {$group < 4} {incr group} {
+  set lanes [get_ports [list tx_data$group* tx_valid$group]]
+  if {[llength $lanes] != 33} {
+    refuse "group $group has [llength $lanes] lanes"
+  }
+  set clock_port [get_ports tx_fclk$group]
+  if {[llength $clock_port] != 1} {
+    refuse "no port tx_fclk$group"
+  }
+  dict set groups $group [list $lanes $clock_port]
+}
+
+# ------------------------------------------------------------------
+# Derated slacks
+# ------------------------------------------------------------------
+
+# Worst slack in ps over a group's lanes for one core_clk edge and one
+# delay (max for setup, min for hold), as {slack startpoint endpoint}.
+# The selection is by clock edge, so it takes the paths from the core_clk
+# port through the lane muxes as well as those from registers clocked on
+# that edge. Every lane must have a path.
+proc worst_slack {group lanes edge delay} {
+  set clock tx_fclk$group
+  set ends [find_timing_paths -${edge}_from [get_clocks core_clk] -${edge}_to [get_clocks $clock] \
+              -path_delay $delay -group_path_count [llength $lanes] -endpoint_path_count 1]
+  set check [dict get {max setup min hold} $delay]
+  set mark [dict get {rise ^ fall v} $edge]
+  set timed {}
+  set worst {}
+  foreach path_end $ends {
+    set name [get_full_name [$path_end pin]]
+    set target [$path_end target_clk_edge]
+    if {[get_name [$target clock]] ne $clock || [$target transition] ne $mark} {
+      refuse "the $check path to $name from the core_clk $edge edge is captured by another clock edge"
+    }
+    set start [[[$path_end path] start_path] pin]
+    if {![$start is_top_level_port]} {
+      set start [$start instance]
+    }
+    set start [get_full_name $start]
+    set slack [expr {[$path_end slack] * 1e12}]
+    dict set timed $name 1
+    if {$worst eq "" || $slack < [lindex $worst 0]} {
+      set worst [list $slack $start $name]
+    }
+  }
+  foreach lane $lanes {
+    if {![dict exists $timed [get_full_name $lane]]} {
+      refuse "[get_full_name $lane] has no $check path from the core_clk $edge edge to $clock's $edge"
+    }
+  }
+  return $worst
+}
+
+set slacks {}
+dict for {group members} $groups {
+  lassign $members lanes clock_port
+  foreach edge {rise fall} {
+    foreach delay {max min} {
+      dict set slacks $group $edge $delay [worst_slack $group $lanes $edge $delay]
+    }
+  }
+}
+
+# ------------------------------------------------------------------
 # Arrivals
 # ------------------------------------------------------------------
+
+# The arrivals below are read straight from the timing graph, which the
+# derate change clears, so a full search is run first.
+unset_timing_derate
+sta::worst_slack_cmd max
 
 # Latest arrival in ps at a pin for each {clock edge transition}, counted
 # from that clock edge, over clock network paths (network 1) or data
@@ -103,32 +176,31 @@ proc late_arrivals {pin network} {
 }
 
 # ------------------------------------------------------------------
-# Groups
+# Offsets
 # ------------------------------------------------------------------
 
-# A lane changes when core_clk switches its DDR mux, so its arrival is
-# the core_clk edge through the clock tree and the mux to the port. The
-# forwarded clock takes the same edge through its own mux and delay. The
-# offset is their difference for each edge and each lane transition.
+# A lane that core_clk switches through a DDR mux select changes with the
+# clock edge itself, so its arrival is the clock network path through the
+# mux to the port, and the data paths of the registers behind the mux are
+# left out because they change while deselected. A lane with no clock
+# network path from core_clk is launched by a register, and its arrival is
+# that data path. The forwarded clock takes the same edge through its own
+# path. The offset is their difference for each edge and lane transition.
 set rows {}
 set failures {}
 set notes {}
-for {set group 0} {$group < 4} {incr group} {
+dict for {group members} $groups {
+  lassign $members lanes clock_port
   set clock tx_fclk$group
-  set lanes [get_ports [list tx_data$group* tx_valid$group]]
-  if {[llength $lanes] != 33} {
-    refuse "group $group has [llength $lanes] lanes"
-  }
-  set clock_port [get_ports $clock]
-  if {[llength $clock_port] != 1} {
-    refuse "no port $clock"
-  }
   set clock_arrivals [late_arrivals [sta::get_port_pin $clock_port] 1]
 
   set offsets {rise {} fall {}}
   foreach lane $lanes {
     set name [get_full_name $lane]
     set lane_arrivals [late_arrivals [sta::get_port_pin $lane] 1]
+    if {[dict size [dict filter $lane_arrivals key {core_clk *}]] == 0} {
+      set lane_arrivals [late_arrivals [sta::get_port_pin $lane] 0]
+    }
     foreach edge {rise fall} {
       if {![dict exists $clock_arrivals [list $clock $edge $edge]]} {
         refuse "$clock has no $edge arrival at its port"
@@ -145,19 +217,18 @@ for {set group 0} {$group < 4} {incr group} {
     }
   }
 
-  set row [list $group [llength $lanes]]
   set all {}
   foreach edge {rise fall} {
     set sorted [lsort -real -index 0 [dict get $offsets $edge]]
-    lappend row [lindex $sorted 0 0] [lindex $sorted end 0]
+    set edge_low  [lindex $sorted 0 0]
+    set edge_high [lindex $sorted end 0]
+    set inside [expr {$edge_low >= $window_low && $edge_high <= $window_high}]
+    lappend rows [list $group $edge [llength $lanes] $edge_low $edge_high $inside]
     lappend all {*}$sorted
   }
   set all [lsort -real -index 0 $all]
   set low  [lindex $all 0]
   set high [lindex $all end]
-  set passed [expr {[lindex $low 0] >= $window_low && [lindex $high 0] <= $window_high}]
-  lappend row $passed
-  lappend rows $row
   if {[lindex $low 0] < $window_low} {
     lappend failures [format "FAIL window group %d: %s at %.1f ps, below %.1f ps" \
       $group [lindex $low 1] [lindex $low 0] $window_low]
@@ -169,6 +240,16 @@ for {set group 0} {$group < 4} {incr group} {
   if {[lindex $low 0] < $aim_low || [lindex $high 0] > $aim_high} {
     lappend notes [format "NOTE aim group %d: offsets %.1f to %.1f ps, outside the nominal aim of %.0f to %.0f ps" \
       $group [lindex $low 0] [lindex $high 0] $aim_low $aim_high]
+  }
+
+  foreach edge {rise fall} {
+    foreach delay {max min} {
+      lassign [dict get $slacks $group $edge $delay] slack start end
+      if {$slack < 0} {
+        lappend failures [format "FAIL %s group %d %s: %.1f ps, %s to %s" \
+          [dict get {max setup min hold} $delay] $group $edge $slack $start $end]
+      }
+    }
   }
 }
 
@@ -184,16 +265,32 @@ if {[regexp {^[0-3]_} [file tail $database]]} {
   puts "     unbuffered net, so these offsets describe no built tree."
 }
 puts "The offset is a lane's arrival at its port minus tx_fclkN's arrival at its port, both from the same"
-puts "core_clk edge, late and without OCV derates, over both lane transitions. The columns give the"
+puts "core_clk edge, late and without OCV derates, over all lanes and both transitions. The rows give the"
 puts [format "offsets after the rising and the falling edge of core_clk, against limits of %.1f to %.1f ps." \
   $window_low $window_high]
 puts "Times are in ps."
 puts ""
-puts [format "%-5s %-6s %5s %9s %9s %9s %9s  %s" group corner lanes "rise min" "rise max" "fall min" "fall max" result]
+puts [format "%-5s %-4s %-6s %5s %9s %9s  %s" group edge corner lanes min max window]
 foreach row $rows {
-  lassign $row group count rise_low rise_high fall_low fall_high passed
-  puts [format "%-5d %-6s %5d %9.1f %9.1f %9.1f %9.1f  %s" $group $process $count \
-    $rise_low $rise_high $fall_low $fall_high [expr {$passed ? "PASS" : "FAIL"}]]
+  lassign $row group edge count low high inside
+  puts [format "%-5d %-4s %-6s %5d %9.1f %9.1f  %s" $group $edge $process $count $low $high \
+    [expr {$inside ? "PASS" : "FAIL"}]]
+}
+puts ""
+puts "Derated output slacks at $process, parasitics $parasitics."
+puts "Worst output setup and hold slack over each group's lanes, for the paths launched by one core_clk"
+puts "edge and captured by the same edge of tx_fclkN, timed as the functional constraints state them with"
+puts "their derates, uncertainties, output delays and multicycle paths, and every clock propagated."
+puts "Times are in ps."
+puts ""
+puts [format "%-5s %-4s %-6s %9s %9s  %s" group edge corner setup hold "worst setup path, worst hold path"]
+dict for {group edges} $slacks {
+  foreach edge {rise fall} {
+    lassign [dict get $edges $edge max] setup setup_start setup_end
+    lassign [dict get $edges $edge min] hold hold_start hold_end
+    puts [format "%-5d %-4s %-6s %9.1f %9.1f  %s to %s, %s to %s" $group $edge $process $setup $hold \
+      $setup_start $setup_end $hold_start $hold_end]
+  }
 }
 puts ""
 foreach line [concat $notes $failures] {
