@@ -6,6 +6,8 @@ The architecture was reviewed twice before design work, by engineers who had no 
 cases through it. Each fault that held is listed below with the fix that the specification now carries and the test or
 run that covers it. The budgets that were recomputed and found to close (area, macro sizes, pins per edge, the tag
 compare path, the same-set loop, the miss-token path and the access rates) are derived in the specification.
+A transmit stage with register-launched lanes was reviewed in the same way after release 1.2, probed, and not adopted
+(section 5).
 
 1 First review
 ==============
@@ -165,7 +167,8 @@ reviews.
      - Each group's muxes take core_clk from the root mux over a chain of their own, one buffer every 80 um; the
        muxes, their inverters, the lane port buffers and the root mux are SLVT; the output registers stay on the
        register tree, and the clock lane carries no delay of its own. The shared delay cannot fall below the pin, the
-       root mux and the chain, so the window stays open at SS (signoff/pending).
+       root mux and the chain, so the window stays open at SS (signoff/pending). A stage with lanes launched from
+       registers on the forwarded clock's leaf was probed after release 1.2 and not adopted (section 5, T8).
      - signoff output timing of tx_* at SS and FF; transmit window script on the routed layout
    * - L2
      - In scan mode every clock root carries scan_clk, so the lane muxes, tx_fclkN and cfg_clk_out switch with it, and
@@ -177,3 +180,92 @@ reviews.
        register of its low half and tx_fclkN stays low, and cfg_clk_out is gated low ahead of its buffer. The gates
        are transparent in functional mode, where scan_mode is held at 0.
      - signoff output hold of tx_* and cfg_clk_out in shift at SS, TT and FF; bench runs (functional lanes unchanged)
+
+5 Transmit stage
+================
+
+After release 1.2 a transmit stage was proposed in which every lane starts at a register on the forwarded clock's
+leaf, so that the timer credits the shared tree (design review, row L1). It was reviewed with concrete cases and
+probed on one placed and routed group (record R21). The faults are listed in the table below. Delays are read from
+the SLVT Liberty tables at SS unless a run is named. The stage was not adopted (T8), so no fix below is in the design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix in the probe
+     - Covered by
+   * - T1
+     - With SDFHx1, XOR2x2 and a BUFx4 into the 10 fF port load, the rising half takes 118.1 to 128.6 ps, of which
+       12.9 ps depends on the XOR's other input, and the falling half through SDFLx1 takes 119.7 to 136.1 ps. With the
+       clock at its best place, setup plus hold is +10.1 ps on the rising edge and +3.3 ps on the falling edge before
+       the leaf net and the port wires differ, so each picosecond of wire, size and arc counts, the falling edge's most.
+     - high
+     - SDFHx4 and SDFLx4 and an XNOR2x2, all SLVT, placed before global placement in a block beside the ports with
+       the leaf buffer in its middle and each XNOR beside its port. Without a port buffer the routed sum at SS is
+       +4.9 ps rising and +0.7 ps falling.
+     - record R21
+   * - T2
+     - A plain chain (AND2x2, four BUFx4 and a BUFx4 at the port) is 18.8 ps slower falling than rising at SS and
+       2.6 ps at FF, while the lanes' falling half is only about 4.5 ps later than their rising half. Falling hold is
+       then -15.8 ps at SS with no wire. An AND2 of the chain and a delayed copy of itself would move only the late
+       rising edge, since the timer takes the early edge through the undelayed input (not probed).
+     - high
+     - The scan-mode gate is an AND3x1 with the clock on pin C, the input farthest from the output in its stack,
+       which delays the rising edge more than the falling one. Both edges were then centered within 2.2 ps at SS.
+     - record R21
+   * - T3
+     - If reset cleared the lane registers at once, a reset_core that rises after the rising edge that sent
+       word[31:0] would set fall_state at the next falling edge. The lanes would then show rise_state alone, which is
+       the high half XNOR the old fall_state, while tx_valid stays (1, 1), so each group sends a valid flit with a
+       wrong upper half.
+     - medium
+     - Both halves are masked by reset at the encoder inputs, and the registers are cleared from reset_core ANDed
+       with its copy one cycle later, so the last flit leaves whole and tx_valid is (0, 0) from the next cycle.
+     - unit simulation of the probed RTL (record R21)
+   * - T4
+     - The lane registers are scan flops, so in shift each lane is the XNOR of two chain bits and changes on both
+       scan_clk edges while tx_fclkN stands low. Described as static, the lanes would be left out of the shift
+       output timing.
+     - low
+     - The lanes are timed in shift against the tester budget of 2 ns from the mean scan_clk arrival, like the
+       other data ports, and no repair adds hold delay to them.
+     - none (not built)
+   * - T5
+     - The flow's dont-use list leaves only flops with an inverting output, and the lane XNOR is a kit cell that
+       cannot absorb an inversion, so synthesis puts an INVx1 (LVT) between each lane register and its XNOR (66 per
+       group). The synthesized netlist of run R19 has the same inverter between each output register and its AO22.
+       With an INVx2 after each falling-edge register the probe's falling sum at SS drops from +0.2 to -6.1 ps after
+       placement.
+     - high
+     - The stage script connects both XNOR inputs to the registers' QN outputs, since the XNOR of two inverted
+       inputs equals the XNOR of the inputs, and stops when an input is not the inverted QN of its register.
+     - floorplan of the probed flow (record R21)
+   * - T6
+     - The chains are stitched after the stage is placed, so each lane register's QN also drives the next flop's SI.
+       Chained to its neighbor in the block, the worst lane's setup at SS falls by 1.1 ps rising and 2.1 ps falling
+       after placement.
+     - medium
+     - The probe's budget includes one SI load on every register output.
+     - record R21
+   * - T7
+     - After power-up or a scan shift, reset_held and the valid lane's fall_state can hold any value. In the first
+       reset the clear can then show tx_valid (0, 1) for one cycle, or (1, 0), the start code, if reset_held already
+       holds 1. Later resets leave the valid lane's falling register unchanged, because both halves of the valid
+       lane are equal, and show (0, 0) from their second cycle.
+     - low
+     - The interface datasheet would have to state that the first reset after power-up or a scan shift can show one
+       such cycle.
+     - unit simulation of the probed RTL from random starts (record R21)
+   * - T8
+     - Sign-off's electrical check needs a buffer at every output port that switches, and the lanes of T1 leave from
+       their XNOR. With a port buffer each lane gains a stage and its rise and fall spread: the best, a BUFx2 (SLVT),
+       leaves a routed sum at SS of -0.6 ps on the rising edge and -4.9 ps on the falling edge, so no clock position
+       centers the falling half. Inverters after the registers, XOR in place of XNOR, swapped pins and port buffers
+       from BUFx2 to BUFx12f did not raise either sum above +1.4 ps after placement.
+     - high
+     - None. The stage was not adopted, the lane muxes of L1 stay, and the window stays open (signoff/pending).
+     - record R21

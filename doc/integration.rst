@@ -139,7 +139,7 @@ core_clk skew                          68.8               53.9               80 
 cfg_clk insertion, max                 322.9              191.4              420 ps
 cfg_clk skew                           21.7               18.6               80 ps
 cfg_clk to core_clk, span              74.8               53.9               80 ps
-rx_fclkN at the capture flops, R08    74.0 to 83.4       44.3 to 54.2       none
+rx_fclkN at the capture flops, R08     74.0 to 83.4       44.3 to 54.2       none
 =====================================  =================  =================  ================
 
 The core_clk insertion limit exists to balance the data-array controllers, which share core_clk and whose port
@@ -185,9 +185,13 @@ rst_rx_n
 The transmit window is met by a lane when its data arrival at the port, less that of tx_fclkN from the same core_clk
 edge, lies within -37.0 to +9.7 ps. That is the +/-45 ps window less 35.3 ps of setup and 8 ps of hold uncertainty.
 Receive data is captured inside the block on both edges of rx_fclkN, and each group's capture spread must stay within
-40 ps. Both are reported per group in the skew reports (section 8). In R19 the offsets lie between -8.2 and +7.8 ps at
-SS, and the receive spread is 9.6 to 14.6 ps at SS. Sign-off's output timing, with 5% OCV on the clock path that the
-lanes share with tx_fclkN, still misses the window by 44.2 ps at SS (design review L1).
+40 ps. Both are reported per group in the skew reports (section 8). In R19 the nominal offsets lie between -8.2 and
++7.8 ps at SS, and the receive spread is 9.6 to 14.6 ps at SS. The output timing with 5% OCV on the clock path that the
+lanes share with tx_fclkN misses the window by up to 44.2 ps in setup and 18.2 ps in hold at SS (design review L1), so
+every transmit row of the skew reports reads FAIL. The reports give that derated figure beside the nominal offsets for
+each group and edge. A transmit stage with lanes launched from registers on the forwarded clock's leaf was probed and
+not adopted, since with the port buffer that every switching port needs it misses at SS once routed (record R21), so a
+receiver must take the window figures of this release as they stand.
 
 In every mode the inputs are driven by a BUFx4 (LVT) and the ports carry 5 fF, the transmit ports 10 fF.
 
@@ -257,7 +261,7 @@ dollarbird_vct.spef                           no          extracted parasitics, 
 dollarbird_vct_func_slow.lib, _fast.lib       yes         timing model of the func mode at SS and FF
 dollarbird_vct_shift_slow.lib, _fast.lib      yes         timing model of the shift mode at SS and FF
 dollarbird_vct_func.sdc, _shift.sdc           yes         hand-off constraints of each mode (section 8.2)
-dollarbird_vct_skew_slow.txt, _fast.txt       yes         per-group receive spread and transmit offsets
+dollarbird_vct_skew_slow.txt, _fast.txt       yes         per-group receive spread, transmit offsets and slacks
 ============================================  ==========  =========================================================
 
 The committed views were made from R19's final database. The timing models are written with every input ideally

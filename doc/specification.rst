@@ -358,6 +358,80 @@ mux, and scan_clk alone is defined at 100 MHz. cfg_clk_out and the forwarded tra
 every transmit lane shows the register of its low half, so that no clock leaves the block as data (design review L2).
 Scan capture is not a timed mode.
 
+3.5 Transmit window budget
+--------------------------
+
+Each edge of tx_fclkN is budgeted from the last pin that the lanes of a group share with its forwarded clock, the
+output of their leaf buffer. Dd is the delay from that pin to a lane port and Dc the delay to the tx_fclkN port. The
+45 ps window less 35.3 ps of setup and 8 ps of hold uncertainty, with 5% OCV, gives the two slacks below (ps).
+
+- Setup slack is 9.7 - (1.05 Dd,max - 0.95 Dc,min).
+- Hold slack is 37 - (1.05 Dc,max - 0.95 Dd,min).
+
+Their sum is 46.7 ps less the data spread (Dd,max - Dd,min), less the clock's own spread, which comes from pin
+capacitances that the Liberty tables give as ranges, and less 5% of the four delays. Apart from the 5% on its own
+delay, the clock's position only shares the sum between setup and hold. Both are equal when the clock trails the
+lanes by about 14 ps at SS.
+
+A stage with register-launched lanes was probed after release 1.2 and not adopted (record R21). Each lane is the
+XNOR2x2 of the QN outputs of a rising-edge SDFHx4 and a falling-edge SDFLx4 and leaves through a BUFx2 port buffer.
+The forwarded clock is taken from the same leaf BUFx16f through an AND3x1, with the clock on pin C and the other
+inputs static, and then five BUFx4f and a BUFx6f to the port. All these cells are SLVT. The timer then credits the
+shared clock path, about 14.5 ps at SS. The budget of this stage is listed below, read from the Liberty tables of its
+cells without wire. Each register's QN drives the lane XNOR, one XNOR2x1 (LVT) of next-state logic and one scan-in
+pin, the port buffer drives the 10 fF port load, and each clock stage drives the next, the last one the 10 fF load.
+
+======  ======  =========  =========  =========  =========  =========  =========  =========
+Corner  Edge    Dd,max     Dd,min     Dc,min     Dc,max     Setup      Hold       Sum
+                ps         ps         ps         ps         ps         ps         ps
+======  ======  =========  =========  =========  =========  =========  =========  =========
+SS      rise    114.6      101.7      111.0      115.5      -5.3       +12.3      +7.1
+SS      fall    113.3      101.4      113.8      118.6      -1.1       +8.8       +7.6
+TT      rise    83.4       74.5       82.6       85.3       +0.6       +18.2      +18.8
+TT      fall    82.1       74.5       82.5       85.8       +1.8       +17.7      +19.5
+FF      rise    65.8       58.4       67.1       69.0       +4.4       +20.1      +24.5
+FF      fall    65.1       59.5       65.1       67.5       +3.2       +22.6      +25.8
+======  ======  =========  =========  =========  =========  =========  =========  =========
+
+With this chain the clock is early at every corner, at SS by 8.8 ps on the rising edge and 5.0 ps on the falling
+edge. A sixth BUFx4f adds 13.3 ps rising and 14.8 ps falling at SS and fails hold instead (-2.1 and -7.2 ps), so the
+center lies between five and six BUFx4f. The chain length moves the clock, but only the sum decides whether a
+position exists at which both slacks are positive.
+
+The data spread at SS is set by three arcs. On the rising edge the lane XNOR takes 31.6 ps from pin A when pin B is 0
+and 19.3 ps when pin B is 1, which is 12.3 ps of the 13.0 ps spread. The SDFHx4's QN rises and falls within 1.6 ps
+of each other, and the capacitance ranges of its loads add 1.7 ps. The BUFx2 falls in 34.9 ps and rises in 35.8 ps,
+and it takes 1.0 ps back because the slow XNOR arc ends falling. On the falling edge the SDFLx4's QN falls 3.0 ps
+slower than it rises and the capacitance ranges add 2.0 ps (49.6 ps late fall, 44.5 ps early rise), the XNOR from
+pin B adds 6.1 ps (27.2 ps when pin A is 0, 21.0 ps when it is 1), and the BUFx2's rise adds 0.7 ps of capacitance
+range. The clock chain's own spread is 4.5 ps rising and 4.8 ps falling. Wire adds to these figures. The probe's
+routed leaf net alone adds about 5 ps between the nearest and the farthest register (record R21).
+
+The probe placed one group beside its ports and was timed with 5% derates and the transmit section of the ``func``
+constraints (record R21). Its worst slack over the 33 lanes at SS is listed below. Every variant carries the scan-in
+load.
+
+===========  ===================  ======  =========  =========  =========
+Port buffer  Layout               Edge    Setup      Hold       Sum
+                                          ps         ps         ps
+===========  ===================  ======  =========  =========  =========
+none         placement estimate   rise    +3.4       +1.9       +5.4
+none         placement estimate   fall    +3.3       +2.2       +5.5
+none         routed               rise    -0.3       +5.2       +4.9
+none         routed               fall    -3.1       +3.8       +0.7
+BUFx2        placement estimate   rise    -0.3       +0.5       +0.3
+BUFx2        placement estimate   fall    +1.0       -0.8       +0.2
+BUFx2        routed               rise    -2.2       +1.6       -0.6
+BUFx2        routed               fall    -3.3       -1.6       -4.9
+===========  ===================  ======  =========  =========  =========
+
+At TT and FF the sums of every variant lie between +8.1 and +25.0 ps, so there the window is a matter of the clock's
+position only.
+
+Sign-off's electrical check requires a buffer at every output port that switches. With that port buffer the worst
+lane's sum at SS is negative once routed, so no clock position can center the register-launched stage. The built stage
+of section 3.2 stays, and the transmit window remains an open item (design review, row L1).
+
 4 Derived sizes and margins
 ===========================
 

@@ -211,3 +211,13 @@ the 5% derates and 3% setup uncertainty of the SDC. Before the clock tree the cl
      - 0
      - as R19
      - as R19
+   * - R21
+     - transmit stage probe (make tx-probe): group 3 alone with register-launched lanes, fourth attempt at the window;
+       not adopted (runs/r21_transmit_stage_probe.rst)
+     - detailed route of one group
+     - -3.3 (transmit outputs, BUFx2 port buffer, routed)
+     - n/a
+     - -1.6 (transmit outputs, routed)
+     - n/a
+     - n/a
+     - 66 lane registers and 33 lanes

@@ -32,7 +32,7 @@ Each figure names the run that gave it (records in `runs/`).
 | Setup, func, SS / TT / FF | no negative slack | register paths +11.5 / +142.6 / +198.9 ps; transmit outputs -44.2 / -32.6 / -26.4 ps | R19 |
 | Hold, func, SS / TT / FF | no negative slack | register paths +16.1 / +13.0 / +3.3 ps; transmit outputs -18.2 / -6.1 / +0.4 ps | R19 |
 | Hold, shift, SS / TT / FF | no negative slack | +19.4 / +13.0 / +3.3 ps; output hold passes | R19 |
-| Transmit window at the ports | +/-45 ps | sign-off output timing -44.2 ps setup and -18.2 ps hold at SS; nominal offsets -8.2 to +7.8 ps at SS (own script, passes) | R19 |
+| Transmit window at the ports | +/-45 ps | sign-off output timing -44.2 ps setup and -18.2 ps hold at SS; nominal offsets -8.2 to +7.8 ps at SS; the own check reads the derated slacks too and fails with them | R19 |
 | Receive spread per group | 40 ps | 9.6 to 14.6 ps at SS | R19 |
 | Insertion delay, core_clk and cfg_clk | 350 ps and 420 ps | 316.9 and 322.9 ps at SS, 216.4 and 191.4 ps at FF | R19 |
 | Clock skew | 80 ps | core_clk 68.8 ps at SS, 53.9 ps at FF; cfg_clk to core_clk 74.8 ps at SS | R19 |
@@ -60,13 +60,18 @@ bypass, before the stage that reads it began). The full sign-off of both modes a
 - **Transmit window** (slack: output setup and hold, func): sign-off's output timing misses the +/-45 ps window by
   44.2 ps (setup) and 18.2 ps (hold) at SS, 26.4 ps of setup at FF. The lane transitions are launched by core_clk
   through the lane mux's select, a path that earns no credit for the buffers it shares with the forwarded clock, and
-  the inverting lanes spread 30 ps before OCV (design review L1). Three attempts are recorded; the RTL is unchanged.
-  The project's own window check, without OCV on the shared path, passes (offsets -8.2 to +7.8 ps at SS).
+  the inverting lanes spread 30 ps before OCV (design review L1). Four attempts are recorded; the RTL is unchanged.
+  The fourth, R21 (`runs/r21_transmit_stage_probe.rst`, `make tx-probe`), probed lanes launched from registers on the
+  forwarded clock's leaf, which the timer credits: with the port buffer that sign-off's electrical check requires,
+  its best routed worst-lane sum of setup and hold at SS is -0.6 ps on the rising edge and -4.9 ps on the falling
+  edge, so no clock position centers it. The project's window check gives the nominal offsets (-8.2 to +7.8 ps at SS)
+  and, beside them, the derated output slacks, with which it fails like sign-off.
 
 Everything else passes: every register path meets setup and hold in both modes at SS, TT and FF (worst setup +11.5 ps
 at SS, worst hold +3.3 ps at FF), and so do slew, capacitance, routing, DRC, LVS, IR drop, power, equivalence, the RTL
 comparison, crossings, clock-pin slew and port skew, the bench on both netlists, coverage, mutants and the outline
-goal. The project's own checks pass at SS and FF.
+goal. The project's own checks pass at SS and FF, except the transmit window check, which fails on the derated
+output slacks as above.
 
 On the release build, with R19's views committed, the recording sign-off run (`signoff run signoff/dollarbird_vct.toml
 -j 6 --record`) ends in SIGNOFF OPEN: 27 checks pass, rebuilt among them (the committed views equal the ones the
@@ -122,7 +127,7 @@ The project needs the machine's `signoff` command (the project's sign-off), Open
 
 | Command | What it does |
 |---|---|
-| `make test` | the landing checks: signoff's lock, design, bench, coverage and mutant checks, the flow through global placement with its CI checks, `signoff run --early` on the placed database, and the floorplan and scan check with its bad case |
+| `make test` | the landing checks: signoff's lock, design, bench, coverage and mutant checks, the flow through global placement with its CI checks, `signoff run --early` on the placed database, the floorplan and scan check with its bad case, and the skew report's fault cases |
 | `make bench` | every testbench run on the RTL |
 | `make model` | both Murphi models (outside CI); `make model-faults` shows that weakened models fail |
 | `make place` | synthesis, floorplan and timing-driven placement into `build/flow/` |
@@ -130,13 +135,15 @@ The project needs the machine's `signoff` command (the project's sign-off), Open
 | `make eco` | the timing ECO on the routed, extracted database into `build/flow/5_2_eco.odb`: slew, setup and hold repair per mode, then a full detailed route from the guides |
 | `make hold` | the setup and hold pass on the ECO's routed, extracted database into `build/flow/5_3_hold.odb`: SLVT cells and bypassed buffer chains on paths short of setup at SS, a delay in front of each register input short of hold in either mode, and a route of the changed nets only; the final stage reads it |
 | `make signoff` | the flow to GDS, the hand-off views, the full sign-off run and the project's own checks (`make own-checks`); `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
-| `make views` | the hand-off views in `build/flow/views/`: GDS, LEF abstract, a Liberty timing model for each mode and corner, netlist, SPEF and SDC |
+| `make views` | the hand-off views in `build/flow/views/`: GDS, LEF abstract, a Liberty timing model for each mode and corner, netlist, SPEF, SDC and skew reports |
+| `make tx-probe` | the transmit stage probe of record R21 into `build/tx_probe/` (outside CI, about 5 minutes) |
 
 `make test` is the test command of continuous integration (`.ci/run`). `build/` may be a link to a folder elsewhere.
 
 `make views` writes the hand-off views from the final database into `build/flow/views/`, one OpenROAD session for each
 view on one thread: the GDS, the LEF abstract, the final netlist and SPEF, a Liberty timing model of each mode at SS and
-FF, a hand-off SDC of each mode that reads no other file, and the link groups' skew report at SS and FF. Each hand-off
+FF, a hand-off SDC of each mode that reads no other file, and the link groups' skew report at SS and FF, whose transmit
+rows give the nominal offsets and the derated output slacks. Each hand-off
 SDC is read back on the final netlist and is kept only if it times every port as the project's constraints do.
 `make views-commit` copies the LEF, the timing models, the SDCs and the skew reports into `views/`, and sign-off's
 rebuilt check compares them with the ones that `make signoff` builds. The Dollarbird-VCT integration datasheet
