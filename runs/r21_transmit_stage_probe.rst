@@ -66,7 +66,8 @@ variant from and3_chain on has sums of +8.1 to +22.9 ps.
 What limits the window
 ======================
 
-- **The port buffer.** Sign-off's electrical check needs a buffer at every output port that switches. The XNOR that
+- **The port buffer.** Sign-off's electrical check needs a buffer at every output port that switches (its item
+  ``port_buffers`` read "0 ports meet logic with no buffer or pad between" in R19). The XNOR that
   drives its port directly reaches +4.9 / +0.7 ps routed (no_buffer); a port buffer adds a stage and its own rise and
   fall difference, and the best, a BUFx2, leaves -0.6 / -4.9 ps. That is the deciding term.
 - **The leaf net.** Routed, the register clock pins nearest and farthest from the leaf differ by about 5 ps at SS
