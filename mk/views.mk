@@ -114,7 +114,7 @@ VIEWS_CHECK = env CHECK_DB=$(FLOW_BUILD)/6_final.odb CHECK_SPEF=$(FLOW_BUILD)/6_
               openroad -exit -no_init -no_splash -threads $(VIEWS_THREADS)
 
 $(VIEWS_BUILD)/dollarbird_vct_skew_%.txt: $(FLOW_BUILD)/6_final.odb constraints/func.sdc flow/scripts/setup.tcl \
-                                          scripts/check_rx_spread.tcl scripts/check_tx_window.tcl \
+                                          scripts/check_rx_spread.tcl scripts/check_tx_window.tcl scripts/arrivals.tcl \
                                           flow/scripts/skew_report.tcl
 	@mkdir -p $(VIEWS_WORK) $(@D)
 	rm -f $(VIEWS_WORK)/rx_spread_$*.txt
