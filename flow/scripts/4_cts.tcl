@@ -293,16 +293,8 @@ dict for {net_name pins} $enable_pins {
   set net [$block findNet $net_name]
   foreach cluster [cluster_points [lmap iterm $pins {iterm_point $iterm}] 12 $tap_span] {
     set output [odb::dbNet_create $block scan_enable_$enable_index]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] \
-      scan_enable_${enable_index}_buffer]
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $output
-    foreach point $cluster {
-      set iterm [lindex $point 2]
-      $iterm disconnect
-      $iterm connect $output
-    }
-    place_at $buffer [points_center $cluster]
+    new_buffer BUFx4_ASAP7_75t_L scan_enable_${enable_index}_buffer $net $output [points_center $cluster]
+    move_loads $cluster $output
     incr enable_index
   }
 }

@@ -216,15 +216,8 @@ proc split_loads {net index} {
   foreach cluster $clusters {
     set name slew_split_${index}_$part
     set output [odb::dbNet_create $block $name]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L] ${name}_buffer]
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $output
-    foreach point $cluster {
-      set iterm [lindex $point 2]
-      $iterm disconnect
-      $iterm connect $output
-    }
-    place_at $buffer [points_center $cluster]
+    new_buffer BUFx6f_ASAP7_75t_L ${name}_buffer $net $output [points_center $cluster]
+    move_loads $cluster $output
     incr part
   }
   return $part

@@ -109,6 +109,15 @@ proc new_buffer {master_name name input_net output_net point} {
   return $inst
 }
 
+# Moves the pins of a cluster of points to a net
+proc move_loads {cluster net} {
+  foreach point $cluster {
+    set iterm [lindex $point 2]
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+
 # ------------------------------------------------------------------
 # Leaf drivers
 # ------------------------------------------------------------------
@@ -184,11 +193,7 @@ proc buffer_leaves {points size name} {
     set buffer [odb::dbInst_create [ord::get_db_block] \
       [[ord::get_db] findMaster [leaf_size free $count]] ${name}_${index}_buffer]
     [$buffer findITerm Y] connect $net
-    foreach point $cluster {
-      set iterm [lindex $point 2]
-      $iterm disconnect
-      $iterm connect $net
-    }
+    move_loads $cluster $net
     place_at $buffer [points_center $cluster]
     lappend pins [$buffer findITerm A]
     incr index
