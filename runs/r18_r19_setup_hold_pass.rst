@@ -126,3 +126,13 @@ change to the checkout during the run) with an empty build folder and an empty H
 from 4_cts.odb to 5_3_hold.odb and 6_final.odb, and its final netlist and DEF, are byte-identical (md5) to R19's. R19's
 sign-off, views and own checks therefore stand for a clean build of the committed flow; R20 itself was not signed
 off.
+
+R22
+===
+
+R22 is ``make final THREADS=8`` from a clean clone of commit eeffda4 with the change of commit 569ea54 applied (the
+tree stage's scan-enable grouping and the ECO's slew split both call ``new_buffer`` and ``move_loads``), with an empty
+build folder and an empty HOME, 4,736 s. Every database, from 2_floorplan.odb through 5_2_eco_func.odb, 5_2_eco.odb,
+5_3_hold.odb to 6_final.odb, and the final netlist and DEF are byte-identical (md5) to R19's, through an ECO whose
+functional round split 15 nets. The GDS differs from R19's only in the date fields of its library and structure
+headers (172 BGNLIB and BGNSTR records of 13,175,705). R22 itself was not signed off.

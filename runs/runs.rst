@@ -221,3 +221,13 @@ the 5% derates and 3% setup uncertainty of the SDC. Before the clock tree the cl
      - n/a
      - n/a
      - 66 lane registers and 33 lanes
+   * - R22
+     - clean clone of eeffda4 with the load-group change of 569ea54, make final THREADS=8 with an empty build folder
+       and HOME
+     - GDS (not signed off)
+     - as R19 (every database, netlist and DEF identical to R19's, md5)
+     - n/a
+     - as R19
+     - 0
+     - as R19
+     - as R19

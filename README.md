@@ -84,7 +84,8 @@ row as a failure. Lock is not applicable in a checkout outside the project folde
 run of the same placement flow, from the floorplan to the routed database, and to R17's after the ECO; its final
 database is byte-identical to R18's, whose setup and hold pass ran at 4 threads instead of 8. A further `make final THREADS=8`
 from a clean clone of the flow as committed, with no change to the checkout during the run (run R20), wrote every
-database, the final netlist and the DEF byte-identical to R19's. Two changes since release 1.1
+database, the final netlist and the DEF byte-identical to R19's, and so did run R22 after the tree stage and the ECO
+came to share their load-group buffering. Two changes since release 1.1
 made this so: the floorplan writes the link groups' members in name order (their order had followed object
 addresses, the one difference between the floorplans of R11 and R14), and the stage `make hold`
 (`flow/scripts/5_3_hold.tcl`) repairs, after the ECO's full detailed route, what that route moves. In R17 the route
