@@ -7,7 +7,8 @@ cases through it. Each fault that held is listed below with the fix that the spe
 run that covers it. The budgets that were recomputed and found to close (area, macro sizes, pins per edge, the tag
 compare path, the same-set loop, the miss-token path and the access rates) are derived in the specification.
 A transmit stage with register-launched lanes was reviewed in the same way after release 1.2, probed, and not adopted
-(section 5).
+(section 5). Spare cells in the base layout and a first metal-only ECO on it were reviewed after release 1.2 as well
+(section 6).
 
 1 First review
 ==============
@@ -269,3 +270,163 @@ the SLVT Liberty tables at SS unless a run is named. The stage was not adopted (
      - high
      - None. The stage was not adopted, the lane muxes of L1 stay, and the window stays open (signoff/pending).
      - record R21
+
+6 Spare cells and metal-only ECO
+================================
+
+Release 1.2, the layout of run R19, holds no spare cells. The plan adds spare clusters to it after the setup and hold
+pass and then makes ECO 1, under which a write to a mapped read-only register answers SLVERR, in the metal layers
+alone (specification, sections 5.5 and 6.3). Only the next state of cfg_bresp[1] changes. The review read the plan,
+the ECO's RTL patch, both sign-off configurations and their shared include, the sign-off command's documentation, the
+flow, the spare stage, the ECO's cone and route scripts, the project's own checks and the kit's LEF and Liberty.
+Figures were read with OpenROAD from the databases of run R22, which are byte-identical to R19's, and the changed cone
+was mapped with Yosys and ABC onto the spare gate types. No spare stage, ECO or sign-off run was made for the review.
+The faults are listed in the table below, with the fix as it went into the flow and the run that covers it (R23 for
+the spare stage, R24 for ECO 1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - Spares placed with the logic, between global and detailed placement, change the placed database. The tree,
+       repair, timing ECO and setup and hold pass then run on a new placement, and R19's closure (setup +11.5 ps at
+       SS, hold +3.3 ps at FF in both modes) is lost along with the byte-identical rebuilds of R20 and R22.
+     - high
+     - A spare stage of its own follows the setup and hold pass and uses free sites only, with every existing cell
+       locked. It removes the filler, places and legalizes the spares, ties their inputs, routes only the tie nets
+       incrementally, fills and extracts. The 690 spare cells take 0.18% of the core, of which 41% is free of cells
+       and macros.
+     - md5 of every database up to the setup and hold pass against R19's (R23)
+   * - E2
+     - The clock-tree check fails on any register clock pin that no clock reaches, so a spare flop whose clock pin is
+       tied low fails it, in the base and in the ECO, and make signoff with it. A spare scan flop would also enter the
+       coverage count of the scan shift simulation.
+     - high
+     - Spare flops are plain DFFHQNx1 without scan. The check counts clock pins driven by a tie cell apart and still
+       fails on any other pin that no clock reaches.
+     - clock-tree check fault case, in which u_cfg.count_clear is clocked through an inverter from a tie cell
+       (make check-clock-tree-fault)
+   * - E3
+     - The kit's standard-cell LEF has no MUX2 macro, so a cluster that lists one stops the spare stage at the first
+       missing master.
+     - medium
+     - Clusters hold INV, BUF, NAND2, NOR2, AOI22, OAI22, AO22, XOR2, XNOR2 and DFFHQN in x1 sizes (BUFx2 for the
+       buffer, since the flow does not use the xp and x1p sizes), with TIEHIx1 and TIELOx1. A mux is an AO22 with an
+       INV, as synthesis builds its own.
+     - spare stage count check (make spares)
+   * - E4
+     - Sign-off refuses a key that is set twice, so the ECO configuration cannot include the base one. Written alone
+       it loses the project's tables (unread AXI4-Lite bits, inserted scan ports, shift-mode port budgets, pin-timing
+       offsets and crossings) and fails the structure, equivalence, constraint and crossing checks. A pending row
+       carries its configuration's name, so the base's transmit window rows leave dollarbird_vct_eco1 at SIGNOFF FAIL.
+     - medium
+     - Both configurations read one shared include of the tables beside the locked limits. The ECO lists its own
+       transmit window rows and has its own committed views for the rebuilt check.
+     - both configurations in make signoff, each ending SIGNOFF OPEN with only the transmit rows open
+   * - E5
+     - The scan stitch removes every tie cell or buffer whose output drives nothing, again and again until none is
+       left, and reports no cell. Spare buffers, and tie cells that feed only spares, would vanish without a message.
+     - medium
+     - Spares come after the setup and hold pass (E1). The spare stage counts each type on the database that it
+       writes and fails on a shortfall.
+     - spare stage count check (make spares), and the same check on the ECO's final database
+   * - E6
+     - The spare stage ties only the pins that OpenROAD reports as SIGNAL. The kit's LEF gives the CLK pin of
+       DFFHQNx1 USE CLOCK, so each of the 45 spare flops (spare_axi_dffhqn_0 among them) gets D tied low and CLK left
+       unconnected, unlike the plan. The spare count check reads SIGNAL pins only and passes. The clock-tree check
+       finds no tie cell on an open pin and fails with 45 unclocked sinks, and in silicon each of these clock inputs
+       floats.
+     - high
+     - Every input pin is tied whatever its use, CLK to the cluster's low net. The spare count check fails on an open
+       input of any use, and a fault case of it opens one spare flop's CLK.
+     - spare count check and its fault case (make check-spares-fault); clock-tree check on the base's final
+       database (46 tied clock pins, none unclocked, R23)
+   * - E7
+     - The detailed router also rewires nets whose pins do not change. In R22's setup and hold pass 7 existing nets
+       changed pins, yet 13 existing nets changed wiring, among them u_rx_align.vb_write_data[79] and five buffer
+       nets. No clock net moved. The spare stage routes 90 tie nets to about 1,300 pins in the gaps between cells, and
+       ECO 1 about 30 nets. The spare stage then only writes a timing report, and the ECO prints the slack of
+       cfg_bresp[1] alone, while the base holds hold at FF by 3.3 ps.
+     - medium
+     - Both scripts compare every net's wiring before and after the route and list the nets rerouted without a pin
+       change and the clock nets among them. The spare stage fails if a worst register slack of the functional mode
+       falls below zero and below its figure before the stage, at either corner. Spares stay off sites under routed
+       M1 and M2 wires (specification, section 5.5), so the router has no closed wire to move. The ECO configuration
+       bounds nets_rerouted by a goal at the 31 nets whose pins the patch changes. Shift mode is judged by sign-off
+       only.
+     - rerouted nets in the run records of the spare stage and of ECO 1; the frozen check's nets_rerouted goal;
+       slack of both configurations
+   * - E8
+     - The ECO's scripts name a register in three forms. The cone script keys a register without Yosys's type suffix
+       (``u_cfg.cfg_bresp[1]/D[0]``), while the expected sink in the make file keeps it
+       (``u_cfg.cfg_bresp[[]1[]]$_DFFE_PP_/D[[]0[]]``), so the script stops with one sink outside the change. Past
+       that, the patch names registers as Yosys's JSON writes them (``u_cfg.cfg_bresp[1]$_DFFE_PP_``), but the
+       database holds ``u_cfg.cfg_bresp\[1\]$_DFFE_PP_``. findInst returns NULL for the sink and every leaf register,
+       and the route script stops.
+     - medium
+     - The expected sinks are written in the cone script's key form. The route script looks a name up again with its
+       brackets escaped when the plain name misses, as the setup and hold pass does, and stops on a name that matches
+       nothing.
+     - fixed as proposed; ECO run R24 (make eco1) on the base's final database
+   * - E9
+     - A unit cluster stands at the centroid of the unit's registers, and those of u_cfg are spread along the north
+       edge. The AXI4-Lite cluster lands at (161.4, 163.5) um, about 135 um from cfg_bresp[1] at (27.1, 165.0) and
+       the write channel's registers at x = 10 to 20 um. The nearest are a grid cluster at (15.8, 152.7), 13 um from
+       the patch, and link group 0's cluster. The cone rebuilt from register outputs maps to about 13 gates (6 NAND2,
+       3 NOR2, 3 INV and an AOI22), so ECO 1 takes every NAND2 of both and draws on a third cluster 40 um away. The base
+       already holds write_do ANDed with write_index[9:4] equal to zero (the AND4 in front of write_mapped), from
+       which the change needs four gates of one cluster on the B input of cfg_bresp[1]'s hold-feedback gate.
+     - medium
+     - A unit's clusters stand at the centroids of its register groups as placed: the AXI4-Lite write channel at
+       (17.2, 165.3) um, the read channel and the counters. Reuse of base nets as leaves was not built, so ECO 1 maps
+       the whole cone onto 13 spares of three clusters (the write channel's, the grid cluster at (15.8, 152.7) um and
+       link group 0's), at most 20 um from the patch's anchor.
+     - the spare stage's cluster table, with each group's farthest register; gate count of the cone script and the
+       spares listed in ECO 1's run record
+   * - E10
+     - The base with spares is a new layout, while the committed views are release 1.2's and runs/signoff.csv holds
+       its figures. The ECO configuration has no views under views/eco1 and no rows in runs/signoff.csv, so its
+       rebuilt and record checks fail on its first run, and the base's rebuilt check fails wherever the spares move a
+       figure of a text view such as a skew report.
+     - low
+     - The first full run of both configurations records its figures, and both sets of views are committed with a
+       run record that names what differs from release 1.2.
+     - rebuilt and record checks of both configurations
+   * - E11
+     - A cluster takes 114 placement sites (20 for DFFHQNx1 and 12 for each XOR type), not about 95, so the 45
+       clusters take 74.8 um2, 0.17% of the core, not 0.15%. With a ninth unit cluster the plan has 46 clusters,
+       76.5 um2 and 0.18%. Fill takes 35.9% of the core in R22's setup and hold
+       pass (15,348 um2), and the 41% named beside it is the area free of cells and macros.
+     - low
+     - The spare cell plan gives the recomputed figures.
+     - the spare stage's log of cells and area placed
+   * - E12
+     - The unit bench of the configuration registers expects OKAY for writes to ID, STATUS and LOOKUPS (offsets 0x000,
+       0x008 and 0x010) and runs only on the unpatched RTL, so the top testbench's copy is the only test of ECO 1. CI
+       runs that copy for lock, design and bench only, so the coverage and mutants of the patched decode, and the
+       fault that reverts ECO 1, are first judged by make signoff.
+     - low
+     - The ECO's bench patch expects SLVERR from the three writes of run_axi and adds the checks of the verification
+       document, section 4.5. Not done: the unit bench has no patch and does not run on the copy. CI runs lock,
+       design and bench on the copy; coverage, mutants and the revert fault run in the ECO configuration's sign-off
+       (make signoff).
+     - CI run of the ECO copy (make test); ECO bench copy; faults check of the ECO configuration
+
+The following were checked and held. The changed logic feeds the data input of cfg_bresp[1] alone, and its leaves are
+registers of u_cfg (write_index[0] and [9:2], write_address_held, write_data_held and cfg_bresp[1] itself), so no port
+buffer is involved. Read from R22's final database with the flow's extraction, hold at cfg_bresp[1]/D is +27.7 ps at
+FF in both modes, and write_index[0] is clocked 2.2 ps after cfg_bresp[1] (early arrivals of 160.3 and 158.1 ps at
+FF), so spare gates and their wires only add to a margin that needs no hold buffer. The leaves are scan flops whose
+outputs also feed the next flop's scan input, and the ECO changes only their loads and the D pin of cfg_bresp[1], so
+the chains are unchanged. A cluster's TIELOx1 drives 22 inputs once the flop's clock is tied, 20.8 fF of pin
+capacitance at SS against its limit of 46.08 fF. The gates behind the old cone's last AOI21 also feed cfg_bresp[0], so
+that gate is the only one left without a load. A metal-only route needs no filler removal, and the ECO keeps the
+filler, so the frozen check's base layers hold. Spares add no clock sink and about 75 um2 of idle cells, so the base's
+tree, IR drop and power figures stay. The testbench reports a cut-off AXI4-Lite write as response 2'b10, which is the
+SLVERR code, but it fails the run at the same point, so a cut-off write cannot pass for SLVERR.

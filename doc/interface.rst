@@ -347,9 +347,20 @@ COUNT_EN set to 0 stops every counter. Counters are 32 bits and wrap. An event i
 written is not counted. CONTROL honours cfg_wstrb[0]; the other strobes select bytes with no writable bit.
 
 The port accepts one write and one read at a time. A write completes when both its address and data have been
-received, in either order. The response is OKAY (0) for a mapped offset and DECERR (3) for any other, in which case a
-write does nothing and a read returns 0. Writes to read-only registers are ignored with OKAY. A read and a write
-accepted in the same cfg_clk cycle are ordered write first.
+received, in either order. A read answers OKAY (0) at a mapped offset and DECERR (3) at any other, where it returns 0.
+A write to an unmapped offset answers DECERR and does nothing. Writes to read-only registers are ignored, with OKAY in
+the base design and with SLVERR (2) in ECO 1. A read and a write accepted in the same cfg_clk cycle are ordered write
+first.
+
+The write responses of the base design and of ECO 1 are listed below.
+
+=============================  ==============================  ==================  ==================
+Offset                         Registers                       Base                ECO 1
+=============================  ==============================  ==================  ==================
+0x004, 0x00C                   CONTROL, COUNT_CLEAR            OKAY                OKAY
+0x000, 0x008, 0x010 to 0x02C   ID, STATUS and the 8 counters   OKAY, ignored       SLVERR, ignored
+0x030 to 0xFFC                 unmapped                        DECERR, ignored     DECERR, ignored
+=============================  ==============================  ==================  ==================
 
 8 Performance
 =============

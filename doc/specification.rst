@@ -713,6 +713,66 @@ whose current ran through up to 11 um of M6 to the next M7 strap at the former 2
 dropped 2.98% on VDD and 1.94% on VSS. The present grid, with M7 to M9 at 10.8 um and the register files' own 0.8 um
 M5 grid, dropped 0.74% on VDD and 0.95% on VSS on the same routed placement (``signoff --only ir``).
 
+5.5 Spare cells
+---------------
+
+The base layout holds clusters of spare cells, so that a later change of the logic can be made in the metal layers
+alone. The changes that such a block can expect are small fixes near the units that software and the link touch: a
+register bit or response code of the AXI4-Lite port, a counter's enable or increment, a link group's valid, credit or
+error condition, and a tag-pipeline compare or hazard term. A typical fix of that kind needs a flop, a 2:1 mux, a
+decode of two to four terms, an inversion and one compare or count bit, and each cluster holds one such set.
+
+The kit has no MUX2 cell, so a mux is built from an AO22 and an INV, as the synthesized logic builds its own. Only
+x1 sizes are used (BUFx2 is the smallest buffer outside the xp sizes, which the flow does not use), all LVT. The
+cluster below takes 114 placement sites, or 1.66 um2.
+
+===========  =====  ==========================================================
+Cell         Count  Use
+===========  =====  ==========================================================
+INVx1        2      inversion, the select of a mux
+BUFx2        1      a repeater or a delay on a hold path
+NAND2x1      2      decode terms
+NOR2x1       2      decode terms
+AOI22x1      1      mux with inverted output, two-term decode
+OAI22x1      1      two-term decode
+AO22x1       1      mux
+XOR2x1       1      compare or count bit
+XNOR2x1      1      compare or count bit
+DFFHQNx1     1      a new state bit
+TIEHIx1      1      ties the cluster's inputs high
+TIELOx1      1      ties the cluster's inputs low, and the flop's clock
+===========  =====  ==========================================================
+
+The clusters stand on a grid of 10 columns and 6 rows over the core, a pitch of 26.2 by 27.3 um, so that any cell of
+the core lies within about 19 um of a grid point. The 23 grid points that fall on a macro, its 2 um halo, a placement
+region or a channel mouth blockage are left out, which leaves 37. Nine more clusters stand at the register centroids
+of the units that the expected fixes touch: the AXI4-Lite write channel (write address and data, the write response,
+CONTROL and COUNT_CLEAR) beside the north-west cfg pins, the read channel beside the north-east ones, the counters,
+the control logic of each of the four link groups beside the west edge, the tag pipeline and the request queue. Such
+a point is moved to the nearest point off every keepout. That makes 46 clusters and 690 cells, 76.5 um2 or 0.18% of
+the core, while 35.9% of the core holds filler.
+
+Each cell goes to the nearest run of free sites that fits it with one free site on either side, so that no spare
+abuts a routed cell and takes its pin access. Sites under a routed signal wire on M1 or M2 are not free either: a
+spare placed there shorts the wire through its own M2 shapes (DFFHQNx1, XOR2x1) or leaves its pins with no access,
+and the detailed router then has to move closed wires and did not converge in trial runs (design review, section
+6). About three quarters of the row sites lie under a cell or such a wire, so the cells of a cluster spread over up
+to 23 um around its point.
+
+Spare gate inputs are tied to the cluster's TIEHI or TIELO cell, their outputs are left open, and the gates are
+marked dont_touch. The inputs of INV, BUF and NAND2 are tied high and all others low. The spare flop is a plain
+DFFHQNx1 with D and CLK tied low. It takes no scan, so that it stays off
+the chains and out of the shift simulation, and it is not marked dont_touch, since the tree tools stop on a
+dont_touch flop. The project's clock-tree check lists clock pins driven by a tie cell apart from the clocked sinks,
+and still fails on any other register clock pin that no clock reaches.
+
+The spares are added after the setup and hold pass, in a stage of its own (section 6.3). Added any earlier, for
+example between global and detailed placement, they would change every database from the placement on, so the tree,
+repair, ECO route and hold pass of release 1.2 would run again on a new placement and its closure would be lost. The
+scan stitch also removes every tie cell or buffer whose output drives nothing, which is one more reason to add spares
+only after it. The spare stage therefore finds free sites with every existing cell locked, and routes only the new
+tie nets.
+
 6 Test and sign-off
 ===================
 
@@ -754,3 +814,25 @@ utilization, regions, pins, orientation, layers    the placed design and the flo
 scan chains                                        a shift simulation through every chain
 no unknown control output                          a four-state Icarus run after reset
 =================================================  ===========================================================
+
+6.3 Spare stage and metal-only ECO
+----------------------------------
+
+The spare stage (``make spares``) reads the database of the setup and hold pass. It removes the filler, places each
+cluster's cells on free sites by query with every existing cell locked, connects each cell's inputs to the cluster's
+TIEHI or TIELO output, routes only the tie nets, fills again and extracts. It fails if the count of any spare type on
+the written database falls short of the plan in section 5.5. Every database up to the hold pass stays byte-identical
+to that of release 1.2, and the final stage, the GDS and the views come from the spare stage.
+
+A functional change is then made on the final database in the metal layers only. Its RTL and bench patches are
+applied to a copy of the RTL and testbench in the build folder, and the patched RTL is synthesized with the base's
+settings. The ECO script compares the fan-in cone of each register in that netlist with the base's netlist, by the
+register's name and a random simulation of the cone over the register outputs and ports that feed it, and fails
+unless exactly the registers that the change names differ. The changed cone is mapped by Yosys and ABC onto the
+spare cell types of section 5.5 alone, and each mapped gate takes the nearest unused spare of its type. The script
+then disconnects the used spares from their tie nets, connects them, moves the register's data input to the new
+cone, routes only the nets whose pins changed, and extracts. No cell is added, removed, moved or resized, and the
+filler stays as it is. The old cone's gates that no longer drive anything stay in place, as spares do.
+
+ECO 1 is the first such change (interface datasheet, section 7). It changes only the next state of cfg_bresp[1], so a
+write to a mapped read-only register answers SLVERR.

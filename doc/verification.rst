@@ -355,6 +355,60 @@ Three cases are driven only in part, because the cycle on which they turn lies i
   WRITEBACK's last flit, while the write is held. Neither end of that window is seen at the ports, and a request
   takes longer than the window from the receive lanes to issue, so the runs reach it only by chance.
 
+4.5 ECO 1 bench copy
+--------------------
+
+ECO 1 changes the write response of the read-only registers from OKAY to SLVERR (interface datasheet, section 7).
+The locked bench expects OKAY there, so ECO 1 is checked by a copy of it. ``make eco1-copy`` copies rtl/ and tb/ to
+build/eco/src, applies eco/rtl.patch and eco/tb.patch to the copy, and writes build/eco/design.json, which names the
+copy and keeps the base's twelve runs. The bench patch changes ``vct_tb_test_pkg`` only, and every check of the base
+bench stays, with SLVERR expected where it expected OKAY from a read-only register. The checks that the copy adds are
+listed below.
+
+==========  ===================================================================================================
+Run         Added checks
+==========  ===================================================================================================
+axi         SLVERR from ID, STATUS and each counter, in all three write orders, with partial strobes and at byte
+            offsets 0x013 and 0x02F. Each register must read the same after the write, and also from a read
+            accepted with it. This is done on the reset values, and again on the idle block after counted
+            traffic, after which the counters are compared with the model. Every read-only register is also
+            written during mixed traffic before the counter check. DECERR at 0x030, 0x033, 0x034, 0x100, 0x7FC,
+            0x800, 0xFFC and 0xFFF, and OKAY from CONTROL and COUNT_CLEAR at byte offsets.
+reset_*     After a release, the first transfer writes a read-only register and reads a register of known value
+            in the same cycle. It is queued ahead of every other transfer, so the master drives it from the first
+            cfg_clk_out edge after the release. It must answer SLVERR, and the read must return the unchanged
+            value. Writes to STATUS and a counter (SLVERR), to CONTROL and COUNT_CLEAR (OKAY) and to 0x030 and
+            0xFFC (DECERR) follow, with CONTROL read before and after its write.
+reset_core  Every read-only register is written while the traffic before the last counter check runs.
+reset_cfg   The background writes of CONTROL must answer OKAY unless a reset cuts them off.
+==========  ===================================================================================================
+
+Every reset of reset_core and reset_all is followed by these writes. In reset_all the first write goes through the
+ten read-only registers round by round. In reset_cfg they follow the four rounds in traffic, the reset with issue held
+and the reset before the counters restart, while the last reset keeps the base bench's CONTROL write (OKAY) as its
+first transfer. In reset_rx they follow the four resets in mid-insert, running beside the sequence to keep its timing,
+and the three resets against a busy queue. The late start words and cut-off inserts of reset_rx time their checks
+from the release, so no writes are added there.
+
+The base bench reports a write cut off by a reset with response 2, which is also the code of SLVERR. The copy returns
+the cut-off apart from the response, and a write check fails on a cut-off before it compares the response.
+
+The runs made on the copy are listed below, each with ``signoff run signoff/dollarbird_vct_eco1.toml --only CHECKS
+-j 4``. The fault is the ECO 1 sign-off configuration's own, which puts back the base's write response in the copy's
+RTL.
+
+=============  ==================================================================================================
+Checks         Result
+=============  ==================================================================================================
+design,bench   design 14 of 14 and bench 20 of 20 items pass, every run ends in BENCH PASS, SIGNOFF PARTIAL
+faults         fault eco1_revert caught, with axi, reset_rx, reset_core, reset_cfg and reset_all failing and the
+               other seven runs passing, SIGNOFF PARTIAL
+=============  ==================================================================================================
+
+On the reverted RTL the first failure of reset_rx reads ``reset_rx round 0: write of read-only 000: response 0,
+expected 2``. Writes with every strobe low are not made, and coverage, mutants and gate-level runs have not been
+made on the copy.
+
 5 Figures
 =========
 

@@ -53,7 +53,7 @@ define expect_failure
 	@echo "$(notdir $(basename $(1))): failed as expected"
 endef
 
-.PHONY: check-clock-tree check-rx-spread check-tx-window check-cells check-scan check-four-state
+.PHONY: check-clock-tree check-rx-spread check-tx-window check-cells check-scan check-four-state check-spares
 .PHONY: own-checks own-checks-faults
 
 # ------------------------------------------------------------------
@@ -87,6 +87,13 @@ check-scan:
 	@set -o pipefail; $(CHECKS_PYTHON) scripts/scan_shift_sim.py --db $(CHECK_SCAN_DB) \
 	  --build $(CHECKS_BUILD)/scan --threads $(CHECKS_THREADS) 2>&1 | tee $(CHECKS_BUILD)/scan.log
 
+CHECK_SPARES_DB ?= $(CHECKS_FLOW)/6_final.odb
+
+check-spares:
+	@mkdir -p $(CHECKS_BUILD)
+	@set -o pipefail; CHECK_DB=$(CHECK_SPARES_DB) $(CHECKS_OPENROAD) scripts/check_spares.tcl 2>&1 \
+	  | tee $(CHECKS_BUILD)/spares.log | $(CHECKS_SHOW)
+
 check-four-state:
 	@mkdir -p $(CHECKS_BUILD)
 	@set -o pipefail; $(CHECKS_PYTHON) scripts/four_state_sim.py --build $(CHECKS_BUILD)/four_state 2>&1 \
@@ -97,7 +104,8 @@ check-four-state:
 # ------------------------------------------------------------------
 
 OWN_CHECKS = check-cells check-scan check-four-state \
-             $(if $(CHECKS_TREE_DB),check-clock-tree check-rx-spread check-tx-window)
+             $(if $(CHECKS_TREE_DB),check-clock-tree check-rx-spread check-tx-window) \
+             $(if $(wildcard $(CHECK_SPARES_DB)),check-spares)
 
 # Every check runs, and the verdict lists those that failed.
 own-checks:
@@ -117,13 +125,14 @@ own-checks:
 CHECKS_CASES = $(CHECKS_BUILD)/cases
 
 .PHONY: check-clock-tree-fault check-rx-spread-fault check-tx-window-fault
-.PHONY: check-cells-fault check-scan-fault check-four-state-fault
+.PHONY: check-cells-fault check-scan-fault check-four-state-fault check-spares-fault
 
 check-clock-tree-fault:
 	@mkdir -p $(CHECKS_CASES)
 	CHECK_DB=$(CHECK_TIMING_DB) CASE_DB=$(CHECKS_CASES)/bad_clock_tree.odb \
 	  $(CHECKS_OPENROAD) tests/cases/bad_clock_tree.tcl > $(CHECKS_CASES)/bad_clock_tree_case.log 2>&1
-	$(call expect_failure,$(CHECKS_CASES)/bad_clock_tree.log,'^FAIL skew cfg_clk: .*to u_cfg.control', \
+	$(call expect_failure,$(CHECKS_CASES)/bad_clock_tree.log,'^FAIL skew cfg_clk: .*to u_cfg.control' \
+	  '^FAIL unclocked_sinks: 1 register clock pins .*u_cfg.count_clear' '^NOTE [1-9][0-9]* register clock pins are tied off .*', \
 	  CHECK_DB=$(CHECKS_CASES)/bad_clock_tree.odb CHECK_CORNER=slow $(CHECKS_OPENROAD) scripts/check_clock_tree.tcl)
 
 check-rx-spread-fault:
@@ -164,7 +173,15 @@ check-four-state-fault:
 	  $(CHECKS_PYTHON) scripts/four_state_sim.py --build $(CHECKS_CASES)/four_state \
 	    --replace tests/cases/stuck_reset_sync.sv)
 
-OWN_CHECK_FAULTS = check-cells-fault check-scan-fault check-four-state-fault \
+check-spares-fault:
+	@mkdir -p $(CHECKS_CASES)
+	CHECK_DB=$(CHECK_SPARES_DB) CASE_DB=$(CHECKS_CASES)/bad_spares.odb \
+	  $(CHECKS_OPENROAD) tests/cases/bad_spares.tcl > $(CHECKS_CASES)/bad_spares_case.log 2>&1
+	$(call expect_failure,$(CHECKS_CASES)/bad_spares.log,'^FAIL count NAND2x1_ASAP7_75t_L: 90 of 92' \
+	  '^FAIL spare_cells: 2 faults .*spare_g02_nor2_0 is not dont_touch' '^FAIL spare_cells: .*spare_g02_dffhqn_0/CLK is open', \
+	  CHECK_DB=$(CHECKS_CASES)/bad_spares.odb $(CHECKS_OPENROAD) scripts/check_spares.tcl)
+
+OWN_CHECK_FAULTS = check-spares-fault check-cells-fault check-scan-fault check-four-state-fault \
                    check-clock-tree-fault check-rx-spread-fault check-tx-window-fault
 
 own-checks-faults:

@@ -30,7 +30,7 @@ OPENROAD_RUN = env FLOW_BUILD=$(FLOW_BUILD) FLOW_SDC=$(FLOW_SDC) FLOW_THREADS=$(
 # Placement and earlier stages depend on their own scripts only, listed
 # here, so that a later stage's script does not send the floorplan round
 # again.
-FLOW_LATE_TCL = $(addprefix flow/scripts/,4_cts.tcl 4_cts_hold.tcl 4_cts_hold_shift.tcl 4_cts_report.tcl clock_tree.tcl 5_1_grt.tcl 5_2_eco.tcl 5_3_hold.tcl eco_common.tcl 5_route.tcl 6_final.tcl 6_picture.tcl reports.tcl views.tcl \
+FLOW_LATE_TCL = $(addprefix flow/scripts/,4_cts.tcl 4_cts_hold.tcl 4_cts_hold_shift.tcl 4_cts_report.tcl clock_tree.tcl 5_1_grt.tcl 5_2_eco.tcl 5_3_hold.tcl 5_4_spares.tcl spares.tcl eco_wires.tcl metal_eco.tcl routed_sites.py eco_common.tcl 5_route.tcl 6_final.tcl 6_picture.tcl reports.tcl views.tcl \
                                           handoff_sdc.tcl handoff_sdc_check.tcl shift_sdc.tcl skew_report.tcl)
 FLOW_EARLY_TCL = channel_mouths.tcl ci_checks.tcl constraints.tcl floorplan.tcl global_place.tcl ir_estimate.tcl \
                  macros.tcl pdn.tcl picture.tcl pins.tcl place.tcl regions.tcl scan_stitch.tcl scan_swap.tcl setup.tcl
@@ -85,8 +85,13 @@ $(FLOW_BUILD)/stamps/eco.md5: $(FLOW_BUILD)/5_route.odb flow/scripts/5_2_eco.tcl
 $(FLOW_BUILD)/stamps/hold.md5: $(FLOW_BUILD)/5_2_eco.odb flow/scripts/5_3_hold.tcl $(FLOW_ECO_TCL) $(FLOW_BASE_TCL) $(FLOW_SDC) constraints/shift.sdc flow-force
 	$(call content_stamp,$(FLOW_BUILD)/5_2_eco.odb $(FLOW_BUILD)/5_2_eco.spef flow/scripts/5_3_hold.tcl $(FLOW_ECO_TCL) $(FLOW_BASE_TCL) $(FLOW_SDC) constraints/shift.sdc,)
 
-$(FLOW_BUILD)/stamps/final.md5: $(FLOW_BUILD)/5_3_hold.odb flow/scripts/6_final.tcl flow/scripts/6_gds.py $(FLOW_BASE_TCL) flow-force
-	$(call content_stamp,$(FLOW_BUILD)/5_3_hold.odb flow/scripts/6_final.tcl flow/scripts/6_gds.py $(FLOW_BASE_TCL),)
+FLOW_SPARES_TCL = $(addprefix flow/scripts/,5_4_spares.tcl spares.tcl eco_common.tcl eco_wires.tcl routed_sites.py)
+
+$(FLOW_BUILD)/stamps/spares.md5: $(FLOW_BUILD)/5_3_hold.odb $(FLOW_SPARES_TCL) scripts/check_spares.tcl $(FLOW_BASE_TCL) $(FLOW_SDC) flow-force
+	$(call content_stamp,$(FLOW_BUILD)/5_3_hold.odb $(FLOW_SPARES_TCL) scripts/check_spares.tcl $(FLOW_BASE_TCL) $(FLOW_SDC),)
+
+$(FLOW_BUILD)/stamps/final.md5: $(FLOW_BUILD)/5_4_spares.odb flow/scripts/6_final.tcl flow/scripts/6_gds.py $(FLOW_BASE_TCL) flow-force
+	$(call content_stamp,$(FLOW_BUILD)/5_4_spares.odb flow/scripts/6_final.tcl flow/scripts/6_gds.py $(FLOW_BASE_TCL),)
 
 # ------------------------------------------------------------------
 # Synthesis
@@ -138,12 +143,13 @@ $(FLOW_BUILD)/3_place.odb: $(FLOW_BUILD)/stamps/place.md5
 # Clock tree, routing and final views
 # ------------------------------------------------------------------
 
-.PHONY: cts global-route route eco hold final
+.PHONY: cts global-route route eco hold spares final
 cts: $(FLOW_BUILD)/4_cts.odb
 global-route: $(FLOW_BUILD)/5_1_grt.odb
 route: $(FLOW_BUILD)/5_route.odb
 eco: $(FLOW_BUILD)/5_2_eco.odb
 hold: $(FLOW_BUILD)/5_3_hold.odb
+spares: $(FLOW_BUILD)/5_4_spares.odb
 final: $(FLOW_BUILD)/6_final.gds
 
 $(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/stamps/cts.md5
@@ -170,6 +176,17 @@ $(FLOW_BUILD)/5_2_eco.odb: $(FLOW_BUILD)/stamps/eco.md5
 $(FLOW_BUILD)/5_3_hold.odb: $(FLOW_BUILD)/stamps/hold.md5
 	$(call openroad_stage,flow/scripts/5_3_hold.tcl,5_3_hold)
 
+# Spare clusters go on free sites of the closed layout, and the count of
+# each spare type is checked on the database that the stage writes.
+$(FLOW_BUILD)/5_4_spares.odb: $(FLOW_BUILD)/stamps/spares.md5
+	$(call openroad_stage,flow/scripts/5_4_spares.tcl,5_4_spares)
+	CHECK_DB=$@ $(CHECK_RUN) scripts/check_spares.tcl 2>&1 | tee $(FLOW_BUILD)/logs/5_4_spares_count.log; \
+	  test $${PIPESTATUS[0]} -eq 0 || { rm -f $@; exit 1; }
+
+# A metal-only ECO writes its own final database in another build
+# folder and passes FLOW_FINAL_GIVEN, so that its views are made from
+# that database without the stages before it.
+ifndef FLOW_FINAL_GIVEN
 # The final stage writes the database, DEF and netlist, and KLayout
 # streams the GDS from the DEF with the kit's cell layouts.
 $(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/stamps/final.md5
@@ -180,6 +197,7 @@ $(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.odb
 	  env FLOW_BUILD=$(FLOW_BUILD) $(PYTHON_EXE) flow/scripts/6_gds.py 2>&1 | tee $(FLOW_BUILD)/logs/6_gds.log
 	FLOW_BUILD=$(FLOW_BUILD) xvfb-run -a openroad -exit -no_init -no_splash \
 	  -threads $(FLOW_THREADS) flow/scripts/6_picture.tcl > $(FLOW_BUILD)/logs/6_picture.log 2>&1
+endif
 
 # ------------------------------------------------------------------
 # Continuous integration

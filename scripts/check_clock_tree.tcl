@@ -136,6 +136,23 @@ set latency {core_clk {} cfg_clk {}}
 set flop_latency {core_clk {} cfg_clk {}}
 set macro_latency {core_clk {} cfg_clk {}}
 set unclocked {}
+set tied {}
+
+# Spare flops have their clock pin on a tie cell. They are counted apart,
+# and any other pin that no clock reaches still fails.
+proc tie_driven {pin} {
+  set iterm [sta::sta_to_db_pin $pin]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach driver [$net getITerms] {
+    if {[$driver isOutputSignal] && [regexp {^TIE(HI|LO)x} [[[$driver getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
 foreach pin $sink_pins {
   set cell [get_cells -of_objects $pin]
   set master [get_property $cell ref_name]
@@ -160,7 +177,11 @@ foreach pin $sink_pins {
     }
   }
   if {[dict size $clocks] == 0} {
-    lappend unclocked [get_full_name $pin]
+    if {[tie_driven $pin]} {
+      lappend tied [get_full_name $pin]
+    } else {
+      lappend unclocked [get_full_name $pin]
+    }
     continue
   }
   foreach clock {core_clk cfg_clk} {
@@ -266,6 +287,7 @@ set span [expr {[tcl::mathfunc::max {*}$all_times] - [tcl::mathfunc::min {*}$all
 result [expr {$span <= $skew_limit}] "skew cfg_clk to core_clk" \
   [format "%.1f ps over the sinks of both clocks, limit %.0f ps" $span $skew_limit]
 
+puts "NOTE [llength $tied] register clock pins are tied off by a tie cell (spare flops) [lrange $tied 0 1]"
 result [expr {[llength $unclocked] == 0}] unclocked_sinks \
   "[llength $unclocked] register clock pins reached by no clock [lrange $unclocked 0 3]"
 

@@ -161,18 +161,18 @@ foreach group {0 1 2 3} {
 
 # The neighbor shares core_clk, so its budget counts from the mean
 # arrival at this block's registers.
-# At SS core_clk reaches u_req_queue.entries[7][4]$_DFFE_PP_/CLK, the
-# register nearest its mean arrival, 260.83 ps early and 304.97 ps
-# late (mean 282.90 ps). The delays below include that arrival, the
+# At SS core_clk reaches u_resp.tokens[4][15]$_DFFE_PP_/CLK, the
+# register nearest its mean arrival, 261.29 ps early and 304.54 ps
+# late (mean 282.91 ps). The delays below include that arrival, the
 # late one in -max and the early one in -min.
 
 set bank_inputs  [get_ports -filter "direction == input"  db_*]
 set bank_outputs [get_ports -filter "direction == output" db_*]
 
-set_input_delay  -clock core_clk -max 774.97  $bank_inputs
-set_input_delay  -clock core_clk -min 260.83  $bank_inputs
-set_output_delay -clock core_clk -max 165.03  $bank_outputs
-set_output_delay -clock core_clk -min -260.83 $bank_outputs
+set_input_delay  -clock core_clk -max 774.54  $bank_inputs
+set_input_delay  -clock core_clk -min 261.29  $bank_inputs
+set_output_delay -clock core_clk -max 165.46  $bank_outputs
+set_output_delay -clock core_clk -min -261.29 $bank_outputs
 
 # ------------------------------------------------------------------
 # AXI4-Lite
@@ -200,8 +200,8 @@ set_output_delay -clock cfg_clk -min -93.65  $cfg_outputs
 
 # The chains do not shift in functional mode, and the last flop of each
 # is timed to its port with the data-bank port's budget.
-set_output_delay -clock core_clk -max 165.03  [get_ports scan_out*]
-set_output_delay -clock core_clk -min -260.83 [get_ports scan_out*]
+set_output_delay -clock core_clk -max 165.46  [get_ports scan_out*]
+set_output_delay -clock core_clk -min -261.29 [get_ports scan_out*]
 
 # ------------------------------------------------------------------
 # Receive crossings

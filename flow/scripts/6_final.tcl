@@ -7,7 +7,12 @@ set stage_corners {slow fast}
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/reports.tcl
 
-read_db $build_dir/5_3_hold.odb
+# A metal-only ECO names its own routed database.
+set final_input 5_4_spares
+if {[info exists ::env(FLOW_FINAL_INPUT)]} {
+  set final_input $::env(FLOW_FINAL_INPUT)
+}
+read_db $build_dir/$final_input.odb
 set ::clock_tree_built 1
 source [file dirname [info script]]/constraints.tcl
 load_parasitics
