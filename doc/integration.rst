@@ -11,10 +11,24 @@ is delivered as one flat hard block on ASAP7, timed at 850 MHz at SS (0.63 V, 10
 edge, to the neighboring data-array controllers on its east edge, and to the configuration master, the clock spine and
 the tester on its north edge. Its ports, messages and registers are those of the Dollarbird-VCT interface datasheet.
 
+Release 1.3 is delivered in two configurations on one set of base layers. The base holds 46 clusters of spare cells
+(specification, section 5.5), and ECO 1 changes the write response of the read-only registers in the metal layers
+alone, on the base's spares (interface datasheet, section 7). ECO 1 is the hand-off. The releases and their write
+responses are listed below.
+
+=========  ===========================  ==========  =========================  ==================================
+Release    Layout                       Run         Write to a read-only reg.  Views
+=========  ===========================  ==========  =========================  ==================================
+1.0 - 1.2  no spare cells               R12 - R19   OKAY, ignored              tags v1.0 to v1.2
+1.3 base   spare cells                  R23         OKAY, ignored              views/
+1.3 ECO 1  base layers of R23, ECO 1    R24         SLVERR, ignored            views/eco1/ (hand-off)
+=========  ===========================  ==========  =========================  ==================================
+
 The figures below are those of run R19, release 1.2, and of ``make views`` on R19's final database, unless a figure
-names another run. The block is not signed off: every register path meets setup and hold in both modes at SS, TT and
-FF, but the transmit window misses in sign-off's output timing (44.2 ps of setup and 18.2 ps of hold at SS), as its
-record lists.
+names another run. Runs R23 and R24 give the same figures but for those that their records list: the spares' area,
+power and wire length, and register slacks that moved by less than 1 ps. The block is not signed off: every register
+path meets setup and hold in both modes at SS, TT and FF, but the transmit window misses in sign-off's output timing
+(44.2 ps of setup and 18.2 ps of hold at SS), as its record lists.
 
 2 Outline and pins
 ==================
@@ -248,7 +262,8 @@ the project's scan shift simulation.
 ---------
 
 ``make views`` writes every view into ``build/flow/views/`` from the final database, and ``make views-commit``
-copies the committed ones into ``views/``. Each committed view opens with a line that names the command and script
+copies the committed ones into ``views/``. For ECO 1, ``make eco1-views`` and ``make eco1-views-commit`` do the same
+from the ECO's final database into ``build/eco/flow/views/`` and ``views/eco1/``. Each committed view opens with a line that names the command and script
 that wrote it, and sign-off compares the committed views with freshly built ones. The views are listed below.
 
 ============================================  ==========  =========================================================
@@ -264,7 +279,12 @@ dollarbird_vct_func.sdc, _shift.sdc           yes         hand-off constraints o
 dollarbird_vct_skew_slow.txt, _fast.txt       yes         per-group receive spread, transmit offsets and slacks
 ============================================  ==========  =========================================================
 
-The committed views were made from R19's final database. The timing models are written with every input ideally
+The committed views were made from R23's final database (``views/``) and R24's (``views/eco1/``). Against R19's, the
+LEF is the same. The timing models carry the spares' area, and the output arcs of db_wdata[93], beside a spare
+cluster, differ by up to 5.6 ps at SS, those of two other data-bank outputs by less than 2 ps. In ECO 1's shift
+models the output arcs of cfg_bresp[1] differ by up to 17.7 ps at SS and those of scan_out[8] by up to 8.6 ps, since
+the patch loads register outputs of the cfg_clk chain. The hand-off SDCs' resolved arrivals moved by up to 0.46 ps
+(below). The timing models are written with every input ideally
 driven, and the top gives its own drivers: the constraints are read with their set_driving_cell commands set aside,
 since a driving cell is counted into every arc of the model (on R12's database the BUFx4 at core_clk added 8.9 ps and
 23.5 ps of slew at the port at SS). Release 1.0's models were written with ``set_drive 0`` after the constraints,
@@ -281,14 +301,15 @@ loads, budgets and exceptions of the project's constraints, with their reasons, 
 built tree. The project's constraints count the data-bank, AXI4-Lite and tester budgets from the mean clock arrival at
 the registers, through a reference register inside the block. In the hand-off SDC that arrival is resolved to numbers
 measured on the final extracted database at SS, where setup is signed off: the late arrival is added to each -max
-delay and the early arrival to each -min delay. The resolved arrivals of R19's database are listed below.
+delay and the early arrival to each -min delay. The resolved arrivals of R24's database, the hand-off, are listed
+below.
 
 ===========  ========================================  ============  ============  ==========
 Clock        Reference register                        Early (ps)    Late (ps)     Mean (ps)
 ===========  ========================================  ============  ============  ==========
-core_clk     u_req_queue.entries[7][4]                 260.83        304.97        282.90
-cfg_clk      u_cfg.write_strobe                        283.61        327.33        307.41
-scan_clk     u_resp.data_second[2][100]                292.33        342.56        317.44
+core_clk     u_resp.tokens[4][15]                      261.29        304.54        282.91
+cfg_clk      u_cfg.write_strobe                        283.65        327.38        307.42
+scan_clk     u_resp.data_first[1][100]                 292.33        342.57        317.45
 ===========  ========================================  ============  ============  ==========
 
 The cfg_clk delays are taken less the latency that cfg_clk already carries from its divider (189.96 ps early and
@@ -300,13 +321,13 @@ The shift constraints hold scan_en at 1. OpenSTA passes no clock edge through a 
 the registers behind the gates would be untimed and left out of the mean arrival. Sign-off times them. The hand-off
 shift SDC, its read-back check and the shift timing models are therefore made with the constant moved to the scan
 flops' SE pins while the constraints are read (flow/scripts/shift_sdc.tcl), so that every register is clocked. The
-resolved mean, 317.44 ps at SS on R19's database, equals sign-off's mean scan_clk arrival (0.31744 ns); release 1.0's
+resolved mean, 317.45 ps at SS on R24's database, equals sign-off's mean scan_clk arrival (0.31745 ns); release 1.0's
 hand-off SDC counted from 300.01 ps, with the gated registers left out. A timer that reads the hand-off shift SDC must
 likewise pass scan_clk through the clock gates; with OpenSTA, hold the scan flops' SE pins at 1 in place of scan_en.
 
 ``make views`` reads each hand-off SDC on the final netlist in a fresh session and compares the worst setup and hold
-slack through every port with that of the project's constraints on the database, at SS. On R19's database all 968
-ports agree within 0.005 ps in each mode, except the setup slack of scan_out[0] to [3] in func mode, which is 304.97 ps
+slack through every port with that of the project's constraints on the database, at SS. On R24's database all 968
+ports agree within 0.004 ps in each mode, except the setup slack of scan_out[0] to [3] in func mode, which is 304.54 ps
 larger in the hand-off SDC. Those ports end the receive groups' chains, and their paths are bounded by the receive crossing's
 set_max_delay -ignore_clock_latency, which drops the reference register's arrival in the project's constraints but
 not a delay that contains it. The ports carry data in shift mode only.

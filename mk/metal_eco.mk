@@ -7,6 +7,7 @@ ECO_BUILD   = build/eco
 ECO_SOURCE  = $(ECO_BUILD)/src
 ECO_FLOW    = $(ECO_BUILD)/flow
 ECO_PATCHES = eco/rtl.patch eco/tb.patch
+ECO_BASE    = build/flow
 ECO_SIGNOFF = signoff run signoff/dollarbird_vct_eco1.toml -j $(THREADS)
 
 # The sinks that ECO 1 may change: the next state of cfg_bresp[1]
@@ -38,25 +39,28 @@ $(ECO_BUILD)/design.json: $(ECO_BUILD)/stamps/copy.md5
 	  text = text.replace("\"rtl/", "\"$(ECO_SOURCE)/rtl/").replace("\"tb/", "\"$(ECO_SOURCE)/tb/"); \
 	  json.loads(text); open(sys.argv[1], "w").write(text)' $@
 
+# The views and the synthesis of the copy run in a make of their own on
+# the ECO's build folder, which must not see the rules below.
+ifndef FLOW_FINAL_GIVEN
 # ------------------------------------------------------------------
 # Synthesis of the patched RTL
 # ------------------------------------------------------------------
 
 # The base's synthesis target runs on the copy with every setting kept.
 eco1-synth: $(ECO_BUILD)/design.json
-	$(MAKE) --no-print-directory FLOW_BUILD=$(ECO_FLOW) \
+	$(MAKE) --no-print-directory FLOW_BUILD=$(ECO_FLOW) FLOW_FINAL_GIVEN=1 \
 	  FLOW_RTL="$$(ls $(ECO_SOURCE)/rtl/*.sv | sort | tr '\n' ' ')" $(ECO_FLOW)/1_synth.v
 
 # ------------------------------------------------------------------
 # Patch and metal-only route
 # ------------------------------------------------------------------
 
-$(ECO_FLOW)/stamps/patch.md5: eco1-synth $(FLOW_BUILD)/1_synth.v flow/scripts/eco_cone.py flow-force
-	$(call content_stamp,$(FLOW_BUILD)/1_synth.v $(ECO_FLOW)/1_synth.v flow/scripts/eco_cone.py,$(ECO_EXPECT) $(ECO_SPARES))
+$(ECO_FLOW)/stamps/patch.md5: eco1-synth $(ECO_BASE)/1_synth.v flow/scripts/eco_cone.py flow-force
+	$(call content_stamp,$(ECO_BASE)/1_synth.v $(ECO_FLOW)/1_synth.v flow/scripts/eco_cone.py,$(ECO_EXPECT) $(ECO_SPARES))
 
 $(ECO_FLOW)/eco_patch.tcl: $(ECO_FLOW)/stamps/patch.md5
 	@mkdir -p $(ECO_FLOW)/logs
-	set -o pipefail; python3 flow/scripts/eco_cone.py --base $(FLOW_BUILD)/1_synth.v --new $(ECO_FLOW)/1_synth.v \
+	set -o pipefail; python3 flow/scripts/eco_cone.py --base $(ECO_BASE)/1_synth.v --new $(ECO_FLOW)/1_synth.v \
 	  --expect '$(ECO_EXPECT)' --spares $(ECO_SPARES) --work $(ECO_FLOW)/cone --out $@.new \
 	  2>&1 | tee $(ECO_FLOW)/logs/eco_cone.log
 	mv $@.new $@
@@ -65,7 +69,7 @@ $(ECO_FLOW)/eco_patch.tcl: $(ECO_FLOW)/stamps/patch.md5
 # expected ones: here cfg_bresp[0] is named in place of cfg_bresp[1].
 eco1-cone-fault: $(ECO_FLOW)/eco_patch.tcl
 	@mkdir -p $(ECO_FLOW)/cases
-	if python3 flow/scripts/eco_cone.py --base $(FLOW_BUILD)/1_synth.v --new $(ECO_FLOW)/1_synth.v \
+	if python3 flow/scripts/eco_cone.py --base $(ECO_BASE)/1_synth.v --new $(ECO_FLOW)/1_synth.v \
 	    --expect 'u_cfg.cfg_bresp[[]0[]]/D[[]0[]]' --spares $(ECO_SPARES) --work $(ECO_FLOW)/cases/cone \
 	    --out $(ECO_FLOW)/cases/eco_patch.tcl > $(ECO_FLOW)/cases/cone_fault.log 2>&1; then \
 	  echo "FAIL eco_cone accepted a change outside the expected sinks"; exit 1; \
@@ -76,14 +80,14 @@ eco1-cone-fault: $(ECO_FLOW)/eco_patch.tcl
 
 ECO_ROUTE_TCL = $(addprefix flow/scripts/,metal_eco.tcl eco_common.tcl eco_wires.tcl spares.tcl)
 
-$(ECO_FLOW)/stamps/route.md5: $(ECO_FLOW)/eco_patch.tcl $(FLOW_BUILD)/6_final.odb $(ECO_ROUTE_TCL) $(FLOW_BASE_TCL) $(FLOW_SDC) flow-force
-	$(call content_stamp,$(ECO_FLOW)/eco_patch.tcl $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.spef $(ECO_ROUTE_TCL) $(FLOW_BASE_TCL) $(FLOW_SDC),)
+$(ECO_FLOW)/stamps/eco_route.md5: $(ECO_FLOW)/eco_patch.tcl $(ECO_BASE)/6_final.odb $(ECO_ROUTE_TCL) $(FLOW_BASE_TCL) $(FLOW_SDC) flow-force
+	$(call content_stamp,$(ECO_FLOW)/eco_patch.tcl $(ECO_BASE)/6_final.odb $(ECO_BASE)/6_final.spef $(ECO_ROUTE_TCL) $(FLOW_BASE_TCL) $(FLOW_SDC),)
 
-$(ECO_FLOW)/5_5_metal_eco.odb: $(ECO_FLOW)/stamps/route.md5
+$(ECO_FLOW)/5_5_metal_eco.odb: $(ECO_FLOW)/stamps/eco_route.md5
 	@mkdir -p $(ECO_FLOW)/logs
 	set -o pipefail; $(FLOW_TIME) -o $(ECO_FLOW)/logs/5_5_metal_eco.time \
 	  env FLOW_BUILD=$(ECO_FLOW) FLOW_SDC=$(FLOW_SDC) FLOW_THREADS=$(FLOW_THREADS) \
-	  ECO_BASE_DB=$(FLOW_BUILD)/6_final.odb ECO_PATCH=$(ECO_FLOW)/eco_patch.tcl \
+	  ECO_BASE_DB=$(ECO_BASE)/6_final.odb ECO_PATCH=$(ECO_FLOW)/eco_patch.tcl \
 	  openroad -exit -no_init -no_splash -threads $(FLOW_THREADS) flow/scripts/metal_eco.tcl 2>&1 \
 	  | tee $(ECO_FLOW)/logs/5_5_metal_eco.log
 
@@ -99,6 +103,7 @@ $(ECO_FLOW)/6_final.gds: $(ECO_FLOW)/5_5_metal_eco.odb flow/scripts/6_final.tcl 
 	  test $${PIPESTATUS[0]} -eq 0 || { rm -f $@; exit 1; }
 
 eco1: $(ECO_FLOW)/6_final.gds
+endif
 
 # ------------------------------------------------------------------
 # Views, sign-off and own checks
@@ -115,7 +120,7 @@ eco1-views-commit: eco1
 eco1-own-checks:
 	status=0; \
 	$(MAKE) --no-print-directory CHECKS_FLOW=$(ECO_FLOW) CHECKS_BUILD=build/checks_eco1 \
-	  CHECKS_FLOORPLAN_DB=$(FLOW_BUILD)/2_floorplan.odb own-checks || status=1; \
+	  CHECKS_FLOORPLAN_DB=$(ECO_BASE)/2_floorplan.odb own-checks || status=1; \
 	$(MAKE) --no-print-directory eco1-cone-fault || status=1; \
 	exit $$status
 

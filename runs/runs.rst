@@ -231,3 +231,23 @@ the 5% derates and 3% setup uncertainty of the SDC. Before the clock tree the cl
      - 0
      - as R19
      - as R19
+   * - R23
+     - R22's build, make spares THREADS=8: 46 spare clusters (690 cells) on free sites off routed M1 and M2 wires, tie
+       nets routed alone; final stage, views, sign-off of the base configuration (runs/r23_spare_stage.rst)
+     - sign-off (SIGNOFF OPEN, transmit window)
+     - +11.5 (registers); -44.2 (transmit)
+     - n/a
+     - +3.3 (FF)
+     - 0
+     - 0
+     - 10,391.9 um2 cells, 64,770 placed cells
+   * - R24
+     - metal-only ECO 1 on R23's final database: 13 spares rewired, 31 nets routed; sign-off of the ECO configuration
+       (runs/r24_metal_eco1.rst)
+     - sign-off (SIGNOFF OPEN, transmit window)
+     - +11.5 (registers); -44.2 (transmit)
+     - n/a
+     - +3.3 (FF)
+     - 0
+     - 0
+     - as R23; 0 cells added, removed or moved

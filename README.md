@@ -9,9 +9,10 @@ about 50,000 instances and eight SRAM macros, in the modes `func` and `shift`.
 
 ![Routed design](runs/final.png)
 
-The picture shows the routed design of run R19, release 1.2: the four tag banks on the south edge as two facing
-pairs, the victim-buffer macros and the register files on the north edge, the link groups on the west edge and the
-data-bank port on the east edge.
+The picture shows the routed design of run R24, release 1.3 with ECO 1: the four tag banks on the south edge as two
+facing pairs, the victim-buffer macros and the register files on the north edge, the link groups on the west edge and
+the data-bank port on the east edge. Its base layers are those of run R23, which added 46 clusters of spare cells to
+the closed layout of run R19.
 
 **RTL freeze.** The RTL is frozen as of the commit that declares it, with the outline that 54% starting utilization
 gives: die 266.976 x 169.020 um, core 261.576 x 163.620 um (2.7 um core margin on each side, aspect 1.599:1). One RTL
@@ -20,7 +21,8 @@ forwarded clocks are held low (design review L2, commit d515432).
 
 ## Targets and results
 
-Each figure names the run that gave it (records in `runs/`).
+Each figure names the run that gave it (records in `runs/`). Runs R23 (release 1.3 base) and R24 (release 1.3,
+ECO 1) give the same figures but for those listed in the release 1.3 section below.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
@@ -45,9 +47,46 @@ Each figure names the run that gave it (records in `runs/`).
 | Starting utilization and aspect | 54%, about 1.6:1 | 54.48% at the floorplan; 59.1% after routing | R19 |
 | Mutants caught | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 | R19 |
 | Coverage, lines and branches | 90% | 100% and 100% | R19 |
+| Spare cells | (none specified) | 46 clusters, 690 LVT cells, 76.5 um2 | R23 |
+| ECO 1, metal only | no cell added, removed or moved | 0 added, 0 removed, 0 resized, 0 moved; 31 nets rerouted; base layers, tree, pins, M8 and M9 unchanged | R24 |
 
 The SRAM views are the kit's abstract fakeram models with typical timing only, so every timing and power figure that
 includes a macro is an estimate.
+
+## Release 1.3
+
+**Release 1.3 is not signed off**, since the transmit window is still open. It is the commit tagged `v1.3` and
+comes in two sign-off configurations on one set of base layers. Its figures come from commit 0c22de6 (flow) with
+the records of the commit that tags the release.
+
+- **Base** (`signoff/dollarbird_vct.toml`, run R23, `runs/r23_spare_stage.rst`): release 1.2's layout with spare
+  cells. The stage `make spares` (`flow/scripts/5_4_spares.tcl`) follows the setup and hold pass and places 46
+  clusters of 15 cells (INVx1 x2, BUFx2, NAND2x1 x2, NOR2x1 x2, AOI22x1, OAI22x1, AO22x1, XOR2x1, XNOR2x1, a plain
+  DFFHQNx1, TIEHIx1 and TIELOx1), 37 on a 10 x 6 grid and 9 at the registers of the AXI4-Lite write and read
+  channels, the counters, the four link groups, the tag pipeline and the request queue (specification, section 5.5).
+  Every existing cell keeps its place, and spares keep off sites under routed M1 and M2 wires; only the 92 tie nets
+  are routed, with no other net moved. Every database up to the hold pass is R19's (md5). Sign-off: SIGNOFF OPEN,
+  28 checks passed, slack open on the transmit window only; release run SIGNOFF FAIL on that row. Register slacks,
+  tree, IR drop and electrical figures are R19's but for func setup at FF (+199.6 ps, R19 +198.9) and shift hold at
+  SS (+19.3 ps, R19 +19.4); cell area 10,391.9 um2 (+76.4), power 60.05 mW, wire length 623,469 um (+1,048).
+- **ECO 1** (`signoff/dollarbird_vct_eco1.toml`, run R24, `runs/r24_metal_eco1.rst`), the hand-off: a write to a
+  mapped read-only register answers SLVERR (interface datasheet, section 7). `eco/` holds the RTL and bench patches,
+  which `make eco1` applies to a copy under `build/eco/src`; the patched RTL is synthesized with the base's
+  settings, `flow/scripts/eco_cone.py` finds the one changed cone (cfg_bresp[1]'s data input) by comparing the two
+  netlists and maps it onto 13 spares (5 NAND2, 4 NOR2, 3 INV, 1 AOI22), and `flow/scripts/metal_eco.tcl` rewires
+  them on the base's final database and routes the 31 changed nets. Frozen check: cells added, removed, resized and
+  moved 0, nets rerouted 31 (goal at most 31); ports, pins, pin order, outline, base layers with fill, clock tree,
+  M8 and M9 unchanged. The changed path meets setup and hold in both modes at SS, TT and FF (hold +84.0 / +57.5 /
+  +37.9 ps, setup above 1,997 ps in func). Sign-off: SIGNOFF OPEN, 30 checks passed (the ECO's bench copy, coverage,
+  mutants, gate simulation, equivalence with the patched netlist, frozen, goals and the fault that reverts the patch
+  among them), slack open on the transmit window only, which the ECO lists under its own name in `signoff/pending`;
+  release run SIGNOFF FAIL on that row.
+
+Both configurations were recorded (`--record`, `runs/signoff.csv`) and run with `--release` on the build of R23 and
+R24. The project's own checks pass on both final databases except the transmit window check, which fails as in
+release 1.2; the spare count check passes on both (none used in the base, 13 in ECO 1). Run R25 is a clean rebuild
+of the flow through ECO 1 (below). Not done: the cone script maps the whole changed cone and reuses no base net; the
+unit bench of the configuration registers does not run on the patched copy.
 
 ## Release 1.2
 
@@ -109,12 +148,14 @@ sign-off does (the Dollarbird-VCT integration datasheet, section 8).
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file, and `rtl/models/` with the macro simulation models |
 | `tb/` | top-level self-checking testbench |
+| `eco/` | RTL and bench patches of ECO 1, applied to a copy in the build folder |
 | `tests/unit/` | unit benches of the RTL units; `tests/cases/` bad inputs that the project's own checks must reject |
 | `model/` | Python reference model and trace checker; `model/murphi/` Murphi models of the link and the tag pipeline |
 | `constraints/` | SDC of the `func` and `shift` modes |
 | `flow/` | synthesis settings and the project's Tcl stages |
 | `scripts/` | the project's own checks: floorplan and scan targets, clock tree, receive spread, transmit window, cells, scan shift and four-state simulations |
-| `signoff/` | sign-off configuration, including the specification's locked limits |
+| `signoff/` | sign-off configurations of the base and of ECO 1, their shared tables, and the specification's locked limits |
+| `views/` | committed hand-off views of the base; `views/eco1/` those of ECO 1 |
 | `doc/` | specification, interface datasheet, design review, verification and model documents |
 | `runs/` | table of runs and a record of each run that decided something |
 
@@ -128,14 +169,16 @@ The project needs the machine's `signoff` command (the project's sign-off), Open
 
 | Command | What it does |
 |---|---|
-| `make test` | the landing checks: signoff's lock, design, bench, coverage and mutant checks, the flow through global placement with its CI checks, `signoff run --early` on the placed database, the floorplan and scan check with its bad case, and the skew report's fault cases |
+| `make test` | the landing checks: signoff's lock, design, bench, coverage and mutant checks, lock, design and bench on the ECO 1 copy, the flow through global placement with its CI checks, `signoff run --early` on the placed database, the floorplan and scan check with its bad case, and the skew report's fault cases |
 | `make bench` | every testbench run on the RTL |
 | `make model` | both Murphi models (outside CI); `make model-faults` shows that weakened models fail |
 | `make place` | synthesis, floorplan and timing-driven placement into `build/flow/` |
 | `make final` | the flow to the final database, GDS and routed picture in `build/flow/` |
 | `make eco` | the timing ECO on the routed, extracted database into `build/flow/5_2_eco.odb`: slew, setup and hold repair per mode, then a full detailed route from the guides |
 | `make hold` | the setup and hold pass on the ECO's routed, extracted database into `build/flow/5_3_hold.odb`: SLVT cells and bypassed buffer chains on paths short of setup at SS, a delay in front of each register input short of hold in either mode, and a route of the changed nets only; the final stage reads it |
-| `make signoff` | the flow to GDS, the hand-off views, the full sign-off run and the project's own checks (`make own-checks`); `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
+| `make spares` | the spare cell stage on the setup and hold pass's database into `build/flow/5_4_spares.odb`; the final stage reads it |
+| `make eco1` | the patched copy, its synthesis, the changed cone mapped onto spares and the metal-only route on the base's final database, into `build/eco/flow/` |
+| `make signoff` | for the base and for ECO 1: the flow to GDS, the hand-off views, the full sign-off run and the project's own checks (`make own-checks`, `make eco1-own-checks`); `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make views` | the hand-off views in `build/flow/views/`: GDS, LEF abstract, a Liberty timing model for each mode and corner, netlist, SPEF, SDC and skew reports |
 | `make tx-probe` | the transmit stage probe of record R21 into `build/tx_probe/` (outside CI, about 5 minutes) |
 
@@ -146,6 +189,7 @@ view on one thread: the GDS, the LEF abstract, the final netlist and SPEF, a Lib
 FF, a hand-off SDC of each mode that reads no other file, and the link groups' skew report at SS and FF, whose transmit
 rows give the nominal offsets and the derated output slacks. Each hand-off
 SDC is read back on the final netlist and is kept only if it times every port as the project's constraints do.
-`make views-commit` copies the LEF, the timing models, the SDCs and the skew reports into `views/`, and sign-off's
+`make views-commit` copies the LEF, the timing models, the SDCs and the skew reports into `views/` (`make
+eco1-views` and `make eco1-views-commit` do the same for ECO 1 into `views/eco1/`), and sign-off's
 rebuilt check compares them with the ones that `make signoff` builds. The Dollarbird-VCT integration datasheet
 describes the views.
