@@ -813,6 +813,7 @@ SLVT share, 28%                                    the final netlist
 utilization, regions, pins, orientation, layers    the placed design and the flow settings
 scan chains                                        a shift simulation through every chain
 no unknown control output                          a four-state Icarus run after reset
+spare cells by type (section 5.5)                  the spare stage's database and the final database
 =================================================  ===========================================================
 
 6.3 Spare stage and metal-only ECO
@@ -826,12 +827,14 @@ to that of release 1.2, and the final stage, the GDS and the views come from the
 
 A functional change is then made on the final database in the metal layers only. Its RTL and bench patches are
 applied to a copy of the RTL and testbench in the build folder, and the patched RTL is synthesized with the base's
-settings. The ECO script compares the fan-in cone of each register in that netlist with the base's netlist, by the
-register's name and a random simulation of the cone over the register outputs and ports that feed it, and fails
-unless exactly the registers that the change names differ. The changed cone is mapped by Yosys and ABC onto the
-spare cell types of section 5.5 alone, and each mapped gate takes the nearest unused spare of its type. The script
-then disconnects the used spares from their tie nets, connects them, moves the register's data input to the new
-cone, routes only the nets whose pins changed, and extracts. No cell is added, removed, moved or resized, and the
+settings. The ECO script compares every input of a register, clock gate or macro, and every output port, between
+that netlist and the base's, by a random simulation of its cone over the register outputs and ports that feed it.
+Registers are matched by name without the type suffix that Yosys appends, which a change of their set or enable
+logic renames. The script fails unless exactly the inputs that the change names differ, and then checks its mapped
+result against the patched cone in the same simulation. The changed cone is mapped by Yosys and ABC onto the spare
+gate types of section 5.5 alone, and each mapped gate takes the unused spare of its type nearest to the centroid of
+the registers that the cone joins. The script then disconnects the used spares from their tie nets, connects them,
+moves the register's data input to the new cone, routes only the nets whose pins changed, and extracts. No cell is added, removed, moved or resized, and the
 filler stays as it is. The old cone's gates that no longer drive anything stay in place, as spares do.
 
 ECO 1 is the first such change (interface datasheet, section 7). It changes only the next state of cfg_bresp[1], so a

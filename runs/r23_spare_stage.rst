@@ -77,8 +77,8 @@ shift hold at SS, ps       +19.4       +19.3
 =========================  ==========  ==========
 
 The transmit window is as in R19 (-44.2 / -32.6 / -26.4 ps output setup, -18.2 / -6.1 / +0.4 ps output hold at SS /
-TT / FF), and so are IR drop (0.95%), clock-pin slew (46.6 ps) and the tree. The release run ended in SIGNOFF FAIL,
-the release bars taking the open transmit rows as failures.
+TT / FF), and so are IR drop (0.95%), clock-pin slew (46.6 ps) and the tree. The release run ended in SIGNOFF FAIL
+with 29 checks passed (record among them), the release bars taking the open transmit rows as failures.
 
 The project's own checks gave R19's figures: core_clk insertion 316.9 / 216.4 ps and skew 68.8 / 53.9 ps, cfg_clk
 322.9 / 191.4 ps at SS / FF, 46 clock pins tied off by a tie cell and none unclocked, receive spread 9.6 to 14.6 ps at

@@ -73,7 +73,8 @@ mutants (100%), gate simulation, equivalence with the patched netlist (files.syn
 comparison, frozen, goals and the fault that reverts the RTL patch passed, and so did everything that passed for the
 base. Register paths equal R23's but for shift setup, +2,456.0 / +2,516.4 / +2,550.9 ps (R23 +2,456.8 / +2,516.6 /
 +2,550.7) on u_link_rx0.fall_valid and fall_data[4], beside the link group 0 cluster whose tie net was rerouted.
-Power is 60.047 mW, wire length 623,635 um (R23 623,469). The release run ended in SIGNOFF FAIL on the open rows.
+Power is 60.047 mW, wire length 623,635 um (R23 623,469). The release run ended in SIGNOFF FAIL with 31 checks passed
+(record among them), failing only slack on the open transmit rows.
 
 The project's own checks on the ECO's final database passed as on R23, with the transmit window check failing as
 before (record R23).

@@ -56,8 +56,8 @@ includes a macro is an estimate.
 ## Release 1.3
 
 **Release 1.3 is not signed off**, since the transmit window is still open. It is the commit tagged `v1.3` and
-comes in two sign-off configurations on one set of base layers. Its figures come from commit 0c22de6 (flow) with
-the records of the commit that tags the release.
+comes in two sign-off configurations on one set of base layers. Its layouts come from the flow scripts of commit
+0c22de6, which later commits leave unchanged (they changed only the make rules of the ECO and the documents).
 
 - **Base** (`signoff/dollarbird_vct.toml`, run R23, `runs/r23_spare_stage.rst`): release 1.2's layout with spare
   cells. The stage `make spares` (`flow/scripts/5_4_spares.tcl`) follows the setup and hold pass and places 46
@@ -66,7 +66,7 @@ the records of the commit that tags the release.
   channels, the counters, the four link groups, the tag pipeline and the request queue (specification, section 5.5).
   Every existing cell keeps its place, and spares keep off sites under routed M1 and M2 wires; only the 92 tie nets
   are routed, with no other net moved. Every database up to the hold pass is R19's (md5). Sign-off: SIGNOFF OPEN,
-  28 checks passed, slack open on the transmit window only; release run SIGNOFF FAIL on that row. Register slacks,
+  28 checks passed, slack open on the transmit window only; release run SIGNOFF FAIL, 29 passed, failed slack. Register slacks,
   tree, IR drop and electrical figures are R19's but for func setup at FF (+199.6 ps, R19 +198.9) and shift hold at
   SS (+19.3 ps, R19 +19.4); cell area 10,391.9 um2 (+76.4), power 60.05 mW, wire length 623,469 um (+1,048).
 - **ECO 1** (`signoff/dollarbird_vct_eco1.toml`, run R24, `runs/r24_metal_eco1.rst`), the hand-off: a write to a
@@ -80,7 +80,7 @@ the records of the commit that tags the release.
   +37.9 ps, setup above 1,997 ps in func). Sign-off: SIGNOFF OPEN, 30 checks passed (the ECO's bench copy, coverage,
   mutants, gate simulation, equivalence with the patched netlist, frozen, goals and the fault that reverts the patch
   among them), slack open on the transmit window only, which the ECO lists under its own name in `signoff/pending`;
-  release run SIGNOFF FAIL on that row.
+  release run SIGNOFF FAIL, 31 passed, failed slack.
 
 Both configurations were recorded (`--record`, `runs/signoff.csv`) and run with `--release` on the build of R23 and
 R24. The project's own checks pass on both final databases except the transmit window check, which fails as in
