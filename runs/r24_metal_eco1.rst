@@ -82,3 +82,15 @@ before (record R23).
 Not checked: the cone script reuses no net of the base, so the 13 gates rebuild the whole cone rather than the
 difference; the unit bench of the configuration registers is not run on the patched copy; the ECO's own timing view
 is the flow's two-corner session, and the slacks above are sign-off's.
+
+R25 clean rebuild
+=================
+
+R25 is ``make final eco1 THREADS=8`` from a clean clone of commit 0c22de6, the flow of R23 and R24, with an empty
+build folder and an empty HOME. The machine's memory ran out while two sign-off runs shared it, and the route stage
+was killed during its closing timing report, after it had written 5_route.odb (identical to R19's). The same make was
+started again and went on from the timing ECO (2,831 s and 4,487 s). Every database from the floorplan to the hold
+pass equals R19's, the spare stage's and final databases, netlist and DEF equal R23's, and the ECO's patch, routed and
+final databases, netlist and DEF equal R24's (md5). The ECO's synthesized netlist differs only in the source
+attributes that name the build folder, and each GDS only in the date fields of its BGNLIB and BGNSTR records. R25 was
+not signed off; R23's and R24's sign-off stands for it. The closing timing report of its route stage is missing.

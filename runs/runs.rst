@@ -251,3 +251,13 @@ the 5% derates and 3% setup uncertainty of the SDC. Before the clock tree the cl
      - 0
      - 0
      - as R23; 0 cells added, removed or moved
+   * - R25
+     - clean clone of 0c22de6, make final eco1 THREADS=8 with an empty build folder and HOME; restarted once after the
+       route stage was killed for memory during its timing report (runs/r24_metal_eco1.rst)
+     - GDS of both configurations (not signed off)
+     - as R23 and R24 (every database, netlist and DEF identical, md5)
+     - n/a
+     - as R23
+     - 0
+     - as R23
+     - as R23

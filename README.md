@@ -84,8 +84,11 @@ comes in two sign-off configurations on one set of base layers. Its layouts come
 
 Both configurations were recorded (`--record`, `runs/signoff.csv`) and run with `--release` on the build of R23 and
 R24. The project's own checks pass on both final databases except the transmit window check, which fails as in
-release 1.2; the spare count check passes on both (none used in the base, 13 in ECO 1). Run R25 is a clean rebuild
-of the flow through ECO 1 (below). Not done: the cone script maps the whole changed cone and reuses no base net; the
+release 1.2; the spare count check passes on both (none used in the base, 13 in ECO 1). Run R25, `make final eco1
+THREADS=8` from a clean clone of 0c22de6 with an empty build folder and HOME, rebuilt every database, netlist and DEF
+of R23 and R24 byte for byte (md5); it was restarted once after the machine ran out of memory in its route stage's
+closing report. No single `make signoff` of both configurations was run; the views, recording runs, own checks and
+release runs were run one by one on R23's and R24's build. Not done: the cone script maps the whole changed cone and reuses no base net; the
 unit bench of the configuration registers does not run on the patched copy.
 
 ## Release 1.2
