@@ -168,7 +168,7 @@ The block forwards three kinds of clock. The clock of each port's budget is the 
   included. The compute die captures each group against its own tx_fclkN.
 - cfg_clk_out is the divided cfg_clk, forwarded on the north edge. It stands low while the core is in reset, and its
   phase against core_clk after reset is not known outside the block, so the AXI4-Lite master must run on cfg_clk_out.
-- In shift mode every forwarded clock carries scan_clk.
+- In shift mode (scan_mode at 1) tx_fclk0 to 3 and cfg_clk_out are held low.
 
 5 Port budgets
 ==============

@@ -154,7 +154,8 @@ undefined while the valid lane is low.
 ----------------
 
 A header flit starts every message. Data flits follow a header with no field of their own. The header fields are listed
-below. Reserved bits are sent as 0 and ignored on receipt.
+below. Reserved bits, and the fields that a message kind does not use (section 4.3), are sent as 0 and ignored on
+receipt. The rtag of a RESTART whose valid bit is 0 is sent as 0 too.
 
 =========  ===========  ==================================================================================
 Bits       Field        Meaning
@@ -253,7 +254,9 @@ The compute die holds two credit counts. A request-queue credit is spent on ever
 victim-buffer credit on every INSERT. The block has 16 request-queue places and 64 victim-buffer lines. A
 request-queue credit is returned when the request leaves the queue for the tag pipeline, and a victim-buffer credit when
 the insert's line has been sent to the data bank. Returns are carried in the next transmit header, or in a CREDIT flit
-when no other header is ready. A request sent without a credit is discarded and counted as a link error.
+when no other header is ready. The compute die never sends a request without a credit. A request that finds the
+request queue full, or an INSERT that finds no free victim-buffer line, is discarded with its data flits and counted
+as a link error.
 
 5.4 Link restart
 ----------------
@@ -271,11 +274,12 @@ an INSERT happens once both data flits are stored. Requests sent after the accep
 lost and receive no response.
 
 On RESTART the compute die stops sending requests, sets both credit counts to zero, and sends a start word on all four
-groups after its last flit, with the restart number in word[7:0] of each group. A receive group takes a start word only
-after the block has sent its last RESTART and only with that RESTART's number. Other start words, and every other word
-of a group that is not running, are discarded and not counted. The number is needed because a receive reset can follow
-a RESTART before the compute die answers it, and a start word that answers the earlier RESTART would otherwise start the
-link while the compute die still expects the later one.
+groups after its last flit, with the restart number in word[7:0] of each group. The other bits of a start word are
+ignored. A receive group takes a start word only after the block has sent its last RESTART and only with that
+RESTART's number. Other start words, and every other word of a group that is not running, are discarded and not
+counted. The number is needed because a receive reset can follow a RESTART before the compute die answers it, and a
+start word that answers the earlier RESTART would otherwise start the link while the compute die still expects the
+later one.
 
 No credit is returned between a reset and the start word. Once all four groups have received it, the block sends the
 number of free request-queue places and free victim-buffer lines as returned credits, and then returns credits as in
@@ -291,17 +295,19 @@ until a response to a later request arrives.
 ------------------
 
 The data-array controllers hold each line at the address {set[9:0], way[2:0], line[1:0]}. A command moves one whole
-line in two 256-bit beats, beat 0 holding bytes 0 to 31. A command is transferred in a cycle with db_cmd_valid and
-db_cmd_ready both high. A write command carries beat 0 on db_wdata in that cycle and beat 1 on db_wdata in the next
-cycle, without a handshake. The cycle after a write command may carry a read command but not a write command.
+line in two 256-bit beats, beat 0 holding bytes 0 to 31 with byte 0 in bits 7:0, as in the data flits. A command is
+transferred in a cycle with db_cmd_valid and db_cmd_ready both high. Once db_cmd_valid is high, it and db_cmd_write,
+db_cmd_addr and db_cmd_id stay unchanged until the transfer, as does db_wdata for a write. A write command carries
+beat 0 on db_wdata in the cycle of its transfer and beat 1 on db_wdata in the next cycle, without a handshake. In that
+next cycle db_cmd_valid may be high with a read command but not with a write command.
 
 A read command returns its two beats on db_rdata with db_rdata_valid high and db_rdata_id set to the command's ID with
 the beat number appended. The neighbor returns read data without backpressure, at any time after the command, the two
 beats in either order, and in any order between commands. It executes the commands to one address in the order in
 which it accepts them. The command ID is {entry[6:0], line[1:0]}, where entry is the pending-miss table entry of the
-request and line the line's index in its sector. The block keeps lines in flight bounded by its line slots, and
-reaches its full transmit rate on a stream of lookup hits while each read returns within 16 core_clk cycles of its
-command.
+request and line the line's index in its sector. At most eight lines are read from the neighbor and not yet sent on
+the transmit link. The block reaches its full transmit rate on a stream of lookup hits while each read returns within
+16 core_clk cycles of its command.
 
 6 Order rules
 =============
@@ -337,14 +343,17 @@ Offset   Name           Access  Reset      Content
 0x01C    EVICTIONS      RO      0          sectors replaced that held at least one valid line
 0x020    WRITEBACKS     RO      0          WRITEBACK messages
 0x024    LINK_ERRORS    RO      0          reserved valid codes and start words on a running group, reserved kinds,
-                                           and requests without a credit
-0x028    STALL_CYCLES   RO      0          core cycles in which the queue head waited on the same-set check
+                                           and requests refused for lack of room
+0x028    STALL_CYCLES   RO      0          core cycles in which the queue head waited on the same-set check,
+                                           whether or not another condition also held it
 0x02C    TX_FLITS       RO      0          flits sent, idle excluded
 =======  =============  ======  =========  =====================================================================
 
-ISSUE_EN set to 0 holds the request queue, so requests wait and no credit is returned until it is set again.
+ISSUE_EN set to 0 holds the request queue, so requests wait and no request-queue credit is returned for them until
+it is set again. Victim-buffer credits are still returned as the lines of inserts that issued earlier are freed.
 COUNT_EN set to 0 stops every counter. Counters are 32 bits and wrap. An event in the cycle in which a clear is
-written is not counted. CONTROL honours cfg_wstrb[0]; the other strobes select bytes with no writable bit.
+written is not counted. CONTROL and COUNT_CLEAR honour cfg_wstrb[0], and a write to either with that strobe low
+changes nothing. The other strobes select bytes with no writable bit.
 
 The port accepts one write and one read at a time. A write completes when both its address and data have been
 received, in either order. A read answers OKAY (0) at a mapped offset and DECERR (3) at any other, where it returns 0.

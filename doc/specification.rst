@@ -120,9 +120,9 @@ enter the elastic buffers.
 
 The flit register is decoded in the next cycle. A LOOKUP is accepted when the request queue has a free place, and an
 INSERT when a victim-buffer line is also free, which it takes at once. The INSERT enters the queue with its second
-data flit (R2), and an INSERT refused for lack of credit drops its two data flits too. LINK_ERRORS counts a reserved
-valid code or a start word on a running group, a header of a reserved kind and a request refused for
-lack of credit, up to five in one cycle.
+data flit (R2), and an INSERT refused for lack of room drops its two data flits too. LINK_ERRORS counts a reserved
+valid code or a start word on a running group, a header of a reserved kind and a request refused for lack of room, up
+to five in one cycle.
 
 2.2 Miss token
 --------------
@@ -190,7 +190,8 @@ The same-set and line-block checks would form a one-cycle loop through the queue
 are therefore computed a cycle ahead and registered for the two possible next heads (the head if it stays and the
 second entry if it issues, or the request being written when the queue is short), and the issue only selects. The
 entry allocated at the end of T2 was not visible to that precomputation, so it is compared live in stage W.
-STALL_CYCLES counts only the cycles in which a waiting head is held by the same-set check against T1 and T2.
+STALL_CYCLES counts only the cycles in which a waiting head is held by the same-set check against T1 and T2, and
+counts them whether or not another condition holds the head too.
 
 2.5 Job FIFO and data-bank sequencer
 ------------------------------------
@@ -326,10 +327,10 @@ rst_core_n   every unit. The cfg_clk domain is reset first and its clock stops e
              groups, elastic buffers and aligner are reset through reset_rx and reset_rx_core, so no word is accepted
              behind a core in reset (F3). Transmit valid drops within one cycle. After release the sweep runs, RESTART
              is sent, and the link restarts at the start word.
-rst_rx_n     write pointers (reset_rx), read pointers, aligner framing, flit register and link-error count
-             (reset_rx_core). An insert waiting for its data frees its victim-buffer line, since framing and buffer
-             must restart together (F3). Credits are held at zero and RESTART is made pending. Queued and issued
-             requests go on.
+rst_rx_n     write pointers (reset_rx), read pointers, aligner framing, flit register and the aligner's link-error
+             count of the current cycle (reset_rx_core). LINK_ERRORS keeps its value. An insert waiting for its data
+             frees its victim-buffer line, since framing and buffer must restart together (F3). Credits are held at
+             zero and RESTART is made pending. Queued and issued requests go on.
 rst_cfg_n    AXI4-Lite channels and CONTROL (reset_cfg), counters (reset_cfg_core). ISSUE_EN and COUNT_EN return to
              1. The core, the link and the credits are untouched.
 ===========  ==========================================================================================================
