@@ -14,7 +14,7 @@ include $(sort $(wildcard mk/*.mk))
 .PHONY: help test ci-function ci-early ci-eco1 signoff
 
 help:
-	@echo "make test      checks of every landing (function, flow to global placement, early signoff)"
+	@echo "make test      checks of every landing (function, unit benches and power-ups, four-state, flow to global placement, early signoff)"
 	@echo "make bench     all testbench runs on the RTL"
 	@echo "make model     Murphi models of the link and the tag pipeline"
 	@echo "make place     synthesis, floorplan and placement"
@@ -28,7 +28,8 @@ help:
 # Continuous integration
 # ------------------------------------------------------------------
 
-test: ci-function ci-eco1 ci-place ci-place-case ci-early check-floorplan views-skew-fault
+test: ci-function ci-eco1 rtl-link-ci check-four-state check-four-state-fault ci-place ci-place-case ci-early \
+      check-floorplan views-skew-fault
 
 ci-function:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/ci_function

@@ -25,10 +25,10 @@ The faults of the first review are listed in the table below.
      - Fix
      - Covered by
    * - F1
-     - Both resets released together leave the cfg_clk domain without a clock edge while in reset, so its registers keep power-up values.
+     - Both resets released together, or a cfg_clk that stops before the configuration domain has seen its reset, leave that domain's registers at power-up values.
      - high
-     - The configuration reset is generated on core_clk from both reset ports and held for two cfg_clk edges after the divider starts.
-     - bench run reset_all; four-state Icarus run after reset
+     - The divider never stops, so the configuration domain takes its reset at cfg_clk edges from any power-up state, and only the forwarded copy cfg_clk_out is gated in a core reset. The configuration reset is generated on core_clk from both reset ports and held for three or more cfg_clk edges after release.
+     - bench runs reset_all and reset_core; power-up trials of the clock and reset unit bench and of the configuration port bench from random start states; four-state Icarus run from the release
    * - F2
      - The divider leaves reset on either of two core_clk edges, so the AXI4-Lite budgets fail in one phase.
      - high

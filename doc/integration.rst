@@ -221,12 +221,12 @@ registers. The functional ports are held steady while the chains shift.
 
 The reset ports rst_core_n, rst_cfg_n and rst_rx_n are active low and may be asserted and released asynchronously, in
 any combination and order. Each must be held low for at least 16 core_clk cycles (18.8 ns) with core_clk and all four
-rx_fclk running, since the synchronizers, the divider restart and the configuration domain need that long. The effect
+rx_fclk running, since the synchronizers and the configuration domain need that long. The effect
 of each reset at the other interfaces is given in the Dollarbird-VCT interface datasheet, section 3.2, and inside the
 block in the Dollarbird-VCT design specification, section 3.3.
 
 rst_core_n resets the whole block, the receive groups and the configuration domain included. cfg_clk_out stands low
-from 12 core_clk cycles after assertion until after release. The data-array controllers share rst_core_n. After a core
+from 8 core_clk cycles after assertion until after release. The data-array controllers share rst_core_n. After a core
 reset the block clears its tag array in 256 core_clk cycles before it accepts any request.
 
 After rst_core_n or rst_rx_n the link restarts by handshake: the block sends RESTART with a restart number, the

@@ -86,8 +86,8 @@ rx_fclk0 to 3      800 MHz    from the compute die, asynchronous to core_clk and
 scan_clk           100 MHz    scan shift only
 =================  =========  ==================================================================================
 
-The divider stands still while the core is in reset, so cfg_clk_out stands low then, and its phase relative to
-core_clk after reset is not known outside the block. The AXI4-Lite master must therefore run on cfg_clk_out. The
+cfg_clk_out is held low while the core is in reset, and its phase relative to core_clk is not known outside the
+block. The AXI4-Lite master must therefore run on cfg_clk_out. The
 forwarded transmit clocks toggle in every state, reset included, while core_clk runs.
 
 3.2 Resets
@@ -95,24 +95,26 @@ forwarded transmit clocks toggle in every state, reset included, while core_clk 
 
 Each reset port is asserted and released asynchronously and is synchronized inside the block. Every reset must be held
 low for at least 16 core_clk cycles (18.8 ns), with core_clk and all four rx_fclk running. That length covers the
-two-flop synchronizers of every domain, the divider restart and the two cfg_clk edges that the configuration domain
-needs after it. The resets may be asserted in any combination and any order. Their effects are listed below.
+two-flop synchronizers of every domain and the cfg_clk edges that the configuration domain needs to take its reset.
+The resets may be asserted in any combination and any order, and their effects are listed below. After power-up and
+after scan shift, rst_core_n must be asserted before the block is used.
 
 ===========  ======================================================  ==================================================
 Reset        Clears                                                  Seen at the other interfaces
 ===========  ======================================================  ==================================================
 rst_core_n   every register of the block, the tag array (by the      tx valid low, db_cmd_valid low, every AXI4-Lite
-             initialization sweep), the pending-miss table, the      ready low and cfg_clk_out low from 12 core_clk
-             victim buffer, the receive groups and the               cycles after assertion until after release.
-             configuration registers                                 Read data and receive words are ignored. After
-                                                                     release, RESTART follows the sweep (section 5.4).
+             initialization sweep), the pending-miss table, the      ready and valid low and cfg_clk_out low from 8
+             victim buffer, the receive groups and the               core_clk cycles after assertion until after
+             configuration registers                                 release. Read data and receive words are ignored.
+                                                                     After release, RESTART follows the sweep
+                                                                     (section 5.4).
 rst_rx_n     the receive groups, their elastic buffers, the flit     Queued and issued requests complete and are
              aligner and framing, and an insert that was still       answered. Credits are withheld until the link
              waiting for its data (its victim-buffer line is freed)  restarts. RESTART is sent after release.
-rst_cfg_n    the AXI4-Lite interface, CONTROL and every counter      AXI4-Lite ready low from 4 core_clk cycles after
-                                                                     assertion until after release. Requests,
-                                                                     responses and credits go on unchanged, under the
-                                                                     reset values of CONTROL.
+rst_cfg_n    the AXI4-Lite interface, CONTROL and every counter      Every AXI4-Lite ready and valid low from 8
+                                                                     core_clk cycles after assertion until after
+                                                                     release. Requests, responses and credits go on
+                                                                     unchanged, under the reset values of CONTROL.
 ===========  ======================================================  ==================================================
 
 The data-array controllers share rst_core_n. Read data that returns for a command accepted before a core reset is not

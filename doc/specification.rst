@@ -282,8 +282,16 @@ meets the macros' hold and the tag read gains time for its compare.
 cfg_clk is divided from the muxed core clock by one flop. The flop drives a named buffer (``u_divider_buf``), whose
 output carries the generated clock, then the cfg scan mux. cfg_clk_out is buffered from the muxed cfg clock
 (``u_cfg_out_buf``) and drives the AXI4-Lite master, so the AXI4-Lite budgets count from that pin whatever phase the
-divider takes after reset (F2). The divider stops eight core cycles after the core reset rises. The cfg_clk domain
-thereby takes its reset, and drops every AXI4-Lite ready, before its clock stands still.
+divider takes after reset (F2). The divider never stops, so the cfg_clk domain takes its reset from any power-up
+state. Each change of the core reset, seen as reset_core differing from its one-cycle copy reset_core_q, holds the
+divider low for one core cycle. That fixes its phase from then on (the rising edge after the hold loads reset_cfg),
+and gives a four-state simulation a defined cfg_clk from the first change.
+
+In a core reset only the forwarded copy stops. An ICGx1 clock gate (``u_cfg_out_icg``) passes cfg_clk to the AND gate
+that holds cfg_clk_out low in scan mode, and its enable is the inverse of reset_core_q. The enable changes only at an
+edge that holds the divider low, so the gate's latch is open whenever it changes, whatever the power-up state. The
+copy stops from the hold at the start of a core reset and runs again from the rising edge after the hold at its end.
+Like every clock gate, its test enable is tied to scan_en by the scan stage.
 
 Each transmit lane, the valid lane and the forwarded clock are driven by the same DDR output mux (``vct_ddr_out``, an
 AO22x2 and an inverter). It selects word[31:0] while clk_core is high and word[63:32] while it is low, from registers
@@ -311,7 +319,8 @@ Reset           Clock      Source
 ==============  =========  =====================================================================================
 reset_core      clk_core   rst_core_n through two flops
 reset_cfg_core  clk_core   reset_core or rst_cfg_n through two flops, held seven core cycles after both end, and
-                           registered, so that the cfg_clk domain sees its reset after the divider restarts (F1)
+                           registered, so that the cfg_clk domain still sees it at three or more cfg_clk edges after
+                           release (F1)
 reset_cfg       clk_cfg    reset_cfg_core registered on clk_cfg
 reset_rx_core   clk_core   reset_core or rst_rx_n through two flops, registered
 reset_rx[N]     clk_rx[N]  rst_rx_n or rst_core_n, each through two flops on clk_rx[N]
@@ -323,10 +332,10 @@ section 3.2.
 ===========  ==========================================================================================================
 Reset        Effect inside the block
 ===========  ==========================================================================================================
-rst_core_n   every unit. The cfg_clk domain is reset first and its clock stops eight core cycles later. The receive
-             groups, elastic buffers and aligner are reset through reset_rx and reset_rx_core, so no word is accepted
-             behind a core in reset (F3). Transmit valid drops within one cycle. After release the sweep runs, RESTART
-             is sent, and the link restarts at the start word.
+rst_core_n   every unit. cfg_clk runs on and resets the cfg_clk domain, and only cfg_clk_out stops. The receive groups,
+             elastic buffers and aligner are reset through reset_rx and reset_rx_core, so no word is accepted behind a
+             core in reset (F3). Transmit valid drops within one cycle. After release the sweep runs, RESTART is sent,
+             and the link restarts at the start word.
 rst_rx_n     write pointers (reset_rx), read pointers, aligner framing, flit register and the aligner's link-error
              count of the current cycle (reset_rx_core). LINK_ERRORS keeps its value. An insert waiting for its data
              frees its victim-buffer line, since framing and buffer must restart together (F3). Credits are held at
@@ -345,10 +354,11 @@ datasheet, section 3.2). The longest chain that a reset must clear sets that len
 - The Gray pointer synchronizers are not reset. A pointer is zero within 5.9 ns of the port falling on clk_core and
   5.0 ns on clk_rx, and its copy follows two cycles of the other domain later. The other side leaves reset at least
   two of its own cycles after the port rises, so 6 ns restart the elastic buffers with both copies at zero.
-- The core reset stops the divider within twelve core cycles of the port (three of synchronizer and nine of stop
-  delay), with the cfg_clk domain already in reset.
+- From the core reset, the cfg_clk domain needs three core cycles of synchronizer, one of divider hold, one to the
+  edge that loads reset_cfg and two more to the edge that clears its flops, seven in all. cfg_clk_out is low from the
+  hold, four core cycles after the port.
 
-The longest of these is twelve core cycles, so 16 cycles leave four cycles of margin.
+The longest of these is eight core cycles, so 16 cycles leave eight cycles of margin.
 
 3.4 Modes
 ---------
@@ -813,7 +823,8 @@ insertion and skew                                 the clock trees at SS and FF,
 SLVT share, 28%                                    the final netlist
 utilization, regions, pins, orientation, layers    the placed design and the flow settings
 scan chains                                        a shift simulation through every chain
-no unknown control output                          a four-state Icarus run after reset
+no unknown control output                          a four-state Icarus run from the release of the resets
+resets from a random start state                   4,000 random power-ups of each of two unit benches
 spare cells by type (section 5.5)                  the spare stage's database and the final database
 =================================================  ===========================================================
 

@@ -45,7 +45,7 @@ cfg_clk_out   from the block              the AXI4-Lite master samples at its fa
 
 In functional mode scan_clk must have no effect. The bench therefore checks that every edge of cfg_clk_out falls
 on a rising edge of core_clk and that each high and low phase lasts exactly one core_clk period. Only a core reset
-may stretch a low phase, since the divider stands still while the core is in reset.
+may stretch a low phase, since cfg_clk_out is held low while the core is in reset.
 
 The compute die updates its four group words every 1.25 ns. Each group takes the word at its own offset, so the four
 words of one flit leave in the same forwarded-clock cycle of every group and arrive skewed. The lanes change a quarter
@@ -408,6 +408,54 @@ faults         fault eco1_revert caught, with axi, reset_rx, reset_core, reset_c
 On the reverted RTL the first failure of reset_rx reads ``reset_rx round 0: write of read-only 000: response 0,
 expected 2``. Writes with every strobe low are not made, and coverage, mutants and gate-level runs have not been
 made on the copy.
+
+4.6 Power-up runs of the clock, reset and configuration units
+-------------------------------------------------------------
+
+The top-level runs start from a state of zeros. Two unit benches therefore power the clock and reset unit and the
+configuration port up from random start states, each in 4,000 runs with Verilator's random initialization and a
+new seed each, and ``make rtl-link-ci`` runs them with the other unit benches and the fault run below in about 50 s
+from a clean build. Every run has one power-up trial, whose resets are low before any clock starts, and running trials
+with the resets alone and together at 16 to 24 core cycles, released in random order. The benches are listed below.
+
+================  ==================================================================================================
+Bench             Checks
+================  ==================================================================================================
+``clk_rst_tb``    clk_cfg toggles at every core_clk edge but the one-cycle hold after each change of the core reset.
+                  The configuration domain takes its reset at a clk_cfg edge while each asserted reset port is still
+                  low. cfg_clk_out is low within 8 core cycles of rst_core_n, keeps phases of one core period
+                  outside a core reset, and shows reset_cfg at two or more edges after release. Every reset output
+                  is low after release.
+``cfg_port_tb``   vct_clk_rst and vct_cfg wired as in the top, with an AXI4-Lite master on cfg_clk_out. Every ready
+                  and valid is low from 8 core cycles after the assertion of rst_core_n or rst_cfg_n until release,
+                  no response comes before a request, and a write and a read of CONTROL complete after release.
+================  ==================================================================================================
+
+The worst figures of the 4,000 runs of each bench, from ``make rtl-link-ci`` on the commit that added the benches,
+are listed below in core cycles from the assertion of the port.
+
+=====================================================  ========
+Figure                                                 Worst
+=====================================================  ========
+cfg_clk_out low after rst_core_n                       2.957
+configuration domain reset taken                       5.957
+AXI4-Lite readies low                                  3.957
+AXI4-Lite valids low                                   5.957
+fewest cfg_clk_out edges with reset_cfg after release  4
+=====================================================  ========
+
+The fault run ``make clk-rst-power-up-fault`` repeats both sweeps on a clock and reset unit whose divider stops after
+an unreset shift register fills, as it did before the divider was made to run through resets. It must fail, and
+print that the configuration domain did not take its reset before release and that an AXI4-Lite valid was not low in
+reset. On the commit that added it, the first message came in 9 of the 4,000 power-ups and the second in 12.
+
+The same benches also run in Icarus from a four-state start with the resets low from time 0 (``make
+rtl-link-four-state``, outside continuous integration). They fail, and are kept as a listed miss. The divider never
+stops, and nothing changes during a steady four-state reset that could give it a defined value, so cfg_clk and the
+configuration domain stay unknown until the hold at the release of the core reset. cfg_clk_out is then last unknown
+2.3 core cycles after the release of rst_core_n, each AXI4-Lite ready 3.3 cycles and each valid 5.3 cycles after it.
+The project's four-state check (``make check-four-state``) starts with the reset ports high, asserts them, and finds
+no control output unknown from their release on.
 
 5 Figures
 =========

@@ -16,7 +16,9 @@ RTL_CORE := rtl/vct_pkg.sv rtl/vct_rx_align.sv rtl/vct_req_queue.sv rtl/vct_vict
             rtl/vct_sram_tag.sv rtl/vct_sram_vb.sv rtl/vct_rf_plru.sv rtl/vct_rf_pmt.sv
 
 # Kit cells instantiated by the clock and lane wrappers, modelled from the
-# kit's regular-Vt Verilog under the low-Vt names (a run-time copy)
+# kit's regular-Vt Verilog under the low-Vt names (a run-time copy), or
+# by the function model in tests/cells where the kit's needs its timing
+# checks
 RTL_KIT_VERILOG := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 RTL_CELL_MODELS := $(RTL_BUILD)/kit_cells.v
 RTL_CELL_WAIVER := $(RTL_BUILD)/kit_cells.vlt
@@ -24,12 +26,13 @@ RTL_KIT_CELLS    = $(sort $(shell grep -ho '[A-Za-z0-9]*_ASAP7_75t_L' rtl/*.sv))
 
 .PHONY: rtl-lint rtl-synth-check rtl-unit rtl-clean
 
-$(RTL_CELL_MODELS): $(RTL_SOURCES) mk/rtl.mk
+$(RTL_CELL_MODELS): $(RTL_SOURCES) $(wildcard tests/cells/*.sv) mk/rtl.mk
 	mkdir -p $(@D)
 	printf '`verilator_config\nlint_off -file "*/kit_cells.v"\n' > $(RTL_CELL_WAIVER)
 	: > $@
 	for cell in $(RTL_KIT_CELLS); do \
 	  base=$${cell%_ASAP7_75t_L}; \
+	  if [ -f tests/cells/$$cell.sv ]; then cat tests/cells/$$cell.sv >> $@; continue; fi; \
 	  awk -v name="$${base}_ASAP7_75t_R" '$$1 == "module" && $$2 == name {keep = 1} $$1 == "specify" {skip = 1} keep && !skip {print} $$1 == "endspecify" {skip = 0} $$1 == "endmodule" {keep = 0}' \
 	    $(RTL_KIT_VERILOG)/*.v | sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/' >> $@; \
 	  grep -q "module $$cell" $@ || { echo "missing model $$cell"; exit 1; }; \

@@ -27,17 +27,19 @@ TB_RUNS := +test=basic +test=workload +test=same_set +test=pmt_full +test=insert
 TB_NAMES := basic workload same_set pmt_full insert_gap reset_rx reset_core reset_cfg \
             reset_all axi latency random
 
-# kit cells of the clock and lane wrappers, a run-time copy from the kit
+# kit cells of the clock and lane wrappers, a run-time copy from the kit,
+# or the function model in tests/cells where the kit's needs its timing checks
 TB_KIT_VERILOG := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 TB_KIT_CELLS    = $(sort $(shell grep -ho '[A-Za-z0-9]*_ASAP7_75t_L' rtl/*.sv))
 
 .PHONY: bench tb-build tb-run tb-model tb-model-bad tb-clean
 
-$(TB_BUILD)/kit_cells.v: $(TB_RTL)
+$(TB_BUILD)/kit_cells.v: $(TB_RTL) $(wildcard tests/cells/*.sv)
 	mkdir -p $(@D)
 	: > $@
 	for cell in $(TB_KIT_CELLS); do \
 	  base=$${cell%_ASAP7_75t_L}; \
+	  if [ -f tests/cells/$$cell.sv ]; then cat tests/cells/$$cell.sv >> $@; continue; fi; \
 	  awk -v name="$${base}_ASAP7_75t_R" '$$1 == "module" && $$2 == name {keep = 1} $$1 == "specify" {skip = 1} keep && !skip {print} $$1 == "endspecify" {skip = 0} $$1 == "endmodule" {keep = 0}' \
 	    $(TB_KIT_VERILOG)/*.v | sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/' >> $@; \
 	  grep -q "module $$cell" $@ || { echo "missing model of $$cell"; exit 1; }; \

@@ -46,21 +46,20 @@ module vct_clk_rst (
   // cfg_clk divider
   // ------------------------------------------------------------------
 
-  // The divider stops eight cycles after the core reset rises, so that
-  // the cfg_clk domain takes its reset (and drops every AXI4-Lite
-  // ready) before its clock stands still. The stop needs the whole
-  // shift chain at 1, so a random power-up state rarely stops it early,
-  // and a four-state start settles to a known, stopped divider.
-  logic [7:0] stop_delay;
+  // The divider never stops, so the cfg_clk domain takes its reset
+  // whatever state it powers up in. Each change of the core reset holds
+  // it low for one core cycle, which fixes its phase from then on: the
+  // rising edge after the hold loads reset_cfg.
+  logic       reset_core_q;
   logic       divider_hold;
   logic       cfg_divider;
   logic       cfg_clk_divided;
 
   always_ff @(posedge clk_core) begin
-    stop_delay <= {stop_delay[6:0], reset_core};
+    reset_core_q <= reset_core;
   end
 
-  assign divider_hold = reset_core & (&stop_delay);
+  assign divider_hold = reset_core ^ reset_core_q;
 
   always_ff @(posedge clk_core) begin
     if (divider_hold) begin
@@ -83,15 +82,34 @@ module vct_clk_rst (
     .clk_out   (clk_cfg)
   );
 
-  // The forwarded copy stays low in scan mode, as the transmit clocks
-  // do, so that no clock leaves as data during shift.
+  // ------------------------------------------------------------------
+  // Forwarded cfg_clk
+  // ------------------------------------------------------------------
+
+  // Only the forwarded copy stops in a core reset. Its gate enable is
+  // reset_core_q inverted, which changes only at an edge that holds the
+  // divider low, so the gate's latch is open whenever it changes, and a
+  // four-state start has a defined copy once the divider is defined.
+  logic cfg_forward_run;
+  logic cfg_clk_gated;
   logic cfg_forward_enable;
   logic cfg_clk_forward;
 
+  assign cfg_forward_run = ~reset_core_q;
+
+  ICGx1_ASAP7_75t_L u_cfg_out_icg (
+    .CLK  (clk_cfg),
+    .ENA  (cfg_forward_run),
+    .SE   (1'b0),
+    .GCLK (cfg_clk_gated)
+  );
+
+  // The forwarded copy stays low in scan mode, as the transmit clocks
+  // do, so that no clock leaves as data during shift.
   assign cfg_forward_enable = ~scan_mode;
 
   AND2x2_ASAP7_75t_L u_cfg_out_gate (
-    .A (clk_cfg),
+    .A (cfg_clk_gated),
     .B (cfg_forward_enable),
     .Y (cfg_clk_forward)
   );
@@ -106,8 +124,8 @@ module vct_clk_rst (
   // ------------------------------------------------------------------
 
   // Generated on clk_core from both reset ports and stretched by seven
-  // core cycles, so that it is still high at the first cfg_clk edges
-  // after the divider restarts.
+  // core cycles, so that the cfg_clk domain still sees it at three or
+  // more cfg_clk edges after both reset ports are released.
   logic       cfg_port_reset;
   logic       cfg_request;
   logic [2:0] cfg_stretch;

@@ -22,7 +22,8 @@ class CheckError(Exception):
 
 
 def kit_models(sources, path):
-    """Copies the kit's regular-Vt Verilog of every kit cell in the RTL under its low-Vt name."""
+    """Copies the kit's regular-Vt Verilog of every kit cell in the RTL under its low-Vt name, or the
+    function model in tests/cells where the kit's needs its timing checks."""
     cells = set()
     for source in sources:
         with open(source) as handle:
@@ -34,6 +35,11 @@ def kit_models(sources, path):
             text += handle.read() + "\n"
     models = []
     for cell in sorted(cells):
+        own = os.path.join(ROOT_DIR, "tests", "cells", f"{cell}_ASAP7_75t_L.sv")
+        if os.path.exists(own):
+            with open(own) as handle:
+                models.append(handle.read() + "\n")
+            continue
         match = re.search(rf"^\s*module\s+{cell}_ASAP7_75t_R\b.*?^\s*endmodule\b", text, re.M | re.S)
         if not match:
             raise CheckError(f"the kit has no Verilog of {cell}")
@@ -119,19 +125,19 @@ def main():
         unknown_in_reset = {name: counts[0] for name, counts in outputs.items() if counts[0] > 0}
         unknown = {name: counts[2] for name, counts in outputs.items() if counts[2] > 0}
         if unknown_in_reset:
-            print(f"NOTE {case}: unknown while the reset was acting "
+            print(f"NOTE {case}: unknown in the reset "
                   f"({', '.join(f'{name} {count}' for name, count in sorted(unknown_in_reset.items()))} "
                   f"of {in_reset} samples)")
         if unknown:
             failures += 1
-            print(f"FAIL {case}: {len(unknown)} control outputs unknown after the reset acted "
+            print(f"FAIL {case}: {len(unknown)} control outputs unknown from the release on "
                   f"({', '.join(f'{name} {count}' for name, count in sorted(unknown.items()))} "
                   f"of {after} samples)")
             for line in lines:
                 if line.startswith("UNKNOWN "):
                     print(f"  {line}")
         else:
-            print(f"PASS {case}: {CONTROLS} control outputs known in all {after} samples after the reset acted")
+            print(f"PASS {case}: {CONTROLS} control outputs known in all {after} samples from the release on")
 
     if failures:
         print(f"four_state_sim: FAIL, {failures} of {len(CASES)} runs")

@@ -184,9 +184,8 @@ module four_state_sim;
   // Each reset port falls just after a core_clk edge and is held for
   // exactly its minimum length. Phase 1 runs from 12 core cycles after
   // the first assertion, when the interface has every control output
-  // settled, to 12 cycles after its release. From then on (phase 2) the
-  // reset has acted on every domain, and no control output may be unknown
-  // again, through the later resets too.
+  // settled, to its release. From the release on (phase 2) no control
+  // output may be unknown, through the later resets too.
   task automatic pulse(input bit core, input bit cfg, input bit rx);
     @(posedge core_clk);
     #0.1;
@@ -198,7 +197,6 @@ module four_state_sim;
     repeat (ResetCycles - ActCycles) @(posedge core_clk);
     #0.1;
     {rst_core_n, rst_cfg_n, rst_rx_n} = '1;
-    repeat (ActCycles) @(posedge core_clk);
     phase = 2;
     repeat (SettleCycles) @(posedge core_clk);
   endtask

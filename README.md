@@ -15,9 +15,11 @@ the data-bank port on the east edge. Its base layers are those of run R23, which
 the closed layout of run R19.
 
 **RTL freeze.** The RTL is frozen as of the commit that declares it, with the outline that 54% starting utilization
-gives: die 266.976 x 169.020 um, core 261.576 x 163.620 um (2.7 um core margin on each side, aspect 1.599:1). One RTL
-change followed, with its report as the reason: in scan mode the transmit lanes show their low-half registers and the
-forwarded clocks are held low (design review L2, commit d515432).
+gives: die 266.976 x 169.020 um, core 261.576 x 163.620 um (2.7 um core margin on each side, aspect 1.599:1). Two RTL
+changes followed, each with its report as the reason: in scan mode the transmit lanes show their low-half registers
+and the forwarded clocks are held low (design review L2, commit d515432); and for release 1.4 the cfg_clk divider runs
+through every reset, so that the configuration domain takes its reset from any power-up state, and only the
+forwarded copy cfg_clk_out stops in a core reset (design review F1, specification section 3.2).
 
 ## Targets and results
 
@@ -152,7 +154,7 @@ sign-off does (the Dollarbird-VCT integration datasheet, section 8).
 | `rtl/` | SystemVerilog RTL, one module per file, and `rtl/models/` with the macro simulation models |
 | `tb/` | top-level self-checking testbench |
 | `eco/` | RTL and bench patches of ECO 1, applied to a copy in the build folder |
-| `tests/unit/` | unit benches of the RTL units; `tests/cases/` bad inputs that the project's own checks must reject |
+| `tests/unit/` | unit benches of the RTL units; `tests/cases/` bad inputs that the project's own checks must reject; `tests/faults/` faulty units that the unit runs must reject; `tests/cells/` the function model of the clock gate cell for the project's own simulations |
 | `model/` | Python reference model and trace checker; `model/murphi/` Murphi models of the link and the tag pipeline |
 | `constraints/` | SDC of the `func` and `shift` modes |
 | `flow/` | synthesis settings and the project's Tcl stages |
@@ -166,13 +168,14 @@ sign-off does (the Dollarbird-VCT integration datasheet, section 8).
 
 The project needs the machine's `signoff` command (the project's sign-off), OpenROAD and OpenROAD-flow-scripts
 (`$FLOW_HOME`), Yosys with read_slang, Verilator, Icarus Verilog, KLayout, the ASAP7 platform, GNU make and Python 3.
-`make model` also needs the Rumur model checker (`apt-get install rumur`), and the placement and routed pictures need Xvfb.
+`make model` also needs the Rumur model checker (`apt-get install rumur`), and the placement and routed pictures need Xvfb
+(`apt-get install xvfb`).
 
 ## Use
 
 | Command | What it does |
 |---|---|
-| `make test` | the landing checks: signoff's lock, design, bench, coverage and mutant checks, lock, design and bench on the ECO 1 copy, the flow through global placement with its CI checks, `signoff run --early` on the placed database, the floorplan and scan check with its bad case, and the skew report's fault cases |
+| `make test` | the landing checks: signoff's lock, design, bench, coverage and mutant checks, lock, design and bench on the ECO 1 copy, the unit benches of the link, clock and configuration units with 4,000 random power-ups of each of the clock and reset bench and the configuration port bench and their fault run (`make rtl-link-ci`), the four-state check and its fault case, the flow through global placement with its CI checks, `signoff run --early` on the placed database, the floorplan and scan check with its bad case, and the skew report's fault cases |
 | `make bench` | every testbench run on the RTL |
 | `make model` | both Murphi models (outside CI); `make model-faults` shows that weakened models fail |
 | `make place` | synthesis, floorplan and timing-driven placement into `build/flow/` |
