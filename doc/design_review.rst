@@ -299,9 +299,9 @@ the spare stage, R24 for ECO 1).
        SS, hold +3.3 ps at FF in both modes) is lost along with the byte-identical rebuilds of R20 and R22.
      - high
      - A spare stage of its own follows the setup and hold pass and uses free sites only, with every existing cell
-       locked. It removes the filler, places and legalizes the spares, ties their inputs, routes only the tie nets
-       incrementally, fills and extracts. The 690 spare cells take 0.18% of the core, of which 41% is free of cells
-       and macros.
+       locked. It removes the filler, places and legalizes the spares, ties their inputs, routes every signal net
+       again from its guides, fills and extracts. The 690 spare cells take 0.18% of the core, of which 41% is free of
+       cells and macros.
      - md5 of every database up to the setup and hold pass against R19's (R23)
    * - E2
      - The clock-tree check fails on any register clock pin that no clock reaches, so a spare flop whose clock pin is

@@ -87,8 +87,8 @@ scan_clk           100 MHz    scan shift only
 =================  =========  ==================================================================================
 
 cfg_clk_out is held low while the core is in reset, and its phase relative to core_clk is not known outside the
-block. The AXI4-Lite master must therefore run on cfg_clk_out. The
-forwarded transmit clocks toggle in every state, reset included, while core_clk runs.
+block. The AXI4-Lite master must therefore run on cfg_clk_out. The forwarded transmit clocks toggle in every state,
+reset included, while core_clk runs.
 
 3.2 Resets
 ----------

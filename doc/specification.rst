@@ -781,8 +781,9 @@ The spares are added after the setup and hold pass, in a stage of its own (secti
 example between global and detailed placement, they would change every database from the placement on, so the tree,
 repair, ECO route and hold pass of release 1.2 would run again on a new placement and its closure would be lost. The
 scan stitch also removes every tie cell or buffer whose output drives nothing, which is one more reason to add spares
-only after it. The spare stage therefore finds free sites with every existing cell locked, and routes only the new
-tie nets.
+only after it. The spare stage therefore finds free sites with every existing cell locked, and then routes every
+signal net again from its guides, since a route of the tie nets alone can leave shorts against the wires around the
+clusters that it cannot clear.
 
 6 Test and sign-off
 ===================
@@ -833,9 +834,10 @@ spare cells by type (section 5.5)                  the spare stage's database an
 
 The spare stage (``make spares``) reads the database of the setup and hold pass. It removes the filler, places each
 cluster's cells on free sites by query with every existing cell locked, connects each cell's inputs to the cluster's
-TIEHI or TIELO output, routes only the tie nets, fills again and extracts. It fails if the count of any spare type on
-the written database falls short of the plan in section 5.5. Every database up to the hold pass stays byte-identical
-to that of release 1.2, and the final stage, the GDS and the views come from the spare stage.
+TIEHI or TIELO output, routes every signal net again from its guides, fills again and extracts. It fails if the
+count of any spare type on the written database falls short of the plan in section 5.5, or if a register path's
+slack falls below zero and below its value before the stage. The final stage, the GDS and the views come from the
+spare stage.
 
 A functional change is then made on the final database in the metal layers only. Its RTL and bench patches are
 applied to a copy of the RTL and testbench in the build folder, and the patched RTL is synthesized with the base's

@@ -54,8 +54,14 @@ set setup_target_ps 10.0
 set setup_rounds    5
 # Register inputs whose hold slack in either mode, at either corner,
 # reads below the target get a delay. The route of the changed nets
-# moves little, since the other wires stay.
-set hold_target_ps  4.0
+# moves little, since the other wires stay. In run R26 the target of
+# 4 ps put 34 delays among the receive buffer's shift-mode paths in the
+# north-west corner, and 2 ps put two there, before
+# u_rx_align.vb_write_data[19] and [47]; both routes kept violations
+# beside u_link_rx0.word[47] through three attempts. Those inputs read
+# 1.8 and 2.0 ps, and this view of shift hold equalled sign-off's in R19
+# (+3.3 ps at FF), so the target is 1.5 ps.
+set hold_target_ps  1.5
 # A delay goes in only where the functional setup slack at SS keeps this
 # much after it.
 set setup_keep_ps   15.0
@@ -223,6 +229,15 @@ proc pin_arrival {pin corner} {
   set earliest 1e9
   foreach path_end [find_timing_paths -path_delay min -to $pin -corner $corner] {
     set earliest [expr {min($earliest, [$path_end data_arrival_time] * 1e12)}]
+  }
+
+  # A synchronizer's first stage has no hold check in func mode, where
+  # its input is a crossing, but can be short of hold in shift. Its
+  # unconstrained arrival still measures what a delay adds.
+  if {$earliest == 1e9} {
+    foreach path_end [find_timing_paths -path_delay min -to $pin -corner $corner -unconstrained] {
+      set earliest [expr {min($earliest, [$path_end data_arrival_time] * 1e12)}]
+    }
   }
   if {$earliest == 1e9} {
     utl::error FLW 779 "Register input [get_full_name $pin] has no hold path at $corner."

@@ -270,6 +270,19 @@ set changed [destroy_changed_wires $nets_before]
 utl::info FLW 807 "Spare stage: $changed nets to route."
 global_route -end_incremental \
   -congestion_report_file $build_dir/reports/5_4_spares_congestion.rpt
+
+# Every signal wire is routed again from its guides, with the spares in
+# place. On run R26's layout the route of the tie nets alone kept 141
+# violations through three attempts, in 28 of the 46 clusters, against
+# wires that it could not move. The register slack guard below judges
+# the result.
+set destroyed 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    incr destroyed [destroy_wire $net]
+  }
+}
+utl::info FLW 843 "Spare stage: wires of $destroyed nets removed."
 route_attempts $build_dir/reports/5_4_spares_drc.rpt
 report_rerouted "Spare stage" $wires_before $nets_before
 
