@@ -847,9 +847,10 @@ Registers are matched by name without the type suffix that Yosys appends, which 
 logic renames. The script fails unless exactly the inputs that the change names differ, and then checks its mapped
 result against the patched cone in the same simulation. The changed cone is mapped by Yosys and ABC onto the spare
 gate types of section 5.5 alone, and each mapped gate takes the unused spare of its type nearest to the centroid of
-the registers that the cone joins. The script then disconnects the used spares from their tie nets, connects them,
-moves the register's data input to the new cone, routes only the nets whose pins changed, and extracts. No cell is added, removed, moved or resized, and the
-filler stays as it is. The old cone's gates that no longer drive anything stay in place, as spares do.
+the registers that the cone joins. The script leaves out spare_g50, whose NAND2 on release 1.4's base could not be
+reached past a VDD via on M3. It then disconnects the used spares from their tie nets, connects them, moves the
+register's data input to the new cone, routes only the nets whose pins changed, and extracts. No cell is added,
+removed, moved or resized, and the filler stays as it is. The old cone's gates that no longer drive anything stay in place, as spares do.
 
 ECO 1 is the first such change (interface datasheet, section 7). It changes only the next state of cfg_bresp[1], so a
 write to a mapped read-only register answers SLVERR.

@@ -83,15 +83,25 @@ proc is_free {inst} {
   return 1
 }
 
+proc spare_cluster_of {name} {
+  regsub {_(inv|buf|nand2|nor2|aoi22|oai22|ao22|xor2|xnor2|dffhqn|tiehi|tielo)_[0-9]+$} $name "" cluster
+  return $cluster
+}
+
 proc inst_center {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# On run R26's base the net from the AXI write cluster to spare_g50's
+# NAND2 kept a short against a VDD via on M3 beside that cluster through
+# every pass of the route, so the patch takes none of its cells.
+set avoided_clusters {spare_g50}
+
 set free_spares {}
 foreach inst [$block getInsts] {
   if {[regexp {^spare_[a-z0-9_]+$} [$inst getName]] && ![regexp {^TIE} [[$inst getMaster] getName]]
-      && [is_free $inst]} {
+      && [lsearch -exact $avoided_clusters [spare_cluster_of [$inst getName]]] < 0 && [is_free $inst]} {
     dict lappend free_spares [[$inst getMaster] getName] $inst
   }
 }
