@@ -11,24 +11,27 @@ is delivered as one flat hard block on ASAP7, timed at 850 MHz at SS (0.63 V, 10
 edge, to the neighboring data-array controllers on its east edge, and to the configuration master, the clock spine and
 the tester on its north edge. Its ports, messages and registers are those of the Dollarbird-VCT interface datasheet.
 
-Release 1.3 is delivered in two configurations on one set of base layers. The base holds 46 clusters of spare cells
+Release 1.4 is delivered in two configurations on one set of base layers. The base holds 46 clusters of spare cells
 (specification, section 5.5), and ECO 1 changes the write response of the read-only registers in the metal layers
-alone, on the base's spares (interface datasheet, section 7). ECO 1 is the hand-off. The releases and their write
-responses are listed below.
+alone, on the base's spares (interface datasheet, section 7). ECO 1 is the hand-off. The releases, their layouts and
+their write responses are listed below.
 
 =========  ===========================  ==========  =========================  ==================================
 Release    Layout                       Run         Write to a read-only reg.  Views
 =========  ===========================  ==========  =========================  ==================================
 1.0 - 1.2  no spare cells               R12 - R19   OKAY, ignored              tags v1.0 to v1.2
-1.3 base   spare cells                  R23         OKAY, ignored              views/
-1.3 ECO 1  base layers of R23, ECO 1    R24         SLVERR, ignored            views/eco1/ (hand-off)
+1.3 base   spare cells                  R23         OKAY, ignored              tag v1.3
+1.3 ECO 1  base layers of R23, ECO 1    R24         SLVERR, ignored            tag v1.3
+1.4 base   spare cells, cfg_clk runs    R26         OKAY, ignored              views/
+           through every reset
+1.4 ECO 1  base layers of R26, ECO 1    R27         SLVERR, ignored            views/eco1/ (hand-off)
 =========  ===========================  ==========  =========================  ==================================
 
-The figures below are those of run R19, release 1.2, and of ``make views`` on R19's final database, unless a figure
-names another run. Runs R23 and R24 give the same figures but for those that their records list: the spares' area,
-power and wire length, and register slacks that moved by less than 1 ps. The block is not signed off: every register
-path meets setup and hold in both modes at SS, TT and FF, but the transmit window misses in sign-off's output timing
-(44.2 ps of setup and 18.2 ps of hold at SS), as its record lists.
+The figures below are those of run R26, the base of release 1.4, and of ``make views`` on R26's final database,
+unless a figure names another run. The block is not signed off. In R26 every register path meets setup and hold in
+both modes at SS, TT and FF. Sign-off finds the slew above its 0.32 ns limit at three signal pins at SS (worst
+0.36 ns) and at one at TT, and the transmit window misses in the output timing (43.9 ps of setup and 19.6 ps of hold
+at SS). The project's clock-tree check misses the cfg_clk to core_clk span (section 4.1).
 
 2 Outline and pins
 ==================
@@ -106,9 +109,10 @@ via straps, M5 and M6 straps at 5.4 um over the core, M5 straps at 3.2 um over e
 register file, and the M1 and M2 rails.
 
 Static IR drop is held within 3% of the supply on each rail inside the block. The limit is shared between levels,
-since their drops add, so the top grid's own drop up to the M9 pins must be budgeted by the integrator. R19 measured
-0.95% on the worse rail (6.6 mV on VSS, at the PMT register file) at TT with the workload's activity. The SRAM models carry no power, and the power and
-drop figures assume the macro power of the specification's locked limits, listed below.
+since their drops add, so the top grid's own drop up to the M9 pins must be budgeted by the integrator. R26 measured
+0.95% on the worse rail (6.6 mV on VSS, at the PMT register file) at TT with the workload's activity. The SRAM models
+carry no power, and the power and drop figures assume the macro power of the specification's locked limits, listed
+below.
 
 =====================  =====  ============  ===========
 Macro                  Count  Each (mW)     Total (mW)
@@ -119,7 +123,7 @@ fakeregfile_128x64     1      0.8           0.8
 fakeregfile_64x64      1      0.8           0.8
 =====================  =====  ============  ===========
 
-The block drew 60.0 mW on the workload at TT in R19, macros included at these figures.
+The block drew 60.3 mW on the workload at TT in R26, macros included at these figures.
 
 4 Clocks
 ========
@@ -142,19 +146,24 @@ scan_clk     port scan_clk, north edge, from the tester       10 ns     shift mo
 ===========  ===============================================  ========  ===============================
 
 Insertion is the latency from the core_clk port to a register's clock pin, late and without OCV derates, and skew is
-its range over the registers and macro clock pins of one clock. The figures of R19's final database (the project's
-clock-tree check, extracted parasitics) are listed below.
+its range over the registers and macro clock pins of one clock. The figures of R26's final database (the project's
+clock-tree and receive capture checks, extracted parasitics) are listed below.
 
 =====================================  =================  =================  ================
 Clock                                  SS (ps)            FF (ps)            Limit
 =====================================  =================  =================  ================
-core_clk insertion, max                316.9              216.4              350 ps
-core_clk skew                          68.8               53.9               80 ps
-cfg_clk insertion, max                 322.9              191.4              420 ps
-cfg_clk skew                           21.7               18.6               80 ps
-cfg_clk to core_clk, span              74.8               53.9               80 ps
-rx_fclkN at the capture flops, R08     74.0 to 83.4       44.3 to 54.2       none
+core_clk insertion, max                313.9              227.5              350 ps
+core_clk skew                          63.0               56.1               80 ps
+cfg_clk insertion, max                 253.7              151.5              420 ps
+cfg_clk skew                           20.6               16.5               80 ps
+cfg_clk to core_clk, span              80.8               92.5               80 ps
+rx_fclkN at the capture flops          74.9 to 81.4       45.3 to 52.1       none
 =====================================  =================  =================  ================
+
+The cfg_clk to core_clk span, from cfg_clk's earliest register to core_clk's latest sink, misses its limit at both
+corners: cfg_clk's registers arrive from 233.1 ps at SS and 134.9 ps at FF, against core_clk's latest at 313.9 and
+227.5 ps. On R27's database the same
+check gives these figures within 0.1 ps (cfg_clk skew 20.5 ps and span 80.7 ps at SS).
 
 The core_clk insertion limit exists to balance the data-array controllers, which share core_clk and whose port
 budget counts from this block's mean arrival (section 5.1).
@@ -199,13 +208,15 @@ rst_rx_n
 The transmit window is met by a lane when its data arrival at the port, less that of tx_fclkN from the same core_clk
 edge, lies within -37.0 to +9.7 ps. That is the +/-45 ps window less 35.3 ps of setup and 8 ps of hold uncertainty.
 Receive data is captured inside the block on both edges of rx_fclkN, and each group's capture spread must stay within
-40 ps. Both are reported per group in the skew reports (section 8). In R19 the nominal offsets lie between -8.2 and
-+7.8 ps at SS, and the receive spread is 9.6 to 14.6 ps at SS. The output timing with 5% OCV on the clock path that the
-lanes share with tx_fclkN misses the window by up to 44.2 ps in setup and 18.2 ps in hold at SS (design review L1), so
-every transmit row of the skew reports reads FAIL. The reports give that derated figure beside the nominal offsets for
-each group and edge. A transmit stage with lanes launched from registers on the forwarded clock's leaf was probed and
-not adopted, since with the port buffer that every switching port needs it misses at SS once routed (record R21), so a
-receiver must take the window figures of this release as they stand.
+40 ps. Both are reported per group in the skew reports (section 8). In R26 the nominal offsets lie between -9.0 and
++7.9 ps at SS, and the receive spread is 9.8 to 15.7 ps at SS. The output timing with 5% OCV on the clock path that
+the lanes share with tx_fclkN misses the window in R26 by up to 43.9 ps in setup and 19.6 ps in hold at SS (design
+review L1), so every transmit row of the skew reports reads FAIL. R27's skew reports and the project's receive and
+transmit checks on its database give the same figures.
+The reports give that derated figure beside the nominal offsets for each group and edge. A transmit stage with lanes
+launched from registers on the forwarded clock's leaf was probed and not adopted, since with the port buffer that
+every switching port needs it misses at SS once routed (record R21), so a receiver must take the window figures of
+this release as they stand.
 
 In every mode the inputs are driven by a BUFx4 (LVT) and the ports carry 5 fF, the transmit ports 10 fF.
 
@@ -252,8 +263,8 @@ A chain holds flops of one domain only and needs no lockup latch. In shift mode 
 scan_clk (100 MHz) clocks every chain through the root muxes. Every stage shifts once per scan_clk cycle. The tester's
 strobe timing is that of section 5.2. The forwarded clocks tx_fclk0 to 3 and cfg_clk_out are held low while scan_mode
 is 1. In functional mode scan_mode, scan_en, scan_clk and scan_in must be held low.
-Scan capture is not a timed mode. R19 shifted a pattern through all 16 chains (13,717 flops, 2,126 shift cycles) in
-the project's scan shift simulation.
+Scan capture is not a timed mode. R26 and R27 each shifted a pattern through all 16 chains (13,710 flops, 2,124
+shift cycles) in the project's scan shift simulation.
 
 8 Views
 =======
@@ -279,19 +290,22 @@ dollarbird_vct_func.sdc, _shift.sdc           yes         hand-off constraints o
 dollarbird_vct_skew_slow.txt, _fast.txt       yes         per-group receive spread, transmit offsets and slacks
 ============================================  ==========  =========================================================
 
-The committed views were made from R23's final database (``views/``) and R24's (``views/eco1/``). Against R19's, the
-LEF is the same. The timing models carry the spares' area, and the output arcs of db_wdata[93], beside a spare
-cluster, differ by up to 5.6 ps at SS, those of two other data-bank outputs by less than 2 ps. In ECO 1's shift
-models the output arcs of cfg_bresp[1] differ by up to 17.7 ps at SS and those of scan_out[8] by up to 8.6 ps, since
-the patch loads register outputs of the cfg_clk chain. The hand-off SDCs' resolved arrivals moved by up to 0.46 ps
-(below). The timing models are written with every input ideally
-driven, and the top gives its own drivers: the constraints are read with their set_driving_cell commands set aside,
-since a driving cell is counted into every arc of the model (on R12's database the BUFx4 at core_clk added 8.9 ps and
-23.5 ps of slew at the port at SS). Release 1.0's models were written with ``set_drive 0`` after the constraints,
-which leaves a driving cell in place, so they carry the BUFx4 in every arc. The shift models time every register,
-those behind the clock gates included (section 8.2). In the func models the forwarded clock ports tx_fclk0 to 3
-and cfg_clk_out carry arcs related to themselves, since the func constraints define those clocks on the ports, so
-their delay from core_clk is not in the model. The shift models time them from scan_clk.
+The committed views were made from R26's final database (``views/``) and R27's (``views/eco1/``). Against release
+1.3's base views (R23), the LEF differs only in the lower edge of its obstructions, at y = 0.091 um in place of
+0.139 um. The timing models differ in most arcs, since R26 is a new layout. The func model's output arcs at SS moved
+by up to 145 ps (db_wdata[132]), and scan_out[1] now ends the chain of receive group 3 and scan_out[2] that of receive
+group 1. ECO 1's LEF and skew reports equal the base's, and its func models agree with the base's within 0.2 ps. In
+its shift models the output arcs of cfg_bresp[1] differ by up to 22.6 ps at SS and those of scan_out[8] by up to
+16.1 ps, since the patch loads register outputs of the cfg_clk chain, and every other arc by less than 1 ps.
+
+The timing models are written with every input ideally driven, and the top gives its own drivers: the constraints are
+read with their set_driving_cell commands set aside, since a driving cell is counted into every arc of the model (on
+R12's database the BUFx4 at core_clk added 8.9 ps and 23.5 ps of slew at the port at SS). Release 1.0's models were
+written with ``set_drive 0`` after the constraints, which leaves a driving cell in place, so they carry the BUFx4 in
+every arc. The shift models time every register, those behind the clock gates included (section 8.2). In the func
+models the forwarded clock ports tx_fclk0 to 3 and cfg_clk_out carry arcs related to themselves, since the func
+constraints define those clocks on the ports, so their delay from core_clk is not in the model. The shift models time
+them from scan_clk.
 
 8.2 Hand-off constraints
 ------------------------
@@ -301,36 +315,38 @@ loads, budgets and exceptions of the project's constraints, with their reasons, 
 built tree. The project's constraints count the data-bank, AXI4-Lite and tester budgets from the mean clock arrival at
 the registers, through a reference register inside the block. In the hand-off SDC that arrival is resolved to numbers
 measured on the final extracted database at SS, where setup is signed off: the late arrival is added to each -max
-delay and the early arrival to each -min delay. The resolved arrivals of R24's database, the hand-off, are listed
+delay and the early arrival to each -min delay. The resolved arrivals of R27's database, the hand-off, are listed
 below.
 
 ===========  ========================================  ============  ============  ==========
 Clock        Reference register                        Early (ps)    Late (ps)     Mean (ps)
 ===========  ========================================  ============  ============  ==========
-core_clk     u_resp.tokens[4][15]                      261.29        304.54        282.91
-cfg_clk      u_cfg.write_strobe                        283.65        327.38        307.42
-scan_clk     u_resp.data_first[1][100]                 292.33        342.57        317.45
+core_clk     u_pmt.valid[12]                           255.56        301.39        278.48
+cfg_clk      u_cfg.write_bits[0]                       218.28        257.09        238.45
+scan_clk     u_resp.data_second[3][55]                 287.21        337.44        312.32
 ===========  ========================================  ============  ============  ==========
 
-The cfg_clk delays are taken less the latency that cfg_clk already carries from its divider (189.96 ps early and
-217.37 ps late), since a generated clock brings that latency to the ports. The registers are reached earlier at FF,
-so a hold check at FF with the hand-off SDC is optimistic on these inputs and pessimistic on these outputs by the
-difference.
+The base's SDCs carry R26's arrivals. Their means agree with these within 0.02 ps and their early and late figures
+within 2.6 ps, because another register is nearest the mean core_clk arrival. The cfg_clk delays are taken less the
+latency that cfg_clk already carries from its divider (132.63 ps early and 155.66 ps late in R26 and R27), since a
+generated clock brings that latency to the ports. The registers are reached earlier at FF, so a hold check at FF with
+the hand-off SDC is optimistic on these inputs and pessimistic on these outputs by the difference.
 
 The shift constraints hold scan_en at 1. OpenSTA passes no clock edge through a clock gate whose SE is held at 1, so
 the registers behind the gates would be untimed and left out of the mean arrival. Sign-off times them. The hand-off
 shift SDC, its read-back check and the shift timing models are therefore made with the constant moved to the scan
 flops' SE pins while the constraints are read (flow/scripts/shift_sdc.tcl), so that every register is clocked. The
-resolved mean, 317.45 ps at SS on R24's database, equals sign-off's mean scan_clk arrival (0.31745 ns); release 1.0's
-hand-off SDC counted from 300.01 ps, with the gated registers left out. A timer that reads the hand-off shift SDC must
-likewise pass scan_clk through the clock gates; with OpenSTA, hold the scan flops' SE pins at 1 in place of scan_en.
+resolved mean on R26's database, 312.31 ps at SS, equals sign-off's mean scan_clk arrival (0.31231 ns), and that of
+R27's database is 312.32 ps. Release 1.0's hand-off SDC counted from 300.01 ps, with the gated registers left out. A
+timer that reads the hand-off shift SDC must likewise pass scan_clk through the clock gates; with OpenSTA, hold the
+scan flops' SE pins at 1 in place of scan_en.
 
 ``make views`` reads each hand-off SDC on the final netlist in a fresh session and compares the worst setup and hold
-slack through every port with that of the project's constraints on the database, at SS. On R24's database all 968
-ports agree within 0.004 ps in each mode, except the setup slack of scan_out[0] to [3] in func mode, which is 304.54 ps
-larger in the hand-off SDC. Those ports end the receive groups' chains, and their paths are bounded by the receive crossing's
-set_max_delay -ignore_clock_latency, which drops the reference register's arrival in the project's constraints but
-not a delay that contains it. The ports carry data in shift mode only.
+slack through every port with that of the project's constraints on the database, at SS. On R27's database all 968
+ports agree within 0.005 ps in each mode, except the setup slack of scan_out[0] to [3] in func mode, which is
+301.39 ps larger in the hand-off SDC (298.80 ps on R26's). Those ports end the receive groups' chains, and their paths
+are bounded by the receive crossing's set_max_delay -ignore_clock_latency, which drops the reference register's
+arrival in the project's constraints but not a delay that contains it. The ports carry data in shift mode only.
 
 8.3 Estimates
 -------------

@@ -261,3 +261,24 @@ the 5% derates and 3% setup uncertainty of the SDC. Before the clock tree the cl
      - 0
      - as R23
      - as R23
+   * - R26
+     - mended clock and reset unit, make final THREADS=8 from an empty build folder, restarted after three stops
+       (hold pass on a synchronizer input, hold delays that did not route, tie nets that did not route); spare stage
+       routes every signal net again; views, sign-off of the base (runs/r26_r27_cfg_clk_mend.rst)
+     - sign-off (SIGNOFF FAIL: slew on 3 pins; then OPEN with those listed)
+     - +14.0 (registers); -43.9 (transmit)
+     - n/a
+     - +1.1 (shift, FF)
+     - 0
+     - 0
+     - 10,522.2 um2 cells, 65,824 placed cells
+   * - R27
+     - metal-only ECO 1 on R26's final database: 13 spares rewired (spare_g50 left out), 31 nets routed; sign-off of
+       the ECO configuration (runs/r26_r27_cfg_clk_mend.rst)
+     - @@R27STAGE@@
+     - @@R27WNS@@
+     - n/a
+     - @@R27HOLD@@
+     - 0
+     - 0
+     - as R26; 0 cells added, removed or moved

@@ -9,10 +9,9 @@ about 50,000 instances and eight SRAM macros, in the modes `func` and `shift`.
 
 ![Routed design](runs/final.png)
 
-The picture shows the routed design of run R24, release 1.3 with ECO 1: the four tag banks on the south edge as two
+The picture shows the routed design of run R26, release 1.4's base: the four tag banks on the south edge as two
 facing pairs, the victim-buffer macros and the register files on the north edge, the link groups on the west edge and
-the data-bank port on the east edge. Its base layers are those of run R23, which added 46 clusters of spare cells to
-the closed layout of run R19.
+the data-bank port on the east edge, with 46 clusters of spare cells.
 
 **RTL freeze.** The RTL is frozen as of the commit that declares it, with the outline that 54% starting utilization
 gives: die 266.976 x 169.020 um, core 261.576 x 163.620 um (2.7 um core margin on each side, aspect 1.599:1). Two RTL
@@ -23,41 +22,68 @@ forwarded copy cfg_clk_out stops in a core reset (design review F1, specificatio
 
 ## Targets and results
 
-Each figure names the run that gave it (records in `runs/`). Runs R23 (release 1.3 base) and R24 (release 1.3,
-ECO 1) give the same figures but for those listed in the release 1.3 section below.
+Each figure names the run that gave it (records in `runs/`). Run R26 is release 1.4's base and R27 its ECO 1, the
+hand-off; R27 gives R26's figures but for those listed in the release 1.4 section below.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Sustained tag-bank accesses per core cycle | 1.0 | 1.000 | bench workload, signoff goals (R19) |
-| Receive flits per forwarded-clock cycle | 1.0 | 1.000 | bench workload (R19) |
-| Transmit flits per forwarded-clock cycle | 1.0 | 1.000 | bench workload (R19) |
-| Miss-token latency, receive crossing to transmit flops | at most 8 core cycles | 7 (`miss_token_cycles`, measured at the ports; 9 link to link) | bench latency run (R19) |
-| Instances | about 50,000 | 51,868 synthesized cells; 48,282 logic cells and 13,717 registers in the final netlist (64,080 placed standard cells) | R19 |
-| Setup, func, SS / TT / FF | no negative slack | register paths +11.5 / +142.6 / +198.9 ps; transmit outputs -44.2 / -32.6 / -26.4 ps | R19 |
-| Hold, func, SS / TT / FF | no negative slack | register paths +16.1 / +13.0 / +3.3 ps; transmit outputs -18.2 / -6.1 / +0.4 ps | R19 |
-| Hold, shift, SS / TT / FF | no negative slack | +19.4 / +13.0 / +3.3 ps; output hold passes | R19 |
-| Transmit window at the ports | +/-45 ps | sign-off output timing -44.2 ps setup and -18.2 ps hold at SS; nominal offsets -8.2 to +7.8 ps at SS; the own check reads the derated slacks too and fails with them | R19 |
-| Receive spread per group | 40 ps | 9.6 to 14.6 ps at SS | R19 |
-| Insertion delay, core_clk and cfg_clk | 350 ps and 420 ps | 316.9 and 322.9 ps at SS, 216.4 and 191.4 ps at FF | R19 |
-| Clock skew | 80 ps | core_clk 68.8 ps at SS, 53.9 ps at FF; cfg_clk to core_clk 74.8 ps at SS | R19 |
-| Clock-pin slew at TT | 60 ps | 46.6 ps (sign-off clocks check) | R19 |
-| Signal slew and capacitance | Liberty limits | pass at SS, TT and FF | R19 |
-| Routing on M1 to M7, DRC, LVS | clean | 0 router violations; routing, DRC and LVS pass | R19 |
-| Static IR drop per rail | 3% | 0.95% on the worse rail (R08 before the grid change: 2.999%) | R19 |
-| Power on the workload at TT | (recorded) | 60.0 mW, of which 41.7 mW macros by the stated estimates | R19 |
-| SLVT share of cells | at most 28% | 10.33% | R19 |
-| Starting utilization and aspect | 54%, about 1.6:1 | 54.48% at the floorplan; 59.1% after routing | R19 |
-| Mutants caught | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 | R19 |
-| Coverage, lines and branches | 90% | 100% and 100% | R19 |
-| Spare cells | (none specified) | 46 clusters, 690 LVT cells, 76.5 um2 | R23 |
-| ECO 1, metal only | no cell added, removed or moved | 0 added, 0 removed, 0 resized, 0 moved; 31 nets rerouted; base layers, tree, pins, M8 and M9 unchanged | R24 |
+| Sustained tag-bank accesses per core cycle | 1.0 | 1.000 | bench workload, signoff goals (R26) |
+| Receive flits per forwarded-clock cycle | 1.0 | 1.000 | bench workload (R26) |
+| Transmit flits per forwarded-clock cycle | 1.0 | 1.000 | bench workload (R26) |
+| Miss-token latency, receive crossing to transmit flops | at most 8 core cycles | 7 (`miss_token_cycles`, measured at the ports; 9 link to link) | bench latency run (R26) |
+| Instances | about 50,000 | 52,376 synthesized cells; 48,742 logic cells and 13,710 scan flops in the final netlist (65,824 placed standard cells) | R26 |
+| Setup, func, SS / TT / FF | no negative slack | register paths +14.0 / +171.7 / +240.9 ps; transmit outputs -43.9 / -32.5 / -26.5 ps | R26 |
+| Hold, func, SS / TT / FF | no negative slack | register paths +14.2 / +11.0 / +2.6 ps; transmit outputs -19.6 / -7.5 / -1.0 ps | R26 |
+| Hold, shift, SS / TT / FF | no negative slack | +22.4 / +11.0 / +1.1 ps; output hold passes | R26 |
+| Transmit window at the ports | +/-45 ps | sign-off output timing -43.9 ps setup and -19.6 ps hold at SS; nominal offsets -9.0 to +7.9 ps at SS; the own check reads the derated slacks too and fails with them | R26 |
+| Receive spread per group | 40 ps | 9.8 to 15.7 ps at SS | R26 |
+| Insertion delay, core_clk and cfg_clk | 350 ps and 420 ps | 313.9 and 253.7 ps at SS, 227.5 and 151.5 ps at FF | R26 |
+| Clock skew | 80 ps | core_clk 63.0 ps at SS, 56.1 ps at FF; cfg_clk to core_clk **80.8 ps at SS and 92.5 ps at FF, missed** (own clock-tree check) | R26 |
+| Clock-pin slew at TT | 60 ps | 50.3 ps (sign-off clocks check) | R26 |
+| Signal slew and capacitance | Liberty and SDC limits | **slew missed on 3 pins at SS** (worst 0.360 ns against 0.32 ns) and 1 at TT; capacitance passes | R26 |
+| Routing on M1 to M7, DRC, LVS | clean | 0 router violations; routing, DRC and LVS pass | R26 |
+| Static IR drop per rail | 3% | 0.948% on the worse rail (R08 before the grid change: 2.999%) | R26 |
+| Power on the workload at TT | (recorded) | 60.3 mW, of which 41.7 mW macros by the stated estimates | R26 |
+| SLVT share of cells | at most 28% | 7.13% | R26 |
+| Starting utilization and aspect | 54%, about 1.6:1 | 54.53% at the floorplan; 59.5% after routing | R26 |
+| Mutants caught | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 | R26 |
+| Coverage, lines and branches | 90% | 100% and 100% | R26 |
+| Resets from a random start state | tested at the minimum length, alone and together | 0 of 4,000 power-ups fail in each of the clock and reset bench and the configuration port bench | `make rtl-link-ci` |
+| Spare cells | (none specified) | 46 clusters, 690 LVT cells | R26 |
+| ECO 1, metal only | no cell added, removed or moved | 0 added, 0 removed, 0 resized, 0 moved; 30 nets rerouted (goal at most 31); base layers, tree, pins, M8 and M9 unchanged | R27 |
 
 The SRAM views are the kit's abstract fakeram models with typical timing only, so every timing and power figure that
 includes a macro is an estimate.
 
+## Release 1.4
+
+**Release 1.4 is not signed off.** It keeps release 1.3's two sign-off configurations and carries in both the mended
+clock and reset unit: the cfg_clk divider runs through every reset, so the configuration domain takes its reset from
+any power-up state, and only the forwarded copy cfg_clk_out stops in a core reset (specification, sections 3.2 and
+3.3; design review F1). Its layouts were built again from that RTL (record `runs/r26_r27_cfg_clk_mend.rst`).
+
+- **Base** (`signoff/dollarbird_vct.toml`, run R26): the flow from synthesis to GDS with the spare stage. The setup
+  and hold pass now measures a synchronizer's first stage by its unconstrained arrival and repairs hold below 1.5 ps,
+  and the spare stage routes every signal net again with the spares in place, since on this layout a route of the tie
+  nets alone held 141 violations. Sign-off: every register path meets setup and hold in both modes at SS, TT and FF;
+  open are the transmit window (as in every release) and, new, signal slew on three pins at SS (worst 0.360 ns
+  against 0.32 ns), both listed in `signoff/pending`. The project's own clock-tree check also fails: cfg_clk's
+  registers end 80.8 ps (SS) and 92.5 ps (FF) before core_clk's latest, against 80 ps.
+- **ECO 1** (`signoff/dollarbird_vct_eco1.toml`, run R27), the hand-off: the same patch as release 1.3's on the new
+  base's spares (13 gates, 31 nets), with cluster spare_g50 left out, where a net of the first route held a short
+  against a VDD via. Frozen check 8 of 8 (cells added, removed, resized and moved 0); the changed path meets setup and
+  hold (hold +90.4 ps at SS, +40.9 ps at FF). Every other figure is the base's, with the same open items under the
+  ECO's own name.
+- Sign-off verdicts: @@VERDICTS@@
+
+Not done in this release: the slew misses and the cfg_clk to core_clk span were not repaired; no clean-clone rebuild
+of these layouts was run; the Icarus runs of the unit benches from a four-state start with the resets already low
+(`make rtl-link-four-state`) are a listed miss (verification document, section 4.6).
+
 ## Release 1.3
 
-**Release 1.3 is not signed off**, since the transmit window is still open. It is the commit tagged `v1.3` and
+**Release 1.3 is not signed off**, since the transmit window is still open, and release 1.4 replaces it: its cfg_clk
+divider can stop before the configuration domain has taken its reset after power-up. It is the commit tagged `v1.3` and
 comes in two sign-off configurations on one set of base layers. Its layouts come from the flow scripts of commit
 0c22de6, which later commits leave unchanged (they changed only the make rules of the ECO and the documents).
 
