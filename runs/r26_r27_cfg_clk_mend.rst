@@ -117,3 +117,17 @@ Every other register figure equals R26's but shift setup at SS (+2,466.0 ps, R26
 R26 +2,554.9). The slew misses and the transmit window are R26's, listed under the ECO's own name in
 ``signoff/pending``.
 
+The recording run (``signoff run signoff/dollarbird_vct_eco1.toml -j 5 --record``, with the slew rows listed)
+ended in SIGNOFF OPEN with 29 checks passed, slack and electrical open. Frozen passed all 8 items with 0 changes
+(ports, pins, pin order, outline, base layers, clock tree, M8, M9), the goals passed (cells added, removed and moved
+0, nets rerouted 31 against at most 31), and the fault that reverts the patch was caught by the bench (reset_rx).
+The ECO's release run was not made. ``make eco1-own-checks`` gave the base's results: the cfg_clk to core_clk span
+80.7 ps at SS and 92.5 ps at FF and the transmit window fail, spare count passes with 13 used, and the cone fault case
+is refused.
+
+Not done
+========
+
+The slew misses and the cfg_clk to core_clk span were not repaired; no clean-clone rebuild of R26 or R27 was run; the
+flow stages after the tree ran at 8 threads only; the spare stage's register slack guard reads the functional mode
+only, and shift hold at FF came out at +1.1 ps.

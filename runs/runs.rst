@@ -275,10 +275,10 @@ the 5% derates and 3% setup uncertainty of the SDC. Before the clock tree the cl
    * - R27
      - metal-only ECO 1 on R26's final database: 13 spares rewired (spare_g50 left out), 31 nets routed; sign-off of
        the ECO configuration (runs/r26_r27_cfg_clk_mend.rst)
-     - @@R27STAGE@@
-     - @@R27WNS@@
+     - sign-off (SIGNOFF OPEN, transmit window and slew)
+     - +14.0 (registers); -43.9 (transmit)
      - n/a
-     - @@R27HOLD@@
+     - +1.1 (shift, FF)
      - 0
      - 0
      - as R26; 0 cells added, removed or moved

@@ -23,17 +23,17 @@ dollarbird_vct_eco1,bench_miss_token_cycles,7
 dollarbird_vct_eco1,bench_rx_flits_per_fclk_cycle,1
 dollarbird_vct_eco1,bench_tag_accesses_per_cycle,1
 dollarbird_vct_eco1,bench_tx_flits_per_fclk_cycle,1
-dollarbird_vct_eco1,cell_area_um2,10391.9
+dollarbird_vct_eco1,cell_area_um2,10522.2
 dollarbird_vct_eco1,core_area_um2,42799.1
 dollarbird_vct_eco1,die_area_um2,45124.3
-dollarbird_vct_eco1,excepted_endpoints,1662
+dollarbird_vct_eco1,excepted_endpoints,1654
 dollarbird_vct_eco1,exceptions,17
-dollarbird_vct_eco1,hold_slack_ns,-0.018211
+dollarbird_vct_eco1,hold_slack_ns,-0.019581
 dollarbird_vct_eco1,max_delays_ns,1.176
 dollarbird_vct_eco1,multicycles,-1
 dollarbird_vct_eco1,period_ns,1.176
-dollarbird_vct_eco1,power_mw,60.0474
-dollarbird_vct_eco1,setup_slack_ns,-0.044239
-dollarbird_vct_eco1,synth_cells,52102
-dollarbird_vct_eco1,timed_endpoints,62152
-dollarbird_vct_eco1,wire_length_um,623635
+dollarbird_vct_eco1,power_mw,60.2807
+dollarbird_vct_eco1,setup_slack_ns,-0.043935
+dollarbird_vct_eco1,synth_cells,52114
+dollarbird_vct_eco1,timed_endpoints,62350
+dollarbird_vct_eco1,wire_length_um,656230

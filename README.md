@@ -50,7 +50,7 @@ hand-off; R27 gives R26's figures but for those listed in the release 1.4 sectio
 | Coverage, lines and branches | 90% | 100% and 100% | R26 |
 | Resets from a random start state | tested at the minimum length, alone and together | 0 of 4,000 power-ups fail in each of the clock and reset bench and the configuration port bench | `make rtl-link-ci` |
 | Spare cells | (none specified) | 46 clusters, 690 LVT cells | R26 |
-| ECO 1, metal only | no cell added, removed or moved | 0 added, 0 removed, 0 resized, 0 moved; 30 nets rerouted (goal at most 31); base layers, tree, pins, M8 and M9 unchanged | R27 |
+| ECO 1, metal only | no cell added, removed or moved | 0 added, 0 removed, 0 resized, 0 moved; 31 nets rerouted (goal at most 31); base layers, tree, pins, M8 and M9 unchanged | R27 |
 
 The SRAM views are the kit's abstract fakeram models with typical timing only, so every timing and power figure that
 includes a macro is an estimate.
@@ -74,7 +74,12 @@ any power-up state, and only the forwarded copy cfg_clk_out stops in a core rese
   against a VDD via. Frozen check 8 of 8 (cells added, removed, resized and moved 0); the changed path meets setup and
   hold (hold +90.4 ps at SS, +40.9 ps at FF). Every other figure is the base's, with the same open items under the
   ECO's own name.
-- Sign-off verdicts: @@VERDICTS@@
+- Sign-off verdicts, recording runs on the build of R26 and R27: base SIGNOFF OPEN, 27 checks passed, open slack
+  (transmit window) and electrical (slew), after the slew rows were listed (the first recording run, before,
+  ended SIGNOFF FAIL on electrical); the base's release run SIGNOFF FAIL, 28 passed, failed slack and electrical.
+  ECO 1 SIGNOFF OPEN, 29 checks passed (frozen, goals and the fault that reverts the patch among them), open slack
+  and electrical; its release run was not made. Own checks on both final databases pass but for the transmit
+  window and the cfg_clk to core_clk span (80.7 ps at SS on R27).
 
 Not done in this release: the slew misses and the cfg_clk to core_clk span were not repaired; no clean-clone rebuild
 of these layouts was run; the Icarus runs of the unit benches from a four-state start with the resets already low
