@@ -146,7 +146,7 @@ protocol, so it is recorded here with the reviews.
 
 The first clock tree and global route of the full pass, and the sign-off of run R08, showed the faults of the clocking
 plan listed below. Their fixes change the transmit and forwarded clock structure, so they are recorded here with the
-reviews.
+reviews. Rows L3 to L5 come from the sign-off and the project's own checks of run R26.
 
 .. list-table::
    :header-rows: 1
@@ -181,6 +181,33 @@ reviews.
        register of its low half and tx_fclkN stays low, and cfg_clk_out is gated low ahead of its buffer. The gates
        are transparent in functional mode, where scan_mode is held at 0.
      - signoff output hold of tx_* and cfg_clk_out in shift at SS, TT and FF; bench runs (functional lanes unchanged)
+   * - L3
+     - The timing ECO repairs slew on the extracted layout of the routing stage and then routes every net again, and
+       nothing repairs slew after that route. In run R26 net _16572_ (166 um, SLVT OR2x2) read 197 ps at its far load
+       before the ECO's route and 359 ps after it, and two LVT drivers of short nets ended at 321.5 and 320.7 ps; the
+       spare stage's route kept all three. Sign-off's electrical check failed on 3 pins at SS and 1 at TT.
+     - high
+     - The trim stage after the spare stage reads the final route's extraction: an LVT driver of a pin above 300 ps
+       at SS becomes SLVT (no wire changes), and a net still above it has its far loads moved behind a buffer halfway
+       to them (specification, section 6.4).
+     - the trim stage's check at SS and FF, and its fault case (make trim-check-fault); signoff electrical
+   * - L4
+     - The forwarded cfg_clk copy's clock gate, new in release 1.4, is a leaf of the cfg tree, so the cfg root mux
+       drives only the tree's center buffer, and cfg_clk's registers were reached at 233.1 ps at SS and 134.9 ps at FF
+       in run R26, against core_clk's latest sinks at 313.9 and 227.5 ps: a span of 80.8 and 92.5 ps over both clocks,
+       against 80 ps.
+     - medium
+     - Three BUFx2 LVT cells in series in front of the cfg scan mux's functional input (trim stage), which put
+       cfg_clk's registers inside core_clk's spread at both corners; scan shift does not pass them.
+     - the project's clock-tree check at SS and FF on the final database of each configuration
+   * - L5
+     - The lanes of a group spread wider at its ports in run R26 than in R19 (13.0 against 9.9 ps on tx_fclk3's
+       falling edge at SS), and the earliest lanes set output hold at -19.6 / -7.5 / -1.0 ps at SS / TT / FF, against
+       -18.2 / -6.1 / +0.4 ps in R19, while the latest set setup.
+     - medium
+     - The trim stage gives the port buffer, lane cell or select gate of each group's earliest lanes its LVT flavor,
+       where the lane's setup slack stays at or above its group's worst at both corners; no wire changes.
+     - the trim stage's check of each group at SS and FF; signoff output timing of tx_* at SS, TT and FF
 
 5 Transmit stage
 ================

@@ -300,7 +300,8 @@ inputs 1 and 0. The 34 muxes of a group hang on one leaf buffer, so data and clo
 is the data of the lanes, and a path that starts at a clock earns no credit for the buffers that it shares with the
 forwarded clock, so 5% OCV on every buffer between the core_clk pin and the muxes is lost from the window (L1). Each
 group's muxes therefore take core_clk from the root mux over a chain of their own, one buffer every 80 um, and not
-over the register tree, and the muxes, their inverters, the lane port buffers and the root mux are SLVT. The output
+over the register tree, and the muxes, their inverters, the lane port buffers and the root mux are SLVT, but for the
+cells of the earliest lanes that the trim stage makes LVT (section 6.4). The output
 registers stay on the register tree, about 150 ps after their muxes at SS, so each changes well inside the half cycle
 in which its mux input is deselected; the signoff output timing of the register paths checks that margin.
 
@@ -552,9 +553,17 @@ Each branch level cuts the box of its leaf drivers at the middle, so that the br
 and most of the spread is in the wires of the first two levels. A clock gate whose registers lie apart is split into
 one copy for each cluster of registers, sharing its enables, so that a gated register passes exactly as many stages as
 a free one. Taps and leaf drivers are then sized by the measured arrival of their registers. The SRAM clock pins take
-buffers of their own from the level above the taps, one leaf stage ahead of the registers. The divider flop takes the
-clock from the trunk buffer, and cfg_clk arrives between 318 and 355 ps at SS. The routed, extracted figures decide
-the targets, and until they are measured the limits stand in ``signoff/pending``.
+buffers of their own from the level above the taps, one leaf stage ahead of the registers. The routed, extracted
+figures decide the targets.
+
+The divider flop takes the clock from the root mux itself, ahead of the trunk buffer, and cfg_clk's 68 registers sit
+below a shallow tree: the cfg scan mux, one buffer at the center of the leaf drivers, and a leaf driver (a clock gate or
+a buffer). That tree alone reached them at 233.1 to 253.7 ps at SS and 134.9 to 151.5 ps at FF in run R26, while
+core_clk's sinks spread over 250.9 to 313.9 ps and 171.4 to 227.5 ps, so the span over both clocks was 80.8 and
+92.5 ps. Three BUFx2 LVT cells in series therefore drive the cfg scan mux's functional input, beside the mux (trim
+stage, section 6.4). Scan shift does not pass them, since the mux takes scan_clk there. In run R28 cfg_clk's registers
+arrive at 294.8 to 314.1 ps at SS and 171.0 to 186.5 ps at FF, inside core_clk's spread, and the span over both clocks
+is 63.2 and 56.4 ps.
 
 4.5 Transmit window
 -------------------
@@ -836,8 +845,8 @@ The spare stage (``make spares``) reads the database of the setup and hold pass.
 cluster's cells on free sites by query with every existing cell locked, connects each cell's inputs to the cluster's
 TIEHI or TIELO output, routes every signal net again from its guides, fills again and extracts. It fails if the
 count of any spare type on the written database falls short of the plan in section 5.5, or if a register path's
-slack falls below zero and below its value before the stage. The final stage, the GDS and the views come from the
-spare stage.
+slack falls below zero and below its value before the stage. The trim stage (section 6.4) follows it, and the final
+stage, the GDS and the views come from the trim stage.
 
 A functional change is then made on the final database in the metal layers only. Its RTL and bench patches are
 applied to a copy of the RTL and testbench in the build folder, and the patched RTL is synthesized with the base's
@@ -854,3 +863,30 @@ removed, moved or resized, and the filler stays as it is. The old cone's gates t
 
 ECO 1 is the first such change (interface datasheet, section 7). It changes only the next state of cfg_bresp[1], so a
 write to a mapped read-only register answers SLVERR.
+
+6.4 Trim stage
+--------------
+
+The trim stage (``make trim``, ``flow/scripts/5_5_trim.tcl``) reads the spare stage's routed, extracted database and
+changes three things, each after a measurement on that database. Only its new cells are placed and only the nets whose
+pins changed are routed; every other cell keeps its place and every other net its wires.
+
+- **cfg_clk latency.** Three BUFx2 LVT cells go between the divider buffer and the cfg scan mux's functional input
+  (section 4.4).
+- **Signal slew.** The timing ECO repairs slew on the extracted layout of the routing stage and then routes the whole
+  design again, which moves the slews: in run R26 one net of 166 um from an SLVT OR2x2 read 197 ps at its far load
+  before that route and 359 ps after it, against 320 ps. Every pin above 300 ps at SS gets its LVT driver made SLVT,
+  which changes no wire since the two flavors differ only in the implant. A net still above 300 ps has the loads above
+  it moved to a BUFx4f SLVT halfway between the driver and them.
+- **Transmit lanes.** The earliest lanes of a group set its output hold and the latest its setup (section 4.5). The
+  stage times every lane at SS and at FF, each corner in a session of its own, as routed and with each of its port
+  buffer, lane cell (the AO22x2) and select gate (the AND2x2) made LVT in turn, which delays that lane alone by 1 to
+  6 ps. Group by group, the earliest lane at either corner then takes the cell that gains it most hold there, as long
+  as the lane's setup slack stays at or above the group's worst as routed at both corners, until neither corner's
+  earliest lane has such a cell. The changes of one lane's cells are added as measured one by one.
+
+Its last two sessions time the result at SS and at FF alone. They list each group's worst setup and hold slack before
+and after, and fail if any pin is over the slew or capacitance limit, or if the worst register setup or hold slack falls
+below zero and below its value before the stage. ``make trim-check-fault`` runs that check on the spare stage's
+database of run R26, whose three slew misses it must fail on.
+

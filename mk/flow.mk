@@ -30,7 +30,7 @@ OPENROAD_RUN = env FLOW_BUILD=$(FLOW_BUILD) FLOW_SDC=$(FLOW_SDC) FLOW_THREADS=$(
 # Placement and earlier stages depend on their own scripts only, listed
 # here, so that a later stage's script does not send the floorplan round
 # again.
-FLOW_LATE_TCL = $(addprefix flow/scripts/,4_cts.tcl 4_cts_hold.tcl 4_cts_hold_shift.tcl 4_cts_report.tcl clock_tree.tcl 5_1_grt.tcl 5_2_eco.tcl 5_3_hold.tcl 5_4_spares.tcl spares.tcl eco_wires.tcl metal_eco.tcl routed_sites.py eco_common.tcl 5_route.tcl 6_final.tcl 6_picture.tcl reports.tcl views.tcl \
+FLOW_LATE_TCL = $(addprefix flow/scripts/,4_cts.tcl 4_cts_hold.tcl 4_cts_hold_shift.tcl 4_cts_report.tcl clock_tree.tcl 5_1_grt.tcl 5_2_eco.tcl 5_3_hold.tcl 5_4_spares.tcl 5_5_trim.tcl spares.tcl eco_wires.tcl metal_eco.tcl routed_sites.py eco_common.tcl 5_route.tcl 6_final.tcl 6_picture.tcl reports.tcl views.tcl \
                                           handoff_sdc.tcl handoff_sdc_check.tcl shift_sdc.tcl skew_report.tcl)
 FLOW_EARLY_TCL = channel_mouths.tcl ci_checks.tcl constraints.tcl floorplan.tcl global_place.tcl ir_estimate.tcl \
                  macros.tcl pdn.tcl picture.tcl pins.tcl place.tcl regions.tcl scan_stitch.tcl scan_swap.tcl setup.tcl
@@ -90,8 +90,13 @@ FLOW_SPARES_TCL = $(addprefix flow/scripts/,5_4_spares.tcl spares.tcl eco_common
 $(FLOW_BUILD)/stamps/spares.md5: $(FLOW_BUILD)/5_3_hold.odb $(FLOW_SPARES_TCL) scripts/check_spares.tcl $(FLOW_BASE_TCL) $(FLOW_SDC) flow-force
 	$(call content_stamp,$(FLOW_BUILD)/5_3_hold.odb $(FLOW_SPARES_TCL) scripts/check_spares.tcl $(FLOW_BASE_TCL) $(FLOW_SDC),)
 
-$(FLOW_BUILD)/stamps/final.md5: $(FLOW_BUILD)/5_4_spares.odb flow/scripts/6_final.tcl flow/scripts/6_gds.py $(FLOW_BASE_TCL) flow-force
-	$(call content_stamp,$(FLOW_BUILD)/5_4_spares.odb flow/scripts/6_final.tcl flow/scripts/6_gds.py $(FLOW_BASE_TCL),)
+FLOW_TRIM_TCL = $(addprefix flow/scripts/,5_5_trim.tcl eco_common.tcl eco_wires.tcl clock_tree.tcl)
+
+$(FLOW_BUILD)/stamps/trim.md5: $(FLOW_BUILD)/5_4_spares.odb $(FLOW_TRIM_TCL) $(FLOW_BASE_TCL) $(FLOW_SDC) flow-force
+	$(call content_stamp,$(FLOW_BUILD)/5_4_spares.odb $(FLOW_BUILD)/5_4_spares.spef $(FLOW_TRIM_TCL) $(FLOW_BASE_TCL) $(FLOW_SDC),)
+
+$(FLOW_BUILD)/stamps/final.md5: $(FLOW_BUILD)/5_5_trim.odb flow/scripts/6_final.tcl flow/scripts/6_gds.py $(FLOW_BASE_TCL) flow-force
+	$(call content_stamp,$(FLOW_BUILD)/5_5_trim.odb flow/scripts/6_final.tcl flow/scripts/6_gds.py $(FLOW_BASE_TCL),)
 
 # ------------------------------------------------------------------
 # Synthesis
@@ -143,13 +148,14 @@ $(FLOW_BUILD)/3_place.odb: $(FLOW_BUILD)/stamps/place.md5
 # Clock tree, routing and final views
 # ------------------------------------------------------------------
 
-.PHONY: cts global-route route eco hold spares final
+.PHONY: cts global-route route eco hold spares trim final
 cts: $(FLOW_BUILD)/4_cts.odb
 global-route: $(FLOW_BUILD)/5_1_grt.odb
 route: $(FLOW_BUILD)/5_route.odb
 eco: $(FLOW_BUILD)/5_2_eco.odb
 hold: $(FLOW_BUILD)/5_3_hold.odb
 spares: $(FLOW_BUILD)/5_4_spares.odb
+trim: $(FLOW_BUILD)/5_5_trim.odb
 final: $(FLOW_BUILD)/6_final.gds
 
 $(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/stamps/cts.md5
@@ -182,6 +188,25 @@ $(FLOW_BUILD)/5_4_spares.odb: $(FLOW_BUILD)/stamps/spares.md5
 	$(call openroad_stage,flow/scripts/5_4_spares.tcl,5_4_spares)
 	CHECK_DB=$@ $(CHECK_RUN) scripts/check_spares.tcl 2>&1 | tee $(FLOW_BUILD)/logs/5_4_spares_count.log; \
 	  test $${PIPESTATUS[0]} -eq 0 || { rm -f $@; exit 1; }
+
+# The trim sets cfg_clk's latency, repairs the slew that the last full
+# route left and gives early transmit lanes LVT cells, on the routed
+# database; only its new cells are placed and their nets routed.
+$(FLOW_BUILD)/5_5_trim.odb: $(FLOW_BUILD)/stamps/trim.md5
+	$(call openroad_stage,flow/scripts/5_5_trim.tcl,5_5_trim)
+
+# The trim's check must fail on the spare stage's database, which R26
+# left with three pins over the slew limit at SS.
+.PHONY: trim-check-fault
+trim-check-fault:
+	@test -f $(FLOW_BUILD)/5_4_spares.odb || { echo "FAIL no database $(FLOW_BUILD)/5_4_spares.odb"; exit 1; }
+	@mkdir -p $(FLOW_BUILD)/cases
+	if env TRIM_STEP=check TRIM_CORNER=slow TRIM_CHECK_INPUT=5_4_spares $(OPENROAD_RUN) flow/scripts/5_5_trim.tcl \
+	    > $(FLOW_BUILD)/cases/trim_check_fault.log 2>&1; then \
+	  echo "FAIL the trim's check passed the untrimmed database"; exit 1; \
+	fi
+	grep "FLW-0863" $(FLOW_BUILD)/cases/trim_check_fault.log
+	@echo "trim-check-fault: the check failed the untrimmed database as expected"
 
 # A metal-only ECO writes its own final database in another build
 # folder and passes FLOW_FINAL_GIVEN, so that its views are made from

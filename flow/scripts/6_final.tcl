@@ -8,7 +8,7 @@ source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/reports.tcl
 
 # A metal-only ECO names its own routed database.
-set final_input 5_4_spares
+set final_input 5_5_trim
 if {[info exists ::env(FLOW_FINAL_INPUT)]} {
   set final_input $::env(FLOW_FINAL_INPUT)
 }
