@@ -146,7 +146,7 @@ protocol, so it is recorded here with the reviews.
 
 The first clock tree and global route of the full pass, and the sign-off of run R08, showed the faults of the clocking
 plan listed below. Their fixes change the transmit and forwarded clock structure, so they are recorded here with the
-reviews. Rows L3 to L5 come from the sign-off and the project's own checks of run R26.
+reviews. Rows L3 to L5 come from the sign-off and the project's own checks of run R26, and row L6 from the sign-off of run R28.
 
 .. list-table::
    :header-rows: 1
@@ -208,6 +208,16 @@ reviews. Rows L3 to L5 come from the sign-off and the project's own checks of ru
      - The trim stage gives the port buffer, lane cell or select gate of each group's earliest lanes its LVT flavor,
        where the lane's setup slack stays at or above its group's worst at both corners; no wire changes.
      - the trim stage's check of each group at SS and FF; signoff output timing of tx_* at SS, TT and FF
+   * - L6
+     - scan_clk reaches the four receive scan muxes over one wire of about 70 um along the north edge, beside signal
+       wires, and the receive buffers' shift-mode paths into the core domain had +1.1 ps of hold at FF in run R26. The
+       first trim (run R28) rerouted a net beside that wire, which took 1.9 fF of coupling off it, and sign-off read
+       -2.6 ps of shift hold at FF on 36 inputs of u_rx_align.vb_write_data.
+     - medium
+     - Each receive scan mux takes scan_clk through a BUFx2 LVT of its own beside it, which delays the receive groups'
+       scan clock in shift mode only, and the trim stage checks both modes at both corners after its route. A single
+       buffer ahead of all four muxes (run R29) moved the groups by -11 to +6 ps once its net was routed again.
+     - the trim stage's shift-mode check at SS and FF; signoff hold of shift mode at SS, TT and FF
 
 5 Transmit stage
 ================

@@ -868,7 +868,7 @@ write to a mapped read-only register answers SLVERR.
 --------------
 
 The trim stage (``make trim``, ``flow/scripts/5_5_trim.tcl``) reads the spare stage's routed, extracted database and
-changes three things, each after a measurement on that database. Only its new cells are placed and only the nets whose
+changes four things, each after a measurement on that database. Only its new cells are placed and only the nets whose
 pins changed are routed; every other cell keeps its place and every other net its wires.
 
 - **cfg_clk latency.** Three BUFx2 LVT cells go between the divider buffer and the cfg scan mux's functional input
@@ -878,6 +878,13 @@ pins changed are routed; every other cell keeps its place and every other net it
   before that route and 359 ps after it, against 320 ps. Every pin above 300 ps at SS gets its LVT driver made SLVT,
   which changes no wire since the two flavors differ only in the implant. A net still above 300 ps has the loads above
   it moved to a BUFx4f SLVT halfway between the driver and them.
+- **Receive scan clock.** scan_clk reaches the four receive scan muxes over one wire of about 70 um along the north
+  edge and one net down the west edge, beside signal wires. In run R26 the receive buffers' paths into the core domain
+  had +1.1 ps of shift-mode hold at FF, and in run R28 the stage's own route beside that wire took 1.9 fF of coupling
+  off it and that hold to -2.6 ps at 36 inputs. One buffer ahead of all four muxes (run R29), whose net was then routed
+  again, moved the groups by -11 to +6 ps and left -7.3 ps. Each mux therefore takes scan_clk through a BUFx2 LVT of
+  its own beside it, about 10 ps at FF, in shift mode only. In R28, core_clk's paths into the groups had 24.8 ps or
+  more of shift-mode hold at FF.
 - **Transmit lanes.** The earliest lanes of a group set its output hold and the latest its setup (section 4.5). The
   stage times every lane at SS and at FF, each corner in a session of its own, as routed and with each of its port
   buffer, lane cell (the AO22x2) and select gate (the AND2x2) made LVT in turn, which delays that lane alone by 1 to
@@ -885,8 +892,9 @@ pins changed are routed; every other cell keeps its place and every other net it
   as the lane's setup slack stays at or above the group's worst as routed at both corners, until neither corner's
   earliest lane has such a cell. The changes of one lane's cells are added as measured one by one.
 
-Its last two sessions time the result at SS and at FF alone. They list each group's worst setup and hold slack before
-and after, and fail if any pin is over the slew or capacitance limit, or if the worst register setup or hold slack falls
-below zero and below its value before the stage. ``make trim-check-fault`` runs that check on the spare stage's
+Its last four sessions time the result at SS and at FF alone, in each mode. In func mode they list each group's worst
+setup and hold slack before and after, and fail if any pin is over the slew or capacitance limit, or if the worst
+register setup or hold slack falls below zero and below its value before the stage. In shift mode they fail if any
+register misses setup or hold. The shift-mode check failed as it should on run R28's database (-2.6 ps at FF). ``make trim-check-fault`` runs that check on the spare stage's
 database of run R26, whose three slew misses it must fail on.
 

@@ -90,7 +90,7 @@ FLOW_SPARES_TCL = $(addprefix flow/scripts/,5_4_spares.tcl spares.tcl eco_common
 $(FLOW_BUILD)/stamps/spares.md5: $(FLOW_BUILD)/5_3_hold.odb $(FLOW_SPARES_TCL) scripts/check_spares.tcl $(FLOW_BASE_TCL) $(FLOW_SDC) flow-force
 	$(call content_stamp,$(FLOW_BUILD)/5_3_hold.odb $(FLOW_SPARES_TCL) scripts/check_spares.tcl $(FLOW_BASE_TCL) $(FLOW_SDC),)
 
-FLOW_TRIM_TCL = $(addprefix flow/scripts/,5_5_trim.tcl eco_common.tcl eco_wires.tcl clock_tree.tcl)
+FLOW_TRIM_TCL = $(addprefix flow/scripts/,5_5_trim.tcl eco_common.tcl eco_wires.tcl clock_tree.tcl shift_sdc.tcl) constraints/shift.sdc
 
 $(FLOW_BUILD)/stamps/trim.md5: $(FLOW_BUILD)/5_4_spares.odb $(FLOW_TRIM_TCL) $(FLOW_BASE_TCL) $(FLOW_SDC) flow-force
 	$(call content_stamp,$(FLOW_BUILD)/5_4_spares.odb $(FLOW_BUILD)/5_4_spares.spef $(FLOW_TRIM_TCL) $(FLOW_BASE_TCL) $(FLOW_SDC),)

@@ -32,6 +32,18 @@
 #   select gate takes its LVT flavor, which delays that lane alone by a
 #   few picoseconds at each corner, where the lane's setup slack keeps
 #   above its group's worst at both corners. No wire changes.
+# - Receive scan clock. scan_clk reaches the four receive scan muxes
+#   over one wire of about 70 um along the north edge and one net of
+#   about 19 fF down the west edge, whose far pins saw up to 140 ps of
+#   slew. In shift mode the receive buffers' paths into the core domain
+#   had +1.1 ps of hold at FF in R26, and the trim's own route beside
+#   that wire took it to -2.6 ps (R28). One buffer in front of each mux
+#   (R29) sharpened the slews and, with that net routed again, moved the
+#   groups by -8 to +6 ps: rx_fclkN into core_clk read +2.3, -3.7, -8.3
+#   and -0.9 ps of hold at FF, core_clk into rx_fclkN 30.0 to 37.8 ps,
+#   and at SS both 32 ps or more. Three BUFx2 LVT in series beside each
+#   mux, about 9 ps each at FF and 16 ps at SS, put the groups near the
+#   middle of those windows. The functional clocks do not pass them.
 #
 # Sessions, the forwarded clocks' corners one at a time (with both
 # corners loaded their latencies mix):
@@ -41,11 +53,12 @@
 #          delay, the slew repair, placement of the new cells, route of
 #          the changed nets, fill and extraction
 #   check  slow, then fast: the lanes' worst slacks before and after,
-#          and the slew of every pin at SS
+#          the register slacks and the slew of every pin
+#   shift  slow, then fast: the register slacks in shift mode
 if {![info exists ::env(TRIM_STEP)]} {
   source [file dirname [info script]]/eco_common.tcl
   set sessions {}
-  foreach {step corner} {lanes slow lanes fast apply both check slow check fast} {
+  foreach {step corner} {lanes slow lanes fast apply both check slow check fast shift slow shift fast} {
     lappend sessions [dict create TRIM_STEP $step TRIM_CORNER $corner]
   }
   run_sessions [info script] "Trim session" $sessions
@@ -73,8 +86,8 @@ set lane_gain_ps   0.5
 
 # The check reads the trimmed database, or the one that TRIM_CHECK_INPUT
 # names (its fault case reads the spare stage's, which misses slew).
-set input [expr {$trim_step eq "check" ? "5_5_trim" : "5_4_spares"}]
-if {$trim_step eq "check" && [info exists ::env(TRIM_CHECK_INPUT)]} {
+set input [expr {$trim_step in {check shift} ? "5_5_trim" : "5_4_spares"}]
+if {$trim_step in {check shift} && [info exists ::env(TRIM_CHECK_INPUT)]} {
   set input $::env(TRIM_CHECK_INPUT)
 }
 read_db $build_dir/$input.odb
@@ -87,6 +100,9 @@ set db    [ord::get_db]
 # functional constraints as written, with scan_mode held at 0.
 if {$trim_step in {lanes check}} {
   read_sdc $::env(FLOW_SDC)
+} elseif {$trim_step eq "shift"} {
+  source [file dirname [info script]]/shift_sdc.tcl
+  read_shift_sdc [file dirname $::env(FLOW_SDC)]/shift.sdc
 } else {
   source [file dirname [info script]]/constraints.tcl
 }
@@ -167,6 +183,23 @@ proc register_worst {} {
 
 proc register_file {corner} {
   return $::build_dir/reports/5_5_trim_registers_$corner.txt
+}
+
+if {$trim_step eq "shift"} {
+  lassign [register_worst] setup setup_pin hold hold_pin
+  set report $build_dir/reports/5_5_trim_shift_$trim_corner.txt
+  if {$input ne "5_5_trim"} {
+    set report $build_dir/reports/5_5_trim_shift_${trim_corner}_$input.txt
+  }
+  set out [open $report w]
+  puts $out [format "Shift mode of %s at %s: worst register setup slack %.1f ps at %s" $input $trim_corner $setup $setup_pin]
+  puts $out [format "Shift mode of %s at %s: worst register hold slack %.1f ps at %s" $input $trim_corner $hold $hold_pin]
+  close $out
+  puts [exec cat $report]
+  if {$setup < 0 || $hold < 0} {
+    utl::error FLW 876 "Trim: a register misses setup or hold in shift mode at $trim_corner."
+  }
+  exit
 }
 
 if {$trim_step eq "lanes"} {
@@ -549,6 +582,27 @@ for {set index 0} {$index < $cfg_delay_count} {incr index} {
 }
 $input connect $net
 utl::info FLW 872 "cfg_clk: $cfg_delay_count $cfg_delay_master in front of the cfg root mux."
+
+# ------------------------------------------------------------------
+# apply: receive scan clock delay
+# ------------------------------------------------------------------
+
+set rx_scan_delay_count 3
+set micron [$block getDbUnitsPerMicron]
+foreach group {0 1 2 3} {
+  set mux [$block findInst u_clk_rst.u_rx${group}_mux.u_cell]
+  set scan_net [[$mux findITerm B1] getNet]
+  if {$scan_net eq "NULL" || [$scan_net getFirstOutput] eq "NULL"} {
+    utl::error FLW 877 "The scan input of receive group $group's mux has no driver."
+  }
+  lassign [$mux getLocation] x y
+  for {set index 0} {$index < $rx_scan_delay_count} {incr index} {
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins u_clk_rst.u_rx${group}_mux.u_cell/B1] \
+      -buffer_name rx${group}_scan_delay_${index}_buffer -net_name rx${group}_scan_delay_$index \
+      -location [list [expr {$x / double($micron)}] [expr {$y / double($micron)}]]
+  }
+}
+utl::info FLW 878 "Receive scan clock: $rx_scan_delay_count BUFx2_ASAP7_75t_L in front of each receive scan mux."
 
 # ------------------------------------------------------------------
 # apply: placement and route
