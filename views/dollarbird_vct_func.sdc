@@ -162,17 +162,17 @@ foreach group {0 1 2 3} {
 # The neighbor shares core_clk, so its budget counts from the mean
 # arrival at this block's registers.
 # At SS core_clk reaches u_link_tx1.high_data[30]$_DFF_N_/CLK, the
-# register nearest its mean arrival, 258.16 ps early and 298.80 ps
-# late (mean 278.48 ps). The delays below include that arrival, the
+# register nearest its mean arrival, 258.17 ps early and 298.81 ps
+# late (mean 278.49 ps). The delays below include that arrival, the
 # late one in -max and the early one in -min.
 
 set bank_inputs  [get_ports -filter "direction == input"  db_*]
 set bank_outputs [get_ports -filter "direction == output" db_*]
 
-set_input_delay  -clock core_clk -max 768.80  $bank_inputs
-set_input_delay  -clock core_clk -min 258.16  $bank_inputs
-set_output_delay -clock core_clk -max 171.20  $bank_outputs
-set_output_delay -clock core_clk -min -258.16 $bank_outputs
+set_input_delay  -clock core_clk -max 768.81  $bank_inputs
+set_input_delay  -clock core_clk -min 258.17  $bank_inputs
+set_output_delay -clock core_clk -max 171.19  $bank_outputs
+set_output_delay -clock core_clk -min -258.17 $bank_outputs
 
 # ------------------------------------------------------------------
 # AXI4-Lite
@@ -180,19 +180,19 @@ set_output_delay -clock core_clk -min -258.16 $bank_outputs
 
 # The master runs on cfg_clk_out, the forwarded cfg_clk, and the budget
 # counts from the mean arrival of cfg_clk at this block's registers.
-# At SS cfg_clk reaches u_cfg.write_bits[0]$_DFFE_PP_/CLK, the
-# register nearest its mean arrival, 218.24 ps early and 257.04 ps
-# late (mean 238.43 ps). The delays below include that arrival, the
-# late one in -max and the early one in -min, less the 155.66 and
-# 132.63 ps with which cfg_clk leaves its source pin.
+# At SS cfg_clk reaches u_cfg.write_address_held$_SDFFE_PP0P_/CLK, the
+# register nearest its mean arrival, 278.20 ps early and 324.81 ps
+# late (mean 299.23 ps). The delays below include that arrival, the
+# late one in -max and the early one in -min, less the 155.68 and
+# 132.54 ps with which cfg_clk leaves its source pin.
 
 set cfg_inputs  [get_ports -filter "direction == input"  cfg_*]
 set cfg_outputs [get_ports -filter "direction == output" {cfg_a* cfg_w* cfg_b* cfg_r*}]
 
-set_input_delay  -clock cfg_clk -max 1281.39 $cfg_inputs
-set_input_delay  -clock cfg_clk -min 85.60   $cfg_inputs
-set_output_delay -clock cfg_clk -max 1078.61 $cfg_outputs
-set_output_delay -clock cfg_clk -min -85.60  $cfg_outputs
+set_input_delay  -clock cfg_clk -max 1349.14 $cfg_inputs
+set_input_delay  -clock cfg_clk -min 145.66  $cfg_inputs
+set_output_delay -clock cfg_clk -max 1010.86 $cfg_outputs
+set_output_delay -clock cfg_clk -min -145.66 $cfg_outputs
 
 # ------------------------------------------------------------------
 # Scan outputs
@@ -200,8 +200,8 @@ set_output_delay -clock cfg_clk -min -85.60  $cfg_outputs
 
 # The chains do not shift in functional mode, and the last flop of each
 # is timed to its port with the data-bank port's budget.
-set_output_delay -clock core_clk -max 171.20  [get_ports scan_out*]
-set_output_delay -clock core_clk -min -258.16 [get_ports scan_out*]
+set_output_delay -clock core_clk -max 171.19  [get_ports scan_out*]
+set_output_delay -clock core_clk -min -258.17 [get_ports scan_out*]
 
 # ------------------------------------------------------------------
 # Receive crossings

@@ -161,18 +161,18 @@ foreach group {0 1 2 3} {
 
 # The neighbor shares core_clk, so its budget counts from the mean
 # arrival at this block's registers.
-# At SS core_clk reaches u_pmt.valid[12]$_SDFFE_PN0P_/CLK, the
-# register nearest its mean arrival, 255.56 ps early and 301.39 ps
-# late (mean 278.48 ps). The delays below include that arrival, the
+# At SS core_clk reaches u_link_tx0.low_data[10]$_DFF_P_/CLK, the
+# register nearest its mean arrival, 257.45 ps early and 299.52 ps
+# late (mean 278.49 ps). The delays below include that arrival, the
 # late one in -max and the early one in -min.
 
 set bank_inputs  [get_ports -filter "direction == input"  db_*]
 set bank_outputs [get_ports -filter "direction == output" db_*]
 
-set_input_delay  -clock core_clk -max 771.39  $bank_inputs
-set_input_delay  -clock core_clk -min 255.56  $bank_inputs
-set_output_delay -clock core_clk -max 168.61  $bank_outputs
-set_output_delay -clock core_clk -min -255.56 $bank_outputs
+set_input_delay  -clock core_clk -max 769.52  $bank_inputs
+set_input_delay  -clock core_clk -min 257.45  $bank_inputs
+set_output_delay -clock core_clk -max 170.48  $bank_outputs
+set_output_delay -clock core_clk -min -257.45 $bank_outputs
 
 # ------------------------------------------------------------------
 # AXI4-Lite
@@ -180,19 +180,19 @@ set_output_delay -clock core_clk -min -255.56 $bank_outputs
 
 # The master runs on cfg_clk_out, the forwarded cfg_clk, and the budget
 # counts from the mean arrival of cfg_clk at this block's registers.
-# At SS cfg_clk reaches u_cfg.write_bits[0]$_DFFE_PP_/CLK, the
-# register nearest its mean arrival, 218.28 ps early and 257.09 ps
-# late (mean 238.45 ps). The delays below include that arrival, the
-# late one in -max and the early one in -min, less the 155.66 and
-# 132.63 ps with which cfg_clk leaves its source pin.
+# At SS cfg_clk reaches u_cfg.write_address_held$_SDFFE_PP0P_/CLK, the
+# register nearest its mean arrival, 278.25 ps early and 324.87 ps
+# late (mean 299.25 ps). The delays below include that arrival, the
+# late one in -max and the early one in -min, less the 155.68 and
+# 132.54 ps with which cfg_clk leaves its source pin.
 
 set cfg_inputs  [get_ports -filter "direction == input"  cfg_*]
 set cfg_outputs [get_ports -filter "direction == output" {cfg_a* cfg_w* cfg_b* cfg_r*}]
 
-set_input_delay  -clock cfg_clk -max 1281.43 $cfg_inputs
-set_input_delay  -clock cfg_clk -min 85.64   $cfg_inputs
-set_output_delay -clock cfg_clk -max 1078.57 $cfg_outputs
-set_output_delay -clock cfg_clk -min -85.64  $cfg_outputs
+set_input_delay  -clock cfg_clk -max 1349.19 $cfg_inputs
+set_input_delay  -clock cfg_clk -min 145.71  $cfg_inputs
+set_output_delay -clock cfg_clk -max 1010.81 $cfg_outputs
+set_output_delay -clock cfg_clk -min -145.71 $cfg_outputs
 
 # ------------------------------------------------------------------
 # Scan outputs
@@ -200,8 +200,8 @@ set_output_delay -clock cfg_clk -min -85.64  $cfg_outputs
 
 # The chains do not shift in functional mode, and the last flop of each
 # is timed to its port with the data-bank port's budget.
-set_output_delay -clock core_clk -max 168.61  [get_ports scan_out*]
-set_output_delay -clock core_clk -min -255.56 [get_ports scan_out*]
+set_output_delay -clock core_clk -max 170.48  [get_ports scan_out*]
+set_output_delay -clock core_clk -min -257.45 [get_ports scan_out*]
 
 # ------------------------------------------------------------------
 # Receive crossings

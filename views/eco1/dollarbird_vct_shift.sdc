@@ -66,18 +66,18 @@ set_load 10 [get_ports tx_*]
 # The tester drives and strobes every data port with one timing, 2 ns
 # from the mean arrival of scan_clk at the registers. The functional
 # ports are held steady while the chains shift and only share it.
-# At SS scan_clk reaches u_resp.data_second[3][55]$_DFFE_PP_/CLK, the
-# register nearest its mean arrival, 287.21 ps early and 337.44 ps
-# late (mean 312.32 ps). The delays below include that arrival, the
+# At SS scan_clk reaches u_resp.data_first[0][21]$_DFFE_PP_/CLK, the
+# register nearest its mean arrival, 292.67 ps early and 344.80 ps
+# late (mean 318.74 ps). The delays below include that arrival, the
 # late one in -max and the early one in -min.
 
 set tester_inputs  [get_ports -filter "direction == input" {scan_in* rx_data* rx_valid* db_* cfg_* rst_*}]
 set tester_outputs [get_ports -filter "direction == output" {scan_out* tx_* db_* cfg_*}]
 
-set_input_delay  -clock scan_clk -max 2337.44 $tester_inputs
-set_input_delay  -clock scan_clk -min 287.21  $tester_inputs
-set_output_delay -clock scan_clk -max 1662.56 $tester_outputs
-set_output_delay -clock scan_clk -min -287.21 $tester_outputs
+set_input_delay  -clock scan_clk -max 2344.80 $tester_inputs
+set_input_delay  -clock scan_clk -min 292.67  $tester_inputs
+set_output_delay -clock scan_clk -max 1655.20 $tester_outputs
+set_output_delay -clock scan_clk -min -292.67 $tester_outputs
 
 # ------------------------------------------------------------------
 # Clock tree
