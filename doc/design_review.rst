@@ -214,9 +214,10 @@ reviews. Rows L3 to L5 come from the sign-off and the project's own checks of ru
        first trim (run R28) rerouted a net beside that wire, which took 1.9 fF of coupling off it, and sign-off read
        -2.6 ps of shift hold at FF on 36 inputs of u_rx_align.vb_write_data.
      - medium
-     - Each receive scan mux takes scan_clk through a BUFx2 LVT of its own beside it, which delays the receive groups'
-       scan clock in shift mode only, and the trim stage checks both modes at both corners after its route. A single
-       buffer ahead of all four muxes (run R29) moved the groups by -11 to +6 ps once its net was routed again.
+     - Each receive scan mux takes scan_clk through three BUFx2 LVT cells beside it, which delay the receive groups'
+       scan clock in shift mode only, and the trim stage checks both modes at both corners after its route. One
+       buffer ahead of all four muxes (run R29) or one beside each (run R30) sharpened the slews at the muxes, and
+       with the shared net routed again left -7.3 and -8.3 ps.
      - the trim stage's shift-mode check at SS and FF; signoff hold of shift mode at SS, TT and FF
 
 5 Transmit stage

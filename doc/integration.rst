@@ -11,7 +11,7 @@ is delivered as one flat hard block on ASAP7, timed at 850 MHz at SS (0.63 V, 10
 edge, to the neighboring data-array controllers on its east edge, and to the configuration master, the clock spine and
 the tester on its north edge. Its ports, messages and registers are those of the Dollarbird-VCT interface datasheet.
 
-Release 1.4 is delivered in two configurations on one set of base layers. The base holds 46 clusters of spare cells
+Release 1.5 is delivered in two configurations on one set of base layers. The base holds 46 clusters of spare cells
 (specification, section 5.5), and ECO 1 changes the write response of the read-only registers in the metal layers
 alone, on the base's spares (interface datasheet, section 7). ECO 1 is the hand-off. The releases, their layouts and
 their write responses are listed below.
@@ -22,16 +22,17 @@ Release    Layout                       Run         Write to a read-only reg.  V
 1.0 - 1.2  no spare cells               R12 - R19   OKAY, ignored              tags v1.0 to v1.2
 1.3 base   spare cells                  R23         OKAY, ignored              tag v1.3
 1.3 ECO 1  base layers of R23, ECO 1    R24         SLVERR, ignored            tag v1.3
-1.4 base   spare cells, cfg_clk runs    R26         OKAY, ignored              views/
+1.4 base   spare cells, cfg_clk runs    R26         OKAY, ignored              tag v1.4
            through every reset
-1.4 ECO 1  base layers of R26, ECO 1    R27         SLVERR, ignored            views/eco1/ (hand-off)
+1.4 ECO 1  base layers of R26, ECO 1    R27         SLVERR, ignored            tag v1.4
+1.5 base   spare cells, trim stage      R31         OKAY, ignored              views/
+1.5 ECO 1  base layers of R31, ECO 1    R32         SLVERR, ignored            views/eco1/ (hand-off)
 =========  ===========================  ==========  =========================  ==================================
 
-The figures below are those of run R26, the base of release 1.4, and of ``make views`` on R26's final database,
-unless a figure names another run. The block is not signed off. In R26 every register path meets setup and hold in
-both modes at SS, TT and FF. Sign-off finds the slew above its 0.32 ns limit at three signal pins at SS (worst
-0.36 ns) and at one at TT, and the transmit window misses in the output timing (43.9 ps of setup and 19.6 ps of hold
-at SS). The project's clock-tree check misses the cfg_clk to core_clk span (section 4.1).
+The figures below are those of run R31, the base of release 1.5, and of ``make views`` on R31's final database, unless
+a figure names another run. The block is not signed off. In R31 every register path meets setup and hold in both modes
+at SS, TT and FF, with at least 14.0 ps of setup and 2.6 ps of hold. Sign-off finds the transmit window missed in the
+output timing (43.9 ps of setup and 15.3 ps of hold at SS).
 
 2 Outline and pins
 ==================
@@ -109,7 +110,7 @@ via straps, M5 and M6 straps at 5.4 um over the core, M5 straps at 3.2 um over e
 register file, and the M1 and M2 rails.
 
 Static IR drop is held within 3% of the supply on each rail inside the block. The limit is shared between levels,
-since their drops add, so the top grid's own drop up to the M9 pins must be budgeted by the integrator. R26 measured
+since their drops add, so the top grid's own drop up to the M9 pins must be budgeted by the integrator. R31 measured
 0.95% on the worse rail (6.6 mV on VSS, at the PMT register file) at TT with the workload's activity. The SRAM models
 carry no power, and the power and drop figures assume the macro power of the specification's locked limits, listed
 below.
@@ -123,7 +124,7 @@ fakeregfile_128x64     1      0.8           0.8
 fakeregfile_64x64      1      0.8           0.8
 =====================  =====  ============  ===========
 
-The block drew 60.3 mW on the workload at TT in R26, macros included at these figures.
+The block drew 60.3 mW on the workload at TT in R31, macros included at these figures.
 
 4 Clocks
 ========
@@ -146,7 +147,7 @@ scan_clk     port scan_clk, north edge, from the tester       10 ns     shift mo
 ===========  ===============================================  ========  ===============================
 
 Insertion is the latency from the core_clk port to a register's clock pin, late and without OCV derates, and skew is
-its range over the registers and macro clock pins of one clock. The figures of R26's final database (the project's
+its range over the registers and macro clock pins of one clock. The figures of R31's final database (the project's
 clock-tree and receive capture checks, extracted parasitics) are listed below.
 
 =====================================  =================  =================  ================
@@ -154,16 +155,15 @@ Clock                                  SS (ps)            FF (ps)            Lim
 =====================================  =================  =================  ================
 core_clk insertion, max                313.9              227.5              350 ps
 core_clk skew                          63.0               56.1               80 ps
-cfg_clk insertion, max                 253.7              151.5              420 ps
-cfg_clk skew                           20.6               16.5               80 ps
-cfg_clk to core_clk, span              80.8               92.5               80 ps
-rx_fclkN at the capture flops          74.9 to 81.4       45.3 to 52.1       none
+cfg_clk insertion, max                 314.1              186.5              420 ps
+cfg_clk skew                           19.3               15.4               80 ps
+cfg_clk to core_clk, span              63.2               56.4               80 ps
+rx_fclkN at the capture flops          74.9 to 81.3       45.2 to 52.0       none
 =====================================  =================  =================  ================
 
-The cfg_clk to core_clk span, from cfg_clk's earliest register to core_clk's latest sink, misses its limit at both
-corners: cfg_clk's registers arrive from 233.1 ps at SS and 134.9 ps at FF, against core_clk's latest at 313.9 and
-227.5 ps. On R27's database the same
-check gives these figures within 0.1 ps (cfg_clk skew 20.5 ps and span 80.7 ps at SS).
+The cfg_clk to core_clk span is the range of insertion over the sinks of both clocks. cfg_clk's registers arrive at
+294.8 to 314.1 ps at SS and 171.0 to 186.5 ps at FF, inside core_clk's spread. On R32's database the same checks give
+the same figures, but for a span of 56.5 ps at FF.
 
 The core_clk insertion limit exists to balance the data-array controllers, which share core_clk and whose port
 budget counts from this block's mean arrival (section 5.1).
@@ -208,10 +208,10 @@ rst_rx_n
 The transmit window is met by a lane when its data arrival at the port, less that of tx_fclkN from the same core_clk
 edge, lies within -37.0 to +9.7 ps. That is the +/-45 ps window less 35.3 ps of setup and 8 ps of hold uncertainty.
 Receive data is captured inside the block on both edges of rx_fclkN, and each group's capture spread must stay within
-40 ps. Both are reported per group in the skew reports (section 8). In R26 the nominal offsets lie between -9.0 and
-+7.9 ps at SS, and the receive spread is 9.8 to 15.7 ps at SS. The output timing with 5% OCV on the clock path that
-the lanes share with tx_fclkN misses the window in R26 by up to 43.9 ps in setup and 19.6 ps in hold at SS (design
-review L1), so every transmit row of the skew reports reads FAIL. R27's skew reports and the project's receive and
+40 ps. Both are reported per group in the skew reports (section 8). In R31 the nominal offsets lie between -6.9 and
++9.3 ps at SS, and the receive spread is 9.8 to 15.4 ps at SS. The output timing with 5% OCV on the clock path that
+the lanes share with tx_fclkN misses the window in R31 by up to 43.9 ps in setup and 15.3 ps in hold at SS (design
+review L1), so every transmit row of the skew reports reads FAIL. R32's skew reports and the project's receive and
 transmit checks on its database give the same figures.
 The reports give that derated figure beside the nominal offsets for each group and edge. A transmit stage with lanes
 launched from registers on the forwarded clock's leaf was probed and not adopted, since with the port buffer that
@@ -263,7 +263,7 @@ A chain holds flops of one domain only and needs no lockup latch. In shift mode 
 scan_clk (100 MHz) clocks every chain through the root muxes. Every stage shifts once per scan_clk cycle. The tester's
 strobe timing is that of section 5.2. The forwarded clocks tx_fclk0 to 3 and cfg_clk_out are held low while scan_mode
 is 1. In functional mode scan_mode, scan_en, scan_clk and scan_in must be held low.
-Scan capture is not a timed mode. R26 and R27 each shifted a pattern through all 16 chains (13,710 flops, 2,124
+Scan capture is not a timed mode. R31 and R32 each shifted a pattern through all 16 chains (13,710 flops, 2,124
 shift cycles) in the project's scan shift simulation.
 
 8 Views
@@ -290,13 +290,20 @@ dollarbird_vct_func.sdc, _shift.sdc           yes         hand-off constraints o
 dollarbird_vct_skew_slow.txt, _fast.txt       yes         per-group receive spread, transmit offsets and slacks
 ============================================  ==========  =========================================================
 
-The committed views were made from R26's final database (``views/``) and R27's (``views/eco1/``). Against release
-1.3's base views (R23), the LEF differs only in the lower edge of its obstructions, at y = 0.091 um in place of
-0.139 um. The timing models differ in most arcs, since R26 is a new layout. The func model's output arcs at SS moved
-by up to 145 ps (db_wdata[132]), and scan_out[1] now ends the chain of receive group 3 and scan_out[2] that of receive
-group 1. ECO 1's LEF and skew reports equal the base's, and its func models agree with the base's within 0.2 ps. In
-its shift models the output arcs of cfg_bresp[1] differ by up to 22.6 ps at SS and those of scan_out[8] by up to
-16.1 ps, since the patch loads register outputs of the cfg_clk chain, and every other arc by less than 1 ps.
+The committed views were made from R31's final database (``views/``) and R32's (``views/eco1/``). Against release 1.4's
+base views (R26), the LEF is unchanged. In the func model at SS the output arcs of 56 transmit lanes are slower by up to
+32.0 ps (tx_data3[12]) and those of cfg_clk_out by up to 63.8 ps, those of tx_fclk0 to 3 and of three scan outputs
+differ by up to 6.0 ps and 15.1 ps (scan_out[4]), and every other arc by less than 1 ps. The shift model at SS differs
+on the same transmit lanes by up to 32.8 ps, in the timing checks of the AXI4-Lite inputs and of scan_in[8], [11] and
+[15] by up to 10.8 ps (scan_in[8]), in the AXI4-Lite outputs by up to 9.1 ps, and on scan_out[4], [6] and [8] by up to
+15.1 ps. Each receive scan mux takes scan_clk through three BUFx2 LVT cells in shift mode (specification, section 6.4),
+which delay it at the receive groups' registers. The checks of the receive inputs, of scan_in[0] to [3] and of scan_en,
+rst_rx_n and rst_core_n therefore move by up to 47.7 ps (rx_valid0), hold growing and setup shrinking, the output arcs
+of scan_out[0] to [3] are slower by up to 46.7 ps, and the latest insertion of scan_clk is 28.2 ps longer. Every other
+arc of the shift model differs by less than 1 ps. ECO 1's LEF and skew reports equal the base's, and its func models
+agree with the base's within 0.21 ps. In its shift models the output arcs of cfg_bresp[1] differ by up to 22.6 ps at SS
+and those of scan_out[8] by up to 16.1 ps, since the patch loads register outputs of the cfg_clk chain, and every other
+arc by less than 1.1 ps.
 
 The timing models are written with every input ideally driven, and the top gives its own drivers: the constraints are
 read with their set_driving_cell commands set aside, since a driving cell is counted into every arc of the model (on
@@ -315,36 +322,36 @@ loads, budgets and exceptions of the project's constraints, with their reasons, 
 built tree. The project's constraints count the data-bank, AXI4-Lite and tester budgets from the mean clock arrival at
 the registers, through a reference register inside the block. In the hand-off SDC that arrival is resolved to numbers
 measured on the final extracted database at SS, where setup is signed off: the late arrival is added to each -max
-delay and the early arrival to each -min delay. The resolved arrivals of R27's database, the hand-off, are listed
+delay and the early arrival to each -min delay. The resolved arrivals of R32's database, the hand-off, are listed
 below.
 
 ===========  ========================================  ============  ============  ==========
 Clock        Reference register                        Early (ps)    Late (ps)     Mean (ps)
 ===========  ========================================  ============  ============  ==========
-core_clk     u_pmt.valid[12]                           255.56        301.39        278.48
-cfg_clk      u_cfg.write_bits[0]                       218.28        257.09        238.45
-scan_clk     u_resp.data_second[3][55]                 287.21        337.44        312.32
+core_clk     u_link_tx0.low_data[10]                   257.45        299.52        278.49
+cfg_clk      u_cfg.write_address_held                  278.25        324.87        299.25
+scan_clk     u_resp.data_first[0][21]                  292.67        344.80        318.74
 ===========  ========================================  ============  ============  ==========
 
-The base's SDCs carry R26's arrivals. Their means agree with these within 0.02 ps and their early and late figures
-within 2.6 ps, because another register is nearest the mean core_clk arrival. The cfg_clk delays are taken less the
-latency that cfg_clk already carries from its divider (132.63 ps early and 155.66 ps late in R26 and R27), since a
-generated clock brings that latency to the ports. The registers are reached earlier at FF, so a hold check at FF with
-the hand-off SDC is optimistic on these inputs and pessimistic on these outputs by the difference.
+The base's SDCs carry R31's arrivals. Their means agree with these within 0.02 ps and their early and late figures
+within 0.75 ps, because other registers are nearest the mean arrivals of core_clk and scan_clk. The cfg_clk delays are
+taken less the latency that cfg_clk already carries from its divider (132.54 ps early and 155.68 ps late in R31 and
+R32), since a generated clock brings that latency to the ports. The registers are reached earlier at FF, so a hold
+check at FF with the hand-off SDC is optimistic on these inputs and pessimistic on these outputs by the difference.
 
 The shift constraints hold scan_en at 1. OpenSTA passes no clock edge through a clock gate whose SE is held at 1, so
 the registers behind the gates would be untimed and left out of the mean arrival. Sign-off times them. The hand-off
 shift SDC, its read-back check and the shift timing models are therefore made with the constant moved to the scan
 flops' SE pins while the constraints are read (flow/scripts/shift_sdc.tcl), so that every register is clocked. The
-resolved mean on R26's database, 312.31 ps at SS, equals sign-off's mean scan_clk arrival (0.31231 ns), and that of
-R27's database is 312.32 ps. Release 1.0's hand-off SDC counted from 300.01 ps, with the gated registers left out. A
+resolved mean on R31's database, 318.73 ps at SS, equals sign-off's mean scan_clk arrival (0.31873 ns), and that of
+R32's database is 318.74 ps. Release 1.0's hand-off SDC counted from 300.01 ps, with the gated registers left out. A
 timer that reads the hand-off shift SDC must likewise pass scan_clk through the clock gates; with OpenSTA, hold the
 scan flops' SE pins at 1 in place of scan_en.
 
 ``make views`` reads each hand-off SDC on the final netlist in a fresh session and compares the worst setup and hold
-slack through every port with that of the project's constraints on the database, at SS. On R27's database all 968
+slack through every port with that of the project's constraints on the database, at SS. On R32's database all 968
 ports agree within 0.005 ps in each mode, except the setup slack of scan_out[0] to [3] in func mode, which is
-301.39 ps larger in the hand-off SDC (298.80 ps on R26's). Those ports end the receive groups' chains, and their paths
+299.52 ps larger in the hand-off SDC (298.81 ps on R31's). Those ports end the receive groups' chains, and their paths
 are bounded by the receive crossing's set_max_delay -ignore_clock_latency, which drops the reference register's
 arrival in the project's constraints but not a delay that contains it. The ports carry data in shift mode only.
 

@@ -561,7 +561,7 @@ below a shallow tree: the cfg scan mux, one buffer at the center of the leaf dri
 a buffer). That tree alone reached them at 233.1 to 253.7 ps at SS and 134.9 to 151.5 ps at FF in run R26, while
 core_clk's sinks spread over 250.9 to 313.9 ps and 171.4 to 227.5 ps, so the span over both clocks was 80.8 and
 92.5 ps. Three BUFx2 LVT cells in series therefore drive the cfg scan mux's functional input, beside the mux (trim
-stage, section 6.4). Scan shift does not pass them, since the mux takes scan_clk there. In run R28 cfg_clk's registers
+stage, section 6.4). Scan shift does not pass them, since the mux takes scan_clk there. In run R31 cfg_clk's registers
 arrive at 294.8 to 314.1 ps at SS and 171.0 to 186.5 ps at FF, inside core_clk's spread, and the span over both clocks
 is 63.2 and 56.4 ps.
 
@@ -879,12 +879,13 @@ pins changed are routed; every other cell keeps its place and every other net it
   which changes no wire since the two flavors differ only in the implant. A net still above 300 ps has the loads above
   it moved to a BUFx4f SLVT halfway between the driver and them.
 - **Receive scan clock.** scan_clk reaches the four receive scan muxes over one wire of about 70 um along the north
-  edge and one net down the west edge, beside signal wires. In run R26 the receive buffers' paths into the core domain
-  had +1.1 ps of shift-mode hold at FF, and in run R28 the stage's own route beside that wire took 1.9 fF of coupling
-  off it and that hold to -2.6 ps at 36 inputs. One buffer ahead of all four muxes (run R29), whose net was then routed
-  again, moved the groups by -11 to +6 ps and left -7.3 ps. Each mux therefore takes scan_clk through a BUFx2 LVT of
-  its own beside it, about 10 ps at FF, in shift mode only. In R28, core_clk's paths into the groups had 24.8 ps or
-  more of shift-mode hold at FF.
+  edge and one net of about 19 fF down the west edge, whose far pins saw up to 140 ps of slew. In run R26 the receive
+  buffers' shift-mode paths into the core domain had +1.1 ps of hold at FF, and in run R28 the stage's own route beside
+  that wire took 1.9 fF of coupling off it and that hold to -2.6 ps at 36 inputs. Each receive scan mux therefore takes
+  scan_clk through three BUFx2 LVT cells in series beside it, in shift mode only, about 9 ps each at FF and 16 ps at
+  SS. They also sharpen the slew at the mux, which moves each group by several picoseconds once the shared net is
+  routed again (runs R29 and R30, with one buffer for all four muxes and one for each, kept -7.3 and -8.3 ps). In run
+  R31 the receive groups' crossings into and out of the core domain have 8.9 ps or more of shift-mode hold at FF.
 - **Transmit lanes.** The earliest lanes of a group set its output hold and the latest its setup (section 4.5). The
   stage times every lane at SS and at FF, each corner in a session of its own, as routed and with each of its port
   buffer, lane cell (the AO22x2) and select gate (the AND2x2) made LVT in turn, which delays that lane alone by 1 to
@@ -895,6 +896,6 @@ pins changed are routed; every other cell keeps its place and every other net it
 Its last four sessions time the result at SS and at FF alone, in each mode. In func mode they list each group's worst
 setup and hold slack before and after, and fail if any pin is over the slew or capacitance limit, or if the worst
 register setup or hold slack falls below zero and below its value before the stage. In shift mode they fail if any
-register misses setup or hold. The shift-mode check failed as it should on run R28's database (-2.6 ps at FF). ``make trim-check-fault`` runs that check on the spare stage's
-database of run R26, whose three slew misses it must fail on.
+register misses setup or hold. The shift-mode check failed as it should on run R28's database (-2.6 ps at FF). ``make
+trim-check-fault`` runs that check on the spare stage's database of run R26, whose three slew misses it must fail on.
 

@@ -282,3 +282,51 @@ the 5% derates and 3% setup uncertainty of the SDC. Before the clock tree the cl
      - 0
      - 0
      - as R26; 0 cells added, removed or moved
+   * - R28
+     - trim stage after the spare stage on R26's build: cfg_clk delay, slew repair, LVT cells on 60 transmit lane
+       cells (runs/r28_r32_trim.rst)
+     - sign-off (SIGNOFF FAIL: shift hold -2.6 ps at FF)
+     - +14.0 (registers); -43.9 (transmit)
+     - n/a
+     - -2.6 (shift, FF)
+     - 0
+     - 0
+     - 10,522.6 um2 cells, 65,828 placed cells
+   * - R29
+     - as R28, a BUFx4f ahead of all four receive scan muxes and a shift-mode check in the stage
+     - trim stage (stopped by its shift check)
+     - as R28
+     - n/a
+     - -7.3 (shift, FF)
+     - 0
+     - n/a
+     - n/a
+   * - R30
+     - as R28, one BUFx2 beside each receive scan mux
+     - trim stage (stopped by its shift check)
+     - as R28
+     - n/a
+     - -8.3 (shift, FF)
+     - 0
+     - n/a
+     - n/a
+   * - R31
+     - as R28, three BUFx2 beside each receive scan mux; views, own checks, sign-off of the base of release 1.5
+       (runs/r28_r32_trim.rst)
+     - sign-off (SIGNOFF OPEN, transmit window)
+     - +14.0 (registers); -43.9 (transmit)
+     - n/a
+     - +2.6 (func and shift, FF); -15.3 (transmit, SS)
+     - 0
+     - 0
+     - 10,523.5 um2 cells, 65,840 placed cells
+   * - R32
+     - metal-only ECO 1 on R31's final database: 13 spares rewired, 31 nets routed; sign-off of the ECO
+       configuration (runs/r28_r32_trim.rst)
+     - sign-off (SIGNOFF OPEN, transmit window)
+     - as R31
+     - n/a
+     - as R31
+     - 0
+     - 0
+     - as R31; 0 cells added, removed or moved

@@ -9,7 +9,7 @@ about 50,000 instances and eight SRAM macros, in the modes `func` and `shift`.
 
 ![Routed design](runs/final.png)
 
-The picture shows the routed design of run R26, release 1.4's base: the four tag banks on the south edge as two
+The picture shows the routed design of run R31, release 1.5's base: the four tag banks on the south edge as two
 facing pairs, the victim-buffer macros and the register files on the north edge, the link groups on the west edge and
 the data-bank port on the east edge, with 46 clusters of spare cells.
 
@@ -18,72 +18,81 @@ gives: die 266.976 x 169.020 um, core 261.576 x 163.620 um (2.7 um core margin o
 changes followed, each with its report as the reason: in scan mode the transmit lanes show their low-half registers
 and the forwarded clocks are held low (design review L2, commit d515432); and for release 1.4 the cfg_clk divider runs
 through every reset, so that the configuration domain takes its reset from any power-up state, and only the
-forwarded copy cfg_clk_out stops in a core reset (design review F1, specification section 3.2).
+forwarded copy cfg_clk_out stops in a core reset (design review F1, specification section 3.2). Release 1.5 changes
+the layout only.
 
 ## Targets and results
 
-Each figure names the run that gave it (records in `runs/`). Run R26 is release 1.4's base and R27 its ECO 1, the
-hand-off; R27 gives R26's figures but for those listed in the release 1.4 section below.
+Each figure names the run that gave it (records in `runs/`). Run R31 is release 1.5's base and R32 its ECO 1, the
+hand-off; R32 gives R31's figures but for those listed in the release 1.5 section below.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Sustained tag-bank accesses per core cycle | 1.0 | 1.000 | bench workload, signoff goals (R26) |
-| Receive flits per forwarded-clock cycle | 1.0 | 1.000 | bench workload (R26) |
-| Transmit flits per forwarded-clock cycle | 1.0 | 1.000 | bench workload (R26) |
-| Miss-token latency, receive crossing to transmit flops | at most 8 core cycles | 7 (`miss_token_cycles`, measured at the ports; 9 link to link) | bench latency run (R26) |
-| Instances | about 50,000 | 52,376 synthesized cells; 48,742 logic cells and 13,710 scan flops in the final netlist (65,824 placed standard cells) | R26 |
-| Setup, func, SS / TT / FF | no negative slack | register paths +14.0 / +171.7 / +240.9 ps; transmit outputs -43.9 / -32.5 / -26.5 ps | R26 |
-| Hold, func, SS / TT / FF | no negative slack | register paths +14.2 / +11.0 / +2.6 ps; transmit outputs -19.6 / -7.5 / -1.0 ps | R26 |
-| Hold, shift, SS / TT / FF | no negative slack | +22.4 / +11.0 / +1.1 ps; output hold passes | R26 |
-| Transmit window at the ports | +/-45 ps | sign-off output timing -43.9 ps setup and -19.6 ps hold at SS; nominal offsets -9.0 to +7.9 ps at SS; the own check reads the derated slacks too and fails with them | R26 |
-| Receive spread per group | 40 ps | 9.8 to 15.7 ps at SS | R26 |
-| Insertion delay, core_clk and cfg_clk | 350 ps and 420 ps | 313.9 and 253.7 ps at SS, 227.5 and 151.5 ps at FF | R26 |
-| Clock skew | 80 ps | core_clk 63.0 ps at SS, 56.1 ps at FF; cfg_clk to core_clk **80.8 ps at SS and 92.5 ps at FF, missed** (own clock-tree check) | R26 |
-| Clock-pin slew at TT | 60 ps | 50.3 ps (sign-off clocks check) | R26 |
-| Signal slew and capacitance | Liberty and SDC limits | **slew missed on 3 pins at SS** (worst 0.360 ns against 0.32 ns) and 1 at TT; capacitance passes | R26 |
-| Routing on M1 to M7, DRC, LVS | clean | 0 router violations; routing, DRC and LVS pass | R26 |
-| Static IR drop per rail | 3% | 0.948% on the worse rail (R08 before the grid change: 2.999%) | R26 |
-| Power on the workload at TT | (recorded) | 60.3 mW, of which 41.7 mW macros by the stated estimates | R26 |
-| SLVT share of cells | at most 28% | 7.13% | R26 |
-| Starting utilization and aspect | 54%, about 1.6:1 | 54.53% at the floorplan; 59.5% after routing | R26 |
-| Mutants caught | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 | R26 |
-| Coverage, lines and branches | 90% | 100% and 100% | R26 |
+| Sustained tag-bank accesses per core cycle | 1.0 | 1.000 | bench workload, signoff goals (R31) |
+| Receive flits per forwarded-clock cycle | 1.0 | 1.000 | bench workload (R31) |
+| Transmit flits per forwarded-clock cycle | 1.0 | 1.000 | bench workload (R31) |
+| Miss-token latency, receive crossing to transmit flops | at most 8 core cycles | 7 (`miss_token_cycles`, measured at the ports; 9 link to link) | bench latency run (R31) |
+| Instances | about 50,000 | 52,376 synthesized cells; 48,742 logic cells and 13,710 scan flops in the final netlist (65,840 placed standard cells) | R31 |
+| Setup, func, SS / TT / FF | no negative slack | register paths +14.0 / +171.7 / +241.3 ps; transmit outputs **-43.9 / -32.5 / -26.5 ps** | R31 |
+| Hold, func, SS / TT / FF | no negative slack | register paths +14.2 / +11.0 / +2.6 ps; transmit outputs **-15.3 / -4.1 ps**, +1.5 ps at FF | R31 |
+| Hold, shift, SS / TT / FF | no negative slack | +10.2 / +11.0 / +2.6 ps; output hold passes | R31 |
+| Transmit window at the ports | +/-45 ps | **missed**: sign-off output timing -43.9 ps setup and -15.3 ps hold at SS; nominal offsets -6.9 to +9.3 ps at SS; the own check reads the derated slacks too and fails with them | R31 |
+| Receive spread per group | 40 ps | 9.8 to 15.4 ps at SS | R31 |
+| Insertion delay, core_clk and cfg_clk | 350 ps and 420 ps | 313.9 and 314.1 ps at SS, 227.5 and 186.5 ps at FF | R31 |
+| Clock skew | 80 ps | core_clk 63.0 ps at SS, 56.1 ps at FF; cfg_clk to core_clk 63.2 ps at SS, 56.4 ps at FF (own clock-tree check) | R31 |
+| Clock-pin slew at TT | 60 ps | 50.3 ps (sign-off clocks check) | R31 |
+| Signal slew and capacitance | Liberty and SDC limits | pass (sign-off electrical check) | R31 |
+| Routing on M1 to M7, DRC, LVS | clean | 0 router violations; routing, DRC and LVS pass | R31 |
+| Static IR drop per rail | 3% | 0.948% on the worse rail (R08 before the grid change: 2.999%) | R31 |
+| Power on the workload at TT | (recorded) | 60.3 mW, of which 41.7 mW macros by the stated estimates | R31 |
+| SLVT share of cells | at most 28% | 7.04% (own cells check) | R31 |
+| Starting utilization and aspect | 54%, about 1.6:1 | 54.53% at the floorplan; 59.5% after routing | R31 |
+| Mutants caught | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 | R31 |
+| Coverage, lines and branches | 90% | 100% and 100% | R31 |
 | Resets from a random start state | tested at the minimum length, alone and together | 0 of 4,000 power-ups fail in each of the clock and reset bench and the configuration port bench | `make rtl-link-ci` |
-| Spare cells | (none specified) | 46 clusters, 690 LVT cells | R26 |
-| ECO 1, metal only | no cell added, removed or moved | 0 added, 0 removed, 0 resized, 0 moved; 31 nets rerouted (goal at most 31); base layers, tree, pins, M8 and M9 unchanged | R27 |
+| Spare cells | (none specified) | 46 clusters, 690 LVT cells | R31 |
+| ECO 1, metal only | no cell added, removed or moved | 0 added, 0 removed, 0 resized, 0 moved; 31 nets rerouted (goal at most 31); base layers, tree, pins, M8 and M9 unchanged | R32 |
 
 The SRAM views are the kit's abstract fakeram models with typical timing only, so every timing and power figure that
 includes a macro is an estimate.
 
+## Release 1.5
+
+**Release 1.5 is not signed off**, since the transmit window is still open in both configurations (listed in
+`signoff/pending`). It is release 1.4 with its layout repaired on the routed database by a trim stage after the spare
+stage. The RTL and every database up to the spare stage are release 1.4's (record `runs/r28_r32_trim.rst`).
+
+- **Base** (`signoff/dollarbird_vct.toml`, run R31): `make trim` (`flow/scripts/5_5_trim.tcl`, specification, section
+  6.4) puts three BUFx2 LVT cells in front of the cfg scan mux's functional input, so that cfg_clk's registers lie
+  inside core_clk's spread; makes SLVT the LVT drivers of pins above 300 ps of slew at SS and splits the one net still
+  above it; gives each receive scan mux three BUFx2 LVT cells on its scan input, for shift mode only; and makes LVT
+  60 cells of the earliest transmit lanes, where their setup stays at or above their group's worst. Only the 19 nets
+  whose pins changed were routed again. Sign-off: every register path meets setup and hold in both modes at SS, TT and
+  FF, slew and capacitance pass, and only the transmit window stays open. Its output hold improves from release 1.4's
+  -19.6 / -7.5 / -1.0 ps at SS / TT / FF to -15.3 / -4.1 / +1.5 ps, with setup unchanged (-43.9 ps at SS). Shift-mode
+  hold is +10.2 / +11.0 / +2.6 ps.
+- **ECO 1** (`signoff/dollarbird_vct_eco1.toml`, run R32), the hand-off: the same patch made again on the new base's
+  spares (13 gates, 31 nets, frozen check 8 of 8). Every other figure is the base's.
+- Sign-off verdicts on the build of R31 and R32: base recording run SIGNOFF OPEN with 28 passed, release run SIGNOFF FAIL with 29
+  passed; ECO 1 recording run SIGNOFF OPEN with 30 passed, release run SIGNOFF FAIL with 31 passed. Every open or
+  failed item is a transmit window row (output setup at SS, TT and FF, output hold at SS and TT).
+- The project's own checks pass on both final databases but for the transmit window, which fails on the derated
+  output slacks as before. The cfg_clk to core_clk span is 63.2 ps at SS and 56.4 ps at FF (release 1.4: 80.8 and
+  92.5 ps).
+
+Not done in this release: no clean-clone rebuild of these layouts was run; the Icarus runs of the unit benches from a
+four-state start with the resets already low (`make rtl-link-four-state`) are a listed miss (verification document,
+section 4.6).
+
 ## Release 1.4
 
-**Release 1.4 is not signed off.** It keeps release 1.3's two sign-off configurations and carries in both the mended
-clock and reset unit: the cfg_clk divider runs through every reset, so the configuration domain takes its reset from
-any power-up state, and only the forwarded copy cfg_clk_out stops in a core reset (specification, sections 3.2 and
-3.3; design review F1). Its layouts were built again from that RTL (record `runs/r26_r27_cfg_clk_mend.rst`).
-
-- **Base** (`signoff/dollarbird_vct.toml`, run R26): the flow from synthesis to GDS with the spare stage. The setup
-  and hold pass now measures a synchronizer's first stage by its unconstrained arrival and repairs hold below 1.5 ps,
-  and the spare stage routes every signal net again with the spares in place, since on this layout a route of the tie
-  nets alone held 141 violations. Sign-off: every register path meets setup and hold in both modes at SS, TT and FF;
-  open are the transmit window (as in every release) and, new, signal slew on three pins at SS (worst 0.360 ns
-  against 0.32 ns), both listed in `signoff/pending`. The project's own clock-tree check also fails: cfg_clk's
-  registers end 80.8 ps (SS) and 92.5 ps (FF) before core_clk's latest, against 80 ps.
-- **ECO 1** (`signoff/dollarbird_vct_eco1.toml`, run R27), the hand-off: the same patch as release 1.3's on the new
-  base's spares (13 gates, 31 nets), with cluster spare_g50 left out, where a net of the first route held a short
-  against a VDD via. Frozen check 8 of 8 (cells added, removed, resized and moved 0); the changed path meets setup and
-  hold (hold +90.4 ps at SS, +40.9 ps at FF). Every other figure is the base's, with the same open items under the
-  ECO's own name.
-- Sign-off verdicts, recording runs on the build of R26 and R27: base SIGNOFF OPEN, 27 checks passed, open slack
-  (transmit window) and electrical (slew), after the slew rows were listed (the first recording run, before,
-  ended SIGNOFF FAIL on electrical); the base's release run SIGNOFF FAIL, 28 passed, failed slack and electrical.
-  ECO 1 SIGNOFF OPEN, 29 checks passed (frozen, goals and the fault that reverts the patch among them), open slack
-  and electrical; its release run was not made. Own checks on both final databases pass but for the transmit
-  window and the cfg_clk to core_clk span (80.7 ps at SS on R27).
-
-Not done in this release: the slew misses and the cfg_clk to core_clk span were not repaired; no clean-clone rebuild
-of these layouts was run; the Icarus runs of the unit benches from a four-state start with the resets already low
-(`make rtl-link-four-state`) are a listed miss (verification document, section 4.6).
+**Release 1.4 is not signed off**, and release 1.5 replaces its layouts. It is the commit tagged `v1.4`. It carries the
+mended clock and reset unit, in which the cfg_clk divider runs through every reset and only the forwarded copy
+cfg_clk_out stops in a core reset (specification, sections 3.2 and 3.3; design review F1), with layouts built again
+from that RTL (runs R26 and R27, record `runs/r26_r27_cfg_clk_mend.rst`). Both configurations ended SIGNOFF OPEN with
+the transmit window and slew on three pins at SS open (worst 0.360 ns against 0.32 ns), and the project's clock-tree
+check failed on the cfg_clk to core_clk span (80.8 ps at SS, 92.5 ps at FF). The ECO configuration's release run was
+not made.
 
 ## Release 1.3
 
@@ -212,8 +221,9 @@ The project needs the machine's `signoff` command (the project's sign-off), Open
 | `make place` | synthesis, floorplan and timing-driven placement into `build/flow/` |
 | `make final` | the flow to the final database, GDS and routed picture in `build/flow/` |
 | `make eco` | the timing ECO on the routed, extracted database into `build/flow/5_2_eco.odb`: slew, setup and hold repair per mode, then a full detailed route from the guides |
-| `make hold` | the setup and hold pass on the ECO's routed, extracted database into `build/flow/5_3_hold.odb`: SLVT cells and bypassed buffer chains on paths short of setup at SS, a delay in front of each register input short of hold in either mode, and a route of the changed nets only; the final stage reads it |
-| `make spares` | the spare cell stage on the setup and hold pass's database into `build/flow/5_4_spares.odb`; the final stage reads it |
+| `make hold` | the setup and hold pass on the ECO's routed, extracted database into `build/flow/5_3_hold.odb`: SLVT cells and bypassed buffer chains on paths short of setup at SS, a delay in front of each register input short of hold in either mode, and a route of the changed nets only |
+| `make spares` | the spare cell stage on the setup and hold pass's database into `build/flow/5_4_spares.odb` |
+| `make trim` | the trim stage on the spare stage's database into `build/flow/5_5_trim.odb`: cfg_clk delay, slew repair, receive scan clock delay and LVT cells on the earliest transmit lanes, a route of the changed nets, and checks of both modes at SS and FF; the final stage reads it. `make trim-check-fault` (outside CI) shows its check failing on the spare stage's database |
 | `make eco1` | the patched copy, its synthesis, the changed cone mapped onto spares and the metal-only route on the base's final database, into `build/eco/flow/` |
 | `make signoff` | for the base and for ECO 1: the flow to GDS, the hand-off views, the full sign-off run and the project's own checks (`make own-checks`, `make eco1-own-checks`); `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make views` | the hand-off views in `build/flow/views/`: GDS, LEF abstract, a Liberty timing model for each mode and corner, netlist, SPEF, SDC and skew reports |
